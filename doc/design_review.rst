@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it, recomputed its budgets, and reported only faults that they could
+show with a failing case. The plan was then fixed, and every fix below is in
+``doc/spec.rst`` or ``doc/interface.rst``. A covering run marked planned has not
+been made yet. A later change to the architecture is reviewed the same way, and
+its findings are added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The tile port ran at one lane's decode rate, because each window was
+       sent whole to a lane with 4 credits. A batch of 12-tile compressed
+       windows took about 1,024 cycles, and a 21-tile raw batch 630 cycles,
+       against 555.
+     - serious
+     - The tiles of a batch are interleaved one tile per lane in turn. Each
+       lane's tile FIFO holds one raw tile plus the credit loop, 8 beats.
+     - ``+test=sustained`` with compressible tiles at the 21-tile alignment,
+       ``mb_cycles`` at most 540. ``+test=virus``, counting accepted tile
+       beats while the lanes have credit. ``+test=backpressure`` with every
+       tile FIFO full. All planned.
+   * - R2
+     - A lane enable could not match the DMA's tags. With lane 5 disabled,
+       either its tiles filled its FIFO and stalled ``w_tile_ready`` for good,
+       or its result never came and the collector hung.
+     - serious
+     - No lane enable. All eight lanes are always in use.
+     - The register map in ``doc/interface.rst`` has no lane enable.
+       ``+test=registers`` reads every offset (planned).
+   * - R3
+     - Sorting a batch before choosing lanes held every source block until
+       the batch's eighth descriptor, about 486 cycles at the search rate. A
+       search stage that runs one block ahead then never issued the next
+       descriptor, and the block hung.
+     - serious
+     - Lanes are chosen in arrival order (*n* mod 8). The predicted-vector
+       rank orders only the tile interleave. Each lane buffers up to four
+       source blocks, two in each 128x64.
+     - ``+test=one_ahead``, a west driver that offers each block with its own
+       descriptor and never runs more than one block ahead: no hang, and
+       every result equals the model. ``+test=short_batch`` for batches
+       closed early. Both planned.
+   * - R4
+     - A ``LAMBDA`` write could land in the middle of a macroblock, so that
+       half and quarter candidates were costed with different values and the
+       result could not be predicted from the ports.
+     - minor
+     - Lambda is stamped on each descriptor when it is accepted. A new value
+       applies from the fourth ``core_clk`` edge after the core takes the
+       transfer.
+     - ``+test=registers`` with ``LAMBDA`` written in mid-traffic, the model
+       applying it from that descriptor and every result compared (planned).
+   * - R5
+     - A toggle handshake lost step when one domain was reset alone. After a
+       fabric reset the core reloaded defaults in mid-macroblock, or after an
+       even number of writes did not reload at all. After a core reset the
+       core ran on defaults while AHB read back programmed values.
+     - serious
+     - Four-phase handshake, idle at reset in both domains. Each reset is
+       synchronized into the other domain. Writes during a core reset
+       complete at once, and every release of the core reset reloads the
+       configuration.
+     - ``+test=fabric_reset`` and ``+test=core_reset`` in mid-traffic, after
+       odd and even numbers of writes, with AHB writes during the core reset
+       and in the first cycle after each reset ends (planned).
+   * - R6
+     - No legal chain existed for the fabric-clock flops. The 32 top chains
+       already carried all 64 lane chains, so the fabric flops either went
+       unscanned or mixed domains.
+     - serious
+     - The top has 33 chains. Chain 32 holds only the fabric-domain flops.
+     - The project's chain check (one clock a chain, every flop but the
+       synchronizer first stages on a chain) and the scan shift simulation
+       through every chain (planned).
+   * - R7
+     - A west port accepted a transfer at the reset edge, because a
+       synchronously reset ready flop was still 1 there, so the sender
+       counted a lost beat as delivered. Lanes released after the top
+       returned credits into freshly reset counters, giving 6 credits for a
+       4-beat FIFO.
+     - serious
+     - Readies are forced low from the asynchronous output of the reset
+       synchronizer and rise only after every lane has left reset and
+       returned its initial credits. Credit counters reset to zero, and the
+       internal reset is stretched to the lane reset depth plus two cycles.
+     - ``+test=core_reset`` with the reset asserted at several phases of a
+       cycle and every west valid high: no transfer at or after the first
+       reset edge. A tile to lane 3 in the first cycle after release
+       (planned).
+   * - R8
+     - IR was judged at more SRAM power than the requirement's. Sign-off adds
+       the locked SRAM power to the power in the macro's Liberty, about
+       2.9 mW of clock energy alone for a 64x256, so each counted 6 to
+       7.8 mW instead of 3.
+     - serious
+     - The flow gives both SRAMs a run-time Liberty with the kit's timing and
+       no power tables, so the locked 3.0 and 1.5 mW are the whole SRAM
+       power.
+     - ``signoff run --only power,ir`` on ``fme_lane``, whose instance power
+       report shows 3.000 and 1.500 mW for each SRAM (planned).
+   * - R9
+     - The power run was not named, so sign-off would take the bench's first
+       run. If that was the sustained run, a pass could hide up to 3.6% drop
+       at 1.25 times the virus power.
+     - serious
+     - ``workload = "test=virus"`` in the locked limits of both levels.
+     - Every full sign-off run of both levels (planned).
+   * - R10
+     - Cell ceilings of 54,000 and 28,000 let a netlist reach three times the
+       estimate. Lane skew was bounded by no locked limit. The period of
+       0.925 ns was 0.9 ps short of 1 / 1.08 GHz.
+     - minor
+     - Period set to 0.9259 ns. The ceilings stay, because they bound a
+       netlist and synthesis settings alone move a count by half. The planned
+       size is held by setting ``INTERP_WIDTH`` from the first synthesis. Skew
+       is measured by the project's flat timing script, because sign-off's
+       skew figure counts one level's registers only.
+     - The first synthesis, cell counts against 27,000 and 14,000. The
+       project's skew script on the routed design. Both planned.
+   * - R11
+     - The north channel would carry about 460 wires beside ``u_lane3``
+       (separate source and descriptor buses and three result buses) against
+       437 M4 and M6 tracks.
+     - minor
+     - Source beats and descriptors share one 128-bit feed bus per row.
+     - Global route of ``aloft_fme`` with no overflow in the channels
+       (planned).
+
+The readers also recomputed these parts of the plan and found them sound:
+the lane and top outlines, the SRAM orientations that face every M4 pin to the
+middle of the lane, the 527-cycle schedule at W = 8, one 64-bit source read a
+cycle, two window rows a cycle against one needed every two cycles, the tile
+and result latencies, with every crossing short enough for one cycle of
+repeated M4 and M6 wire at SS, the split of the IR limit between the levels, and the port,
+uncertainty and layer entries of the limits.

@@ -1,0 +1,74 @@
+# Aloft-FME physical flow
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export TMPDIR ?= /tmp
+
+# Yosys maps every flop to DFFHQx4, which has no scan twin. The platform
+# overwrites DONT_USE_CELLS from a design's config, so it is given here.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+orfs = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(ROOT)/build/flow_$(1) \
+       FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+run = $(call orfs,$(1)) run RUN_SCRIPT=flow/$(2).tcl RUN_LOG_NAME_STEM=$(notdir $(2))
+
+LANE_RESULTS = $(ROOT)/build/flow_fme_lane/results/asap7/fme_lane/base
+
+.PHONY: lane lane-synth lane-floorplan lane-place lane-views lane-report lane-check lane-picture
+.PHONY: top top-synth top-floorplan top-place top-report top-check top-picture clean-lane clean-top
+
+# Lane
+lane: lane-check lane-report lane-views
+
+lane-synth:
+	$(call orfs,fme_lane) synth
+
+lane-floorplan:
+	$(call orfs,fme_lane) floorplan
+
+lane-place:
+	$(call orfs,fme_lane) place
+
+lane-views: lane-place
+	$(call run,fme_lane,views) VIEW_CORNER=slow
+	$(call run,fme_lane,views) VIEW_CORNER=fast
+
+lane-report: lane-place
+	$(call run,fme_lane,report_placed)
+
+lane-check: lane-place
+	$(call orfs,fme_lane) vars
+	$(call run,fme_lane,check_floorplan)
+
+lane-picture: lane-place
+	$(call run,fme_lane,picture)
+
+# Top
+top: top-check top-report
+
+top-synth: lane-views
+	$(call orfs,aloft_fme) synth
+
+top-floorplan: top-synth
+	$(call orfs,aloft_fme) floorplan
+
+top-place: top-floorplan
+	$(call orfs,aloft_fme) place
+
+top-report: top-place
+	$(call run,aloft_fme,report_placed)
+
+top-check: top-place
+	$(call orfs,aloft_fme) vars
+	$(call run,aloft_fme,check_floorplan)
+
+top-picture: top-place
+	$(call run,aloft_fme,picture)
+
+clean-lane:
+	rm -rf $(ROOT)/build/flow_fme_lane
+
+clean-top:
+	rm -rf $(ROOT)/build/flow_aloft_fme

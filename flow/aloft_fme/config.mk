@@ -1,0 +1,50 @@
+# aloft_fme flow settings
+
+export DESIGN_NAME = aloft_fme
+export DESIGN_NICKNAME = aloft_fme
+export PLATFORM = asap7
+
+# Sources
+# The lanes come in as hard macros, and the SRAM wrappers belong to them.
+export RTL_DIR ?= rtl
+export VERILOG_FILES = $(RTL_DIR)/aloft_fme.sv \
+                       $(filter-out $(RTL_DIR)/fme_lane.sv $(RTL_DIR)/fme_sram_%.sv,$(wildcard $(RTL_DIR)/fme_*.sv))
+export SDC_FILE = constraints/aloft_fme_func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# Lane views
+LANE_VIEWS = build/flow_fme_lane/results/asap7/fme_lane/views
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/fme_lane.lef
+export ADDITIONAL_LIBS = $(LANE_VIEWS)/fme_lane_slow.lib
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/fme_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/fme_lane_fast.lib
+
+# Synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+# The outline follows from the lane abstract, so outline.tcl sets the die and
+# core areas before the floorplan is made.
+export PRE_FLOORPLAN_TCL = flow/aloft_fme/outline.tcl
+export FOOTPRINT_TCL = flow/aloft_fme/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/aloft_fme/macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export POST_FLOORPLAN_TCL = flow/scan_flops.tcl
+export PDN_TCL = flow/aloft_fme/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

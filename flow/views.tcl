@@ -1,0 +1,42 @@
+# Lane abstract and timing views
+
+# Load one corner only, because with several loaded every view gets the slow
+# clock-to-output, which would hide hold at the top.
+source $::env(SCRIPTS_DIR)/load.tcl
+set view_corner $::env(VIEW_CORNER)
+set ::env(CORNERS) $view_corner
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set view_source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$view_source.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Read the functional constraints without drivers
+# write_timing_model counts the clock port's driving cell into every arc, so
+# set_driving_cell is a no-op while the SDC is read.
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+read_sdc $::env(SDC_FILE)
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
+
+# Estimate the clock tree
+# A placed lane has no tree, and its unbuffered clock net would reach the top
+# as a pin of 1.5 pF with 1.5 ns of insertion. A trial tree, which is never
+# saved, stands in for it until the lane's own tree is built.
+if {$view_source eq "3_place"} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Write the views
+set views [file dirname $::env(RESULTS_DIR)]/views
+file mkdir $views
+write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner -cell_name $::env(DESIGN_NAME) \
+  $views/$::env(DESIGN_NAME)_$view_corner.lib
+if {$view_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+}
+puts "Views: $view_corner written to $views"

@@ -1,0 +1,137 @@
+// MBIST controller
+
+module fme_mbist_controller (
+  input  logic            core_clk,
+  input  logic            reset_n,
+
+  input  logic            start_request,
+  input  logic            algorithm_request,
+  input  logic            init_done,
+  input  logic            top_empty,
+  input  logic [7:0]      lane_idle,
+
+  output logic            bist_start,
+  output logic            bist_algorithm,
+  input  logic [7:0]      bist_done,
+  input  logic [7:0][5:0] bist_fail,
+
+  output logic            hold,
+  output logic            running,
+  output logic            done,
+  output logic            failed,
+  output logic            refused,
+  output logic [47:0]     fail_bits
+);
+
+  // Idle cycles checked with the west readies low, so that a transfer taken
+  // just before the readies fell is seen before the SRAMs are handed over.
+  localparam logic [2:0] CHECK_CYCLES = 3'd5;
+
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_CHECK,
+    STATE_CLEAR,
+    STATE_RUN
+  } state_t;
+
+  state_t           state;
+  logic             pending;
+  logic             pending_algorithm;
+  logic [2:0]       check_count;
+  logic [7:0]       lane_idle_register;
+  logic [7:0]       done_register;
+  logic [7:0][5:0]  fail_register;
+  logic             engine_idle;
+
+  // Register lane status
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      lane_idle_register <= '0;
+      done_register <= '0;
+      engine_idle <= 1'b0;
+    end else begin
+      lane_idle_register <= lane_idle;
+      done_register <= bist_done;
+      engine_idle <= top_empty & (lane_idle_register == 8'hFF);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    fail_register <= bist_fail;
+  end
+
+  // Start request from the configuration transfer
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      pending <= 1'b0;
+      pending_algorithm <= 1'b0;
+    end else if (start_request) begin
+      pending <= 1'b1;
+      pending_algorithm <= algorithm_request;
+    end else if (state == STATE_IDLE && init_done) begin
+      pending <= 1'b0;
+    end
+  end
+
+  // Sequence: check idle, start every lane, wait for every lane
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      state <= STATE_IDLE;
+      check_count <= 3'd0;
+      bist_start <= 1'b0;
+      bist_algorithm <= 1'b0;
+      done <= 1'b0;
+      failed <= 1'b0;
+      refused <= 1'b0;
+      fail_bits <= '0;
+    end else begin
+      bist_start <= 1'b0;
+      case (state)
+        STATE_IDLE: begin
+          if (pending && init_done && !start_request) begin
+            done <= 1'b0;
+            failed <= 1'b0;
+            fail_bits <= '0;
+            refused <= ~engine_idle;
+            check_count <= 3'd0;
+            bist_algorithm <= pending_algorithm;
+            if (engine_idle) begin
+              state <= STATE_CHECK;
+            end
+          end
+        end
+        STATE_CHECK: begin
+          if (!engine_idle) begin
+            refused <= 1'b1;
+            state <= STATE_IDLE;
+          end else if (check_count == CHECK_CYCLES) begin
+            bist_start <= 1'b1;
+            state <= STATE_CLEAR;
+          end else begin
+            check_count <= check_count + 3'd1;
+          end
+        end
+        STATE_CLEAR: begin
+          if (done_register == 8'd0) begin
+            state <= STATE_RUN;
+          end
+        end
+        STATE_RUN: begin
+          if (done_register == 8'hFF) begin
+            done <= 1'b1;
+            failed <= (fail_register != '0);
+            fail_bits <= fail_register;
+            state <= STATE_IDLE;
+          end
+        end
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign hold = pending | (state != STATE_IDLE);
+  assign running = (state != STATE_IDLE);
+
+endmodule

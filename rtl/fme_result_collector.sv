@@ -1,0 +1,151 @@
+// Result collector
+
+module fme_result_collector (
+  input  logic             core_clk,
+  input  logic             reset_n,
+  input  logic             reset_async_n,
+  input  logic             lanes_running,
+  input  logic             scan_en,
+
+  input  logic [7:0]       res_valid,
+  input  logic [7:0][63:0] res_data,
+  output logic [7:0]       res_credit,
+
+  output logic             e_res_valid,
+  input  logic             e_res_ready,
+  output logic [63:0]      e_res_data,
+
+  output logic [31:0]      result_count,
+  output logic             empty
+);
+
+  localparam int LANES = 8;
+  localparam int SLOTS = 2;
+
+  logic [LANES-1:0]       input_valid;
+  logic [LANES-1:0][63:0] input_data;
+  logic [LANES-1:0]       write_select;
+  logic [LANES-1:0]       read_select;
+  logic [LANES-1:0][1:0]  fill;
+  logic [LANES-1:0]       held;
+  logic [LANES-1:0][63:0] head_data;
+  logic [LANES-1:0]       take;
+  logic [2:0]             rotation;
+  logic                   output_valid;
+  logic                   output_free;
+  logic                   output_load;
+  logic                   output_clock;
+  logic [1:0]             initial_credits;
+  logic                   initial_pulse;
+  logic                   result_sent;
+
+  // Per-lane input register and two result slots
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [SLOTS-1:0]       slot_clock;
+    logic [SLOTS-1:0][63:0] slot_data;
+
+    always_ff @(posedge core_clk) begin
+      input_data[lane] <= res_data[lane];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!reset_n) begin
+        input_valid[lane] <= 1'b0;
+        write_select[lane] <= 1'b0;
+        read_select[lane] <= 1'b0;
+        fill[lane] <= 2'd0;
+      end else begin
+        input_valid[lane] <= res_valid[lane];
+        if (input_valid[lane]) begin
+          write_select[lane] <= ~write_select[lane];
+        end
+        if (take[lane]) begin
+          read_select[lane] <= ~read_select[lane];
+        end
+        fill[lane] <= fill[lane] + 2'(input_valid[lane]) - 2'(take[lane]);
+      end
+    end
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      logic [63:0] stored;
+
+      fme_clock_gate u_gate (
+        .clock       (core_clk),
+        .enable      (input_valid[lane] && write_select[lane] == 1'(slot)),
+        .test_enable (scan_en),
+        .gated_clock (slot_clock[slot])
+      );
+
+      always_ff @(posedge slot_clock[slot]) begin
+        stored <= input_data[lane];
+      end
+
+      assign slot_data[slot] = stored;
+    end
+
+    assign held[lane] = (fill[lane] != 2'd0);
+    assign head_data[lane] = slot_data[read_select[lane]];
+    assign take[lane] = output_load && rotation == 3'(lane);
+  end
+
+  // Rotation select in descriptor order
+  assign e_res_valid = output_valid & reset_async_n;
+  assign output_free = ~e_res_valid | e_res_ready;
+  assign output_load = output_free & held[rotation];
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      output_valid <= 1'b0;
+      rotation <= 3'd0;
+    end else begin
+      if (output_free) begin
+        output_valid <= held[rotation];
+      end
+      if (output_load) begin
+        rotation <= rotation + 3'd1;
+      end
+    end
+  end
+
+  fme_clock_gate u_output_gate (
+    .clock       (core_clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clock (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    e_res_data <= head_data[rotation];
+  end
+
+  // Result credits, two to each lane once the lanes leave reset
+  assign initial_pulse = lanes_running & (initial_credits != 2'd2);
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      initial_credits <= 2'd0;
+      res_credit <= '0;
+    end else begin
+      if (initial_pulse) begin
+        initial_credits <= initial_credits + 2'd1;
+      end
+      res_credit <= take | {LANES{initial_pulse}};
+    end
+  end
+
+  // Result counter
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      result_sent <= 1'b0;
+      result_count <= 32'd0;
+    end else begin
+      result_sent <= e_res_valid & e_res_ready;
+      if (result_sent) begin
+        result_count <= result_count + 32'd1;
+      end
+    end
+  end
+
+  assign empty = (input_valid == '0) & (held == '0) & ~output_valid & (initial_credits == 2'd2);
+
+endmodule

@@ -1,0 +1,135 @@
+// Tile distributor and order check
+
+module fme_tile_distributor (
+  input  logic         core_clk,
+  input  logic         reset_n,
+  input  logic         scan_en,
+
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [255:0] in_data,
+  input  logic [2:0]   in_lane,
+  input  logic         in_last,
+  input  logic [7:0]   lane_credit,
+
+  input  logic         expected_valid,
+  input  logic [2:0]   expected_lane,
+  output logic         expected_advance,
+
+  input  logic         tile_accepted,
+  input  logic         tile_stalled,
+
+  output logic [7:0]   tile_valid,
+  output logic         tile_last,
+  output logic [255:0] tile_data,
+
+  output logic [15:0]  order_errors,
+  output logic [31:0]  tile_beats,
+  output logic [31:0]  tile_stalls,
+  output logic         credits_full
+);
+
+  localparam int LANES = 8;
+  localparam int CREDITS = 8;
+
+  logic [7:0]            credit_return;
+  logic [LANES-1:0][3:0] credit;
+  logic [LANES-1:0]      credit_available;
+  logic                  first_beat;
+  logic                  tile_start;
+  logic [2:0]            start_lane;
+  logic                  order_error;
+  logic                  bus_clock;
+
+  // Tile credits
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      credit_return <= '0;
+      credits_full <= 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        credit[lane] <= 4'd0;
+      end
+    end else begin
+      credit_return <= lane_credit;
+      credits_full <= 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        credit[lane] <= credit[lane] + 4'(credit_return[lane]) - 4'(in_ready && in_lane == 3'(lane));
+        if (credit[lane] != 4'(CREDITS)) begin
+          credits_full <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_credit
+    assign credit_available[lane] = (credit[lane] != 4'd0);
+  end
+
+  // Forward a beat when its lane has room
+  assign in_ready = in_valid & credit_available[in_lane];
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      tile_valid <= '0;
+      tile_last <= 1'b0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        tile_valid[lane] <= in_ready && in_lane == 3'(lane);
+      end
+      tile_last <= in_last;
+    end
+  end
+
+  fme_clock_gate u_bus_gate (
+    .clock       (core_clk),
+    .enable      (in_ready),
+    .test_enable (scan_en),
+    .gated_clock (bus_clock)
+  );
+
+  always_ff @(posedge bus_clock) begin
+    tile_data <= in_data;
+  end
+
+  // Order check at the first beat of each tile, one cycle behind the bus so
+  // that a batch closed by the descriptor just before is already ranked.
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      first_beat <= 1'b1;
+      tile_start <= 1'b0;
+      order_error <= 1'b0;
+    end else begin
+      if (in_ready) begin
+        first_beat <= in_last;
+      end
+      tile_start <= in_ready & first_beat;
+      order_error <= tile_start & (~expected_valid | (start_lane != expected_lane));
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    start_lane <= in_lane;
+  end
+
+  assign expected_advance = tile_start;
+
+  // Error and port counters
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      order_errors <= 16'd0;
+      tile_beats <= 32'd0;
+      tile_stalls <= 32'd0;
+    end else begin
+      if (order_error && order_errors != 16'hFFFF) begin
+        order_errors <= order_errors + 16'd1;
+      end
+      if (tile_accepted) begin
+        tile_beats <= tile_beats + 32'd1;
+      end
+      if (tile_stalled) begin
+        tile_stalls <= tile_stalls + 32'd1;
+      end
+    end
+  end
+
+endmodule

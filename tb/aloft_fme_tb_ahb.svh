@@ -1,0 +1,312 @@
+// AHB-Lite master and register checks
+
+  longint fabric_cycle = 0;
+  logic ahb_ready_sample = 1'b1;
+  logic [31:0] ahb_rdata_sample = '0;
+  logic ahb_resp_sample = 1'b0;
+  int result_history [0:63] = '{default: 0};
+  int beat_history [0:63] = '{default: 0};
+  int stall_history [0:63] = '{default: 0};
+
+  always @(posedge fabric_clk) begin
+    fabric_cycle <= fabric_cycle + 1;
+    ahb_ready_sample <= ahb_hreadyout;
+    ahb_rdata_sample <= ahb_hrdata;
+    ahb_resp_sample <= ahb_hresp;
+    result_history[fabric_cycle[5:0]] <= result_count;
+    beat_history[fabric_cycle[5:0]] <= tile_count;
+    stall_history[fabric_cycle[5:0]] <= stall_count;
+  end
+
+  task automatic fabric_step();
+    @(posedge fabric_clk);
+    #(FABRIC_DRIVE);
+  endtask
+
+  // Requests to the master process
+  localparam int AHB_READ = 0;
+  localparam int AHB_WRITE = 1;
+  localparam int AHB_WRITE_READ = 2;
+  localparam int AHB_IGNORED = 3;
+  localparam int AHB_BURST = 4;
+
+  bit ahb_request = 1'b0;
+  int ahb_kind = AHB_READ;
+  bit ahb_now = 1'b0;
+  logic [31:0] ahb_address_request = '0;
+  logic [31:0] ahb_data_request = '0;
+  bit ahb_select_request = 1'b1;
+  logic [1:0] ahb_transfer_request = 2'b10;
+  int ahb_burst_count = 0;
+  logic [31:0] ahb_result = '0;
+  logic [31:0] ahb_burst_data [0:63];
+
+  // Register model after a completed write
+  function automatic void note_write(logic [31:0] address, logic [31:0] data);
+    if (!fabric_rst_n)
+      return;
+    case (address[7:0])
+      REG_LAMBDA: begin
+        lambda_register = data[7:0];
+        lambda_written = 1'b1;
+        lambda_push(data[7:0]);
+      end
+      REG_MBIST_CTRL: mbist_algorithm = data[1];
+      default: ;
+    endcase
+  endfunction
+
+  task automatic ahb_drive_address(logic write, logic [31:0] address);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = 3'b010;
+    ahb_hburst = 3'b000;
+    ahb_hprot = 4'b0011;
+  endtask
+
+  task automatic ahb_drive_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = '0;
+  endtask
+
+  // Wait for the edge that ends the current phase
+  task automatic ahb_phase_end();
+    int waits;
+    waits = 0;
+    fabric_step();
+    while (!ahb_ready_sample && waits < 16) begin
+      waits++;
+      fabric_step();
+    end
+    if (waits > 0)
+      fail($sformatf("AHB access to %08h saw %0d wait states", ahb_address_request, waits));
+    if (ahb_resp_sample)
+      fail($sformatf("AHB access to %08h got an ERROR response", ahb_address_request));
+  endtask
+
+  // Master process
+  initial begin
+    int high;
+    ahb_drive_idle();
+    forever begin
+      wait (ahb_request);
+      if (!ahb_now)
+        fabric_step();
+      high = lambda_high;
+      case (ahb_kind)
+        AHB_READ: begin
+          ahb_drive_address(1'b0, ahb_address_request);
+          ahb_phase_end();
+          ahb_drive_idle();
+          ahb_phase_end();
+          ahb_result = ahb_rdata_sample;
+
+          // Acknowledged configuration narrows the lambda window
+          if (ahb_address_request[7:0] == REG_STATUS && !ahb_result[1] && lambda_written)
+            lambda_low = high;
+        end
+        AHB_WRITE: begin
+          ahb_drive_address(1'b1, ahb_address_request);
+          ahb_phase_end();
+          ahb_drive_idle();
+          ahb_hwdata = ahb_data_request;
+          ahb_phase_end();
+          note_write(ahb_address_request, ahb_data_request);
+        end
+        AHB_WRITE_READ: begin
+          ahb_drive_address(1'b1, ahb_address_request);
+          ahb_phase_end();
+          ahb_hwdata = ahb_data_request;
+          ahb_drive_address(1'b0, ahb_address_request);
+          ahb_phase_end();
+          note_write(ahb_address_request, ahb_data_request);
+          ahb_drive_idle();
+          ahb_phase_end();
+          ahb_result = ahb_rdata_sample;
+        end
+        AHB_IGNORED: begin
+          ahb_hsel = ahb_select_request;
+          ahb_haddr = ahb_address_request;
+          ahb_htrans = ahb_transfer_request;
+          ahb_hwrite = 1'b1;
+          ahb_phase_end();
+          ahb_drive_idle();
+          ahb_hwdata = ahb_data_request;
+          ahb_phase_end();
+        end
+        default: begin
+          for (int i = 0; i <= ahb_burst_count; i++) begin
+            if (i < ahb_burst_count)
+              ahb_drive_address(1'b0, ahb_address_request + 4 * i);
+            else
+              ahb_drive_idle();
+            ahb_phase_end();
+            if (i > 0)
+              ahb_burst_data[i - 1] = ahb_rdata_sample;
+          end
+        end
+      endcase
+      ahb_request = 1'b0;
+    end
+  end
+
+  task automatic ahb_call(int kind, logic [31:0] address, logic [31:0] data, bit now);
+    ahb_kind = kind;
+    ahb_address_request = address;
+    ahb_data_request = data;
+    ahb_now = now;
+    ahb_request = 1'b1;
+    wait (!ahb_request);
+  endtask
+
+  // Accesses from the next fabric cycle on
+  task automatic ahb_write(logic [31:0] address, logic [31:0] data);
+    ahb_call(AHB_WRITE, address, data, 1'b0);
+  endtask
+
+  task automatic ahb_read(logic [31:0] address, output logic [31:0] data);
+    ahb_call(AHB_READ, address, 0, 1'b0);
+    data = ahb_result;
+  endtask
+
+  // Accesses whose address phase starts at once, between fabric edges
+  task automatic ahb_write_now(logic [31:0] address, logic [31:0] data);
+    ahb_call(AHB_WRITE, address, data, 1'b1);
+  endtask
+
+  task automatic ahb_read_now(logic [31:0] address, output logic [31:0] data);
+    ahb_call(AHB_READ, address, 0, 1'b1);
+    data = ahb_result;
+  endtask
+
+  // Write then read of the same address with the phases overlapped
+  task automatic ahb_write_read(logic [31:0] address, logic [31:0] data, output logic [31:0] read_data);
+    ahb_call(AHB_WRITE_READ, address, data, 1'b0);
+    read_data = ahb_result;
+  endtask
+
+  // Reads of consecutive words in consecutive cycles
+  task automatic ahb_read_burst(logic [31:0] first, int count);
+    ahb_burst_count = count;
+    ahb_call(AHB_BURST, first, 0, 1'b0);
+  endtask
+
+  // Write that the slave must not take
+  task automatic ahb_write_ignored(logic [31:0] address, logic [31:0] data, bit select, logic [1:0] transfer);
+    ahb_select_request = select;
+    ahb_transfer_request = transfer;
+    ahb_call(AHB_IGNORED, address, data, 1'b0);
+  endtask
+
+  task automatic expect_register(logic [31:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s: register %02h read %08h, expected %08h under mask %08h", what, address[7:0],
+                     data, value, mask));
+  endtask
+
+  // Read ID until the slave answers after a fabric reset
+  task automatic wait_slave(string what);
+    logic [31:0] data;
+    int reads;
+    reads = 0;
+    do begin
+      ahb_read(REG_ID, data);
+      reads++;
+    end while (data != ID_VALUE && reads < 20);
+    if (data != ID_VALUE)
+      fail($sformatf("%s: ID still reads %08h 20 reads after the fabric reset", what, data));
+    else
+      $display("[%s] %s: slave answers at read %0d after the fabric reset", now(), what, reads);
+  endtask
+
+  // Wait until the core has taken the configuration
+  task automatic wait_config(string what);
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      reads++;
+    end while (status[1] && reads < 200);
+    if (status[1])
+      fail($sformatf("%s: STATUS[1] still high after 200 reads", what));
+  endtask
+
+  task automatic write_lambda(logic [7:0] value);
+    ahb_write(REG_LAMBDA, {24'h0, value});
+    $display("[%s] LAMBDA written %0d after descriptor %0d", now(), value, desc_count);
+  endtask
+
+  // Write LAMBDA and read STATUS in the next cycle: the transfer must show as pending
+  task automatic write_lambda_pending(logic [7:0] value);
+    logic [31:0] status;
+    write_lambda(value);
+    ahb_read_now(REG_STATUS, status);
+    if (!status[1])
+      fail($sformatf("STATUS[1] read 0 in the cycle after a LAMBDA write (STATUS %08h)", status));
+  endtask
+
+  // Counter copies against the bench's own counts
+  // A copy lies between the count COPY_AGE fabric cycles before the read and
+  // the count now. Order errors are counted when a tile reaches the order
+  // check, a few beats behind the port. After a fabric reset a copy may also read 0.
+  task automatic check_counters(string what, bit exact, bit zero_allowed);
+    logic [31:0] value;
+    logic [7:0] address;
+    int oldest;
+    int current;
+    string name;
+    for (int i = 0; i < 4; i++) begin
+      address = REG_ORDER_ERRORS + 4 * i;
+      ahb_read({24'h0, address}, value);
+      case (i)
+        0: begin
+          name = "ORDER_ERRORS";
+          oldest = beat_history[(fabric_cycle - COPY_AGE) & 63] - ORDER_CHECK_DEPTH;
+          oldest = order_before[oldest < 0 ? 0 : oldest];
+          current = order_count;
+          if (value[31:16] != 0)
+            fail($sformatf("%s: ORDER_ERRORS bits 31:16 read %04h", what, value[31:16]));
+          if (oldest > 65535)
+            oldest = 65535;
+          if (current > 65535)
+            current = 65535;
+        end
+        1: begin
+          name = "RESULT_COUNT";
+          oldest = result_history[(fabric_cycle - COPY_AGE) & 63];
+          current = result_count;
+        end
+        2: begin
+          name = "TILE_BEATS";
+          oldest = beat_history[(fabric_cycle - COPY_AGE) & 63];
+          current = tile_count;
+        end
+        default: begin
+          name = "TILE_STALLS";
+          oldest = stall_history[(fabric_cycle - COPY_AGE) & 63];
+          current = stall_count;
+        end
+      endcase
+      if (exact ? value != current
+                : !(zero_allowed && value == 0) && (value < oldest || value > current))
+        fail($sformatf("%s: %s reads %0d, the bench counted %0d %0d fabric cycles before and %0d now", what,
+                       name, value, oldest, COPY_AGE, current));
+    end
+  endtask
+
+  // Reset values of every register
+  task automatic check_reset_values(string what, bit core_in_reset);
+    logic [31:0] masks [0:9];
+    logic [31:0] values [0:9];
+    masks = '{'1, 32'hff, 32'h3f, 32'hffff, '1, '1, '1, 32'h3, '1, 32'hffff};
+    values = '{ID_VALUE, LAMBDA_RESET, {31'h0, core_in_reset}, 0, 0, 0, 0, 0, 0, 0};
+    for (int i = 0; i < 10; i++)
+      expect_register(4 * i, masks[i], values[i], what);
+  endtask

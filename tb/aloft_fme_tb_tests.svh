@@ -1,0 +1,517 @@
+// Test sequences
+
+  // MBIST window of west readies
+  longint ready_high_edges = 0;
+  longint ready_history [0:8191] = '{default: 0};
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && (w_desc_ready || w_src_ready || w_tile_ready))
+      ready_high_edges <= ready_high_edges + 1;
+  end
+
+  always @(posedge fabric_clk)
+    ready_history[fabric_cycle[12:0]] <= ready_high_edges;
+
+  // Power-on with both resets asserted from time 0
+  task automatic power_on(bit release_core);
+    repeat (2) @(posedge core_clk);
+    checks_on = 1'b1;
+    repeat (6) fabric_step();
+    fabric_rst_n = 1'b1;
+    wait_slave("power-on");
+    if (release_core) begin
+      core_rst_n = 1'b1;
+      lambda_core_release();
+      wait_readies("power-on");
+    end
+  endtask
+
+  task automatic wait_descriptors(int count);
+    while (desc_count < count)
+      core_step();
+  endtask
+
+  task automatic wait_result_count(int count);
+    while (result_count < count)
+      core_step();
+  endtask
+
+  // No result may follow the last one
+  task automatic quiet_check(string what, int expected, int cycles = 300);
+    sink_mode = SINK_ALWAYS;
+    repeat (cycles) core_step();
+    if (result_count != expected)
+      fail($sformatf("%s: %0d results, expected %0d", what, result_count, expected));
+    else
+      $display("[%s] %s: all %0d results checked in order", now(), what, expected);
+  endtask
+
+  // Assert the core reset, and the fabric reset with it, in mid-traffic at a phase of the core cycle
+  // with every west valid high
+  task automatic reset_mid_traffic(real phase, bit fabric);
+    longint start;
+    real offset;
+    string kind;
+    start = core_cycle;
+    offset = CORE_DRIVE + 0.02;
+    forever begin
+      @(posedge core_clk);
+      #(offset);
+      if (w_desc_valid && w_src_valid && w_tile_valid)
+        break;
+      if (core_cycle - start > 5000) begin
+        fail("no cycle with every west valid high");
+        break;
+      end
+    end
+    if (phase * core_period > offset) begin
+      #(phase * core_period - offset);
+    end else begin
+      @(posedge core_clk);
+      #(phase * core_period);
+    end
+    if (!(w_desc_valid && w_src_valid && w_tile_valid))
+      fail("a west valid dropped before the reset");
+    core_rst_n = 1'b0;
+    if (fabric) begin
+      fabric_rst_n = 1'b0;
+      lambda_register = LAMBDA_RESET;
+      lambda_written = 1'b0;
+      mbist_algorithm = 1'b0;
+    end
+    if (fabric)
+      kind = "core and fabric";
+    else
+      kind = "core";
+    $display("[%s] %s reset asserted at %0.2f of the core cycle after descriptor %0d, result %0d", now(), kind,
+             phase, desc_count, result_count);
+  endtask
+
+  // Check the first tile after a core reset
+  task automatic check_first_tile(string what);
+    while (tile_count == 0)
+      core_step();
+    if (first_tile_lane != 3)
+      fail($sformatf("%s: first tile went to lane %0d, the case starts with lane 3", what, first_tile_lane));
+    else
+      $display("[%s] %s: first tile to lane 3 taken %0d cycles after descriptor 3", now(), what,
+               first_tile_cycle - desc_cycle[3]);
+  endtask
+
+  // Tests
+
+  task automatic test_sustained();
+    deadline = 30000;
+    load_case("sustained");
+    power_on(1'b1);
+    start_traffic(0, case_blocks, 1'b0);
+    finish_traffic("sustained");
+    quiet_check("sustained", case_blocks);
+    report_mb_cycles();
+  endtask
+
+  task automatic test_virus();
+    deadline = 50000;
+    load_case("virus");
+    power_on(1'b1);
+    start_traffic(0, case_blocks, 1'b0);
+    finish_traffic("virus");
+    $display("[%s] virus: %0d tile beats in %0d cycles from the first tile", now(), tile_count,
+             core_cycle - first_tile_cycle);
+    // Keep the idle tail short, because the whole run is the power workload
+    quiet_check("virus", case_blocks, 20);
+    report_mb_cycles();
+    if (core_cycle >= 50000)
+      fail($sformatf("virus run took %0d core cycles", core_cycle));
+  endtask
+
+  task automatic test_core_reset();
+    real phases [0:4];
+    logic [31:0] data;
+    phases = '{0.03, 0.31, 0.52, 0.77, 0.96};
+    deadline = 60000;
+    load_case("core_reset");
+    power_on(1'b1);
+    start_traffic(0, case_blocks, 1'b0);
+
+    for (int index = 0; index < 5; index++) begin
+      string what;
+      what = $sformatf("core reset %0d", index);
+
+      // Writes in mid-traffic, odd and even counts
+      wait_descriptors(6);
+      case (index)
+        0: begin
+          write_lambda(20);
+          write_lambda(33);
+          write_lambda(47);
+        end
+        1: begin
+          write_lambda(60);
+          write_lambda(75);
+        end
+        2: write_lambda(110);
+        3: begin
+          write_lambda(150);
+          write_lambda(170);
+        end
+        default: ;
+      endcase
+      wait_config(what);
+      wait_result_count(4);
+      reset_mid_traffic(phases[index], index == 4);
+      abort_traffic();
+      $display("[%s] %s: traffic stopped with %0d results checked", now(), what, results_checked);
+
+      // Registers while the core is in reset
+      repeat (6) fabric_step();
+      if (index < 4) begin
+        expect_register(REG_STATUS, 32'h1, 32'h1, {what, ", STATUS[0]"});
+        expect_register(REG_LAMBDA, 32'hff, lambda_register, {what, ", LAMBDA kept"});
+      end
+      if (index == 1) begin
+        write_lambda(90);
+        expect_register(REG_LAMBDA, 32'hff, 90, {what, ", LAMBDA written in reset"});
+      end
+
+      // Traffic from descriptor 0 offered while still in reset
+      start_traffic(0, case_blocks, 1'b0);
+      repeat (2) fabric_step();
+
+      // Release with a register access in the next fabric cycle
+      core_rst_n = 1'b1;
+      lambda_core_release();
+      case (index)
+        0: begin
+          ahb_read_now(REG_LAMBDA, data);
+          if (data[7:0] != 47)
+            fail($sformatf("%s: LAMBDA read %0d in the first cycle after release, expected 47", what, data[7:0]));
+        end
+        1: begin
+          ahb_read_now(REG_LAMBDA, data);
+          if (data[7:0] != 90)
+            fail($sformatf("%s: LAMBDA read %0d in the first cycle after release, expected 90", what, data[7:0]));
+        end
+        2: ahb_write_now(REG_LAMBDA, 130);
+        3: begin
+          ahb_read_now(REG_MBIST_CTRL, data);
+          if (data[1:0] != {mbist_algorithm, 1'b0})
+            fail($sformatf("%s: MBIST_CTRL read %0h in the first cycle after release", what, data[1:0]));
+        end
+        default: ;
+      endcase
+      wait_readies(what);
+      if (index == 2)
+        wait_config(what);
+
+      // Core out of reset while the fabric is still in reset
+      if (index == 4) begin
+        wait_result_count(2);
+        fabric_step();
+        fabric_rst_n = 1'b1;
+        wait_slave(what);
+        ahb_write_now(REG_LAMBDA, 190);
+        wait_config({what, ", after the fabric reset"});
+        expect_register(REG_LAMBDA, 32'hff, 190, what);
+      end
+      check_first_tile(what);
+    end
+
+    finish_traffic("core_reset final traffic");
+    quiet_check("core_reset", case_blocks);
+  endtask
+
+  // Fabric reset alone; the core keeps its lambda
+  // The slave leaves reset a few cycles after fabric_rst_n rises, so the first
+  // access follows the first read that returns ID.
+  task automatic fabric_reset_event(string what, bit write_first, logic [7:0] value);
+    logic [31:0] data;
+    #($urandom_range(2499) * 0.001);
+    fabric_rst_n = 1'b0;
+    lambda_register = LAMBDA_RESET;
+    lambda_written = 1'b0;
+    mbist_algorithm = 1'b0;
+    $display("[%s] %s: fabric reset asserted at descriptor %0d, result %0d", now(), what, desc_count,
+             result_count);
+    repeat (5) fabric_step();
+    fabric_rst_n = 1'b1;
+    wait_slave(what);
+    if (write_first) begin
+      ahb_write_now(REG_LAMBDA, {24'h0, value});
+      expect_register(REG_LAMBDA, 32'hff, value, {what, ", write in the first cycle"});
+    end else begin
+      ahb_read_now(REG_LAMBDA, data);
+      if (data[7:0] != LAMBDA_RESET)
+        fail($sformatf("%s: LAMBDA read %0d in the first cycle after the fabric reset", what, data[7:0]));
+    end
+
+    // Status copies read 0 until the core sends the next one
+    check_counters({what, ", at once"}, 1'b0, 1'b1);
+    expect_register(REG_ID, '1, ID_VALUE, what);
+    expect_register(REG_MBIST_CTRL, 32'h3, 0, what);
+    expect_register(REG_MBIST_FAIL0, '1, 0, what);
+    expect_register(REG_MBIST_FAIL1, 32'hffff, 0, what);
+    expect_register(REG_STATUS, 32'h3c, 0, what);
+    repeat (30) fabric_step();
+    check_counters({what, ", 30 cycles on"}, 1'b0, 1'b0);
+    expect_register(REG_STATUS, 32'h3d, 0, {what, ", 30 cycles on"});
+  endtask
+
+  task automatic test_fabric_reset();
+    deadline = 40000;
+    load_case("fabric_reset");
+    power_on(1'b1);
+    write_lambda(11);
+    write_lambda(50);
+    write_lambda_pending(23);
+    wait_config("initial lambda");
+    start_traffic(0, case_blocks, 1'b0);
+
+    // Three writes before the first reset
+    wait_result_count(2);
+    check_counters("before the fabric reset", 1'b0, 1'b0);
+    fabric_reset_event("fabric reset after three writes", 1'b0, 0);
+
+    // Two writes before the second, a write in the first cycle after it
+    write_lambda(61);
+    write_lambda(97);
+    wait_config("two writes");
+    wait_result_count(6);
+    fabric_reset_event("fabric reset after two writes", 1'b1, 140);
+    wait_config("write after the fabric reset");
+
+    finish_traffic("fabric_reset");
+    quiet_check("fabric_reset", case_blocks);
+    repeat (40) fabric_step();
+    check_counters("fabric_reset end", 1'b1, 1'b0);
+  endtask
+
+  task automatic test_backpressure();
+    deadline = 80000;
+    load_case("backpressure");
+    sink_mode = SINK_STRETCHES;
+    power_on(1'b1);
+    start_traffic(0, case_blocks, 1'b0);
+    finish_traffic("backpressure");
+    quiet_check("backpressure", case_blocks);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [7:0] read_only [0:7];
+    read_only = '{REG_ID, REG_STATUS, REG_ORDER_ERRORS, REG_RESULT_COUNT, REG_TILE_BEATS, REG_TILE_STALLS,
+                  REG_MBIST_FAIL0, REG_MBIST_FAIL1};
+    deadline = 80000;
+    load_case("registers");
+
+    // Reset values with the core held in reset
+    power_on(1'b0);
+    check_reset_values("reset values", 1'b1);
+    ahb_read_burst(32'h28, 54);
+    for (int i = 0; i < 54; i++) begin
+      if (ahb_burst_data[i] != 0)
+        fail($sformatf("unmapped offset %02h reads %08h", 8'h28 + 4 * i, ahb_burst_data[i]));
+    end
+    ahb_read_burst(32'h0, 10);
+    if (ahb_burst_data[0] != ID_VALUE || ahb_burst_data[1][7:0] != LAMBDA_RESET)
+      fail($sformatf("back-to-back reads of ID and LAMBDA gave %08h %08h", ahb_burst_data[0], ahb_burst_data[1]));
+    expect_register(32'hffffff00, '1, ID_VALUE, "ID through upper address bits");
+
+    // Read-only and unmapped writes are ignored
+    for (int i = 0; i < 8; i++)
+      ahb_write({24'h0, read_only[i]}, 32'hffffffff);
+    ahb_write(32'h28, 32'hffffffff);
+    ahb_write(32'hfc, 32'hffffffff);
+    check_reset_values("after writes to read-only registers", 1'b1);
+    expect_register(32'h28, '1, 0, "unmapped after a write");
+    expect_register(32'hfc, '1, 0, "unmapped after a write");
+
+    // Read-write fields
+    ahb_write(REG_LAMBDA, 32'hffffff5a);
+    expect_register(REG_LAMBDA, 32'hff, 32'h5a, "LAMBDA");
+    expect_register(32'h00000104, 32'hff, 32'h5a, "LAMBDA through upper address bits");
+    ahb_write(32'habcd0004, 32'h4);
+    expect_register(REG_LAMBDA, 32'hff, 32'h4, "LAMBDA written through upper address bits");
+    ahb_write_read(REG_LAMBDA, 32'h33, data);
+    if (data[7:0] != 8'h33)
+      fail($sformatf("LAMBDA read in the cycle after its write gave %02h, expected 33", data[7:0]));
+    ahb_write(REG_MBIST_CTRL, 32'h2);
+    expect_register(REG_MBIST_CTRL, 32'h3, 32'h2, "MBIST_CTRL algorithm");
+    ahb_write(REG_MBIST_CTRL, 32'h0);
+    expect_register(REG_MBIST_CTRL, 32'h3, 32'h0, "MBIST_CTRL algorithm");
+    ahb_write_ignored(REG_LAMBDA, 32'h77, 1'b1, 2'b00);
+    ahb_write_ignored(REG_LAMBDA, 32'h77, 1'b0, 2'b10);
+    expect_register(REG_LAMBDA, 32'hff, 32'h33, "LAMBDA after IDLE and unselected writes");
+    ahb_write(REG_LAMBDA, 32'h4);
+
+    // Core out of reset
+    fabric_step();
+    core_rst_n = 1'b1;
+    lambda_core_release();
+    wait_readies("registers");
+    wait_config("after the core reset");
+    repeat (8) fabric_step();
+    expect_register(REG_STATUS, 32'h3f, 32'h0, "STATUS with the core running");
+
+    // Traffic with lambda changes and counter reads
+    gap_permille = 100;
+    sink_mode = SINK_RANDOM;
+    sink_permille = 800;
+    start_traffic(0, case_blocks, 1'b0);
+    wait_descriptors(8);
+    write_lambda_pending(255);
+    wait_config("LAMBDA 255");
+    check_counters("mid-traffic", 1'b0, 1'b0);
+    wait_result_count(2);
+    write_lambda_pending(0);
+    wait_config("LAMBDA 0");
+    wait_result_count(8);
+    write_lambda_pending(37);
+    wait_config("LAMBDA 37");
+    while (traffic_running > 0) begin
+      check_counters("during traffic", 1'b0, 1'b0);
+      repeat (100) fabric_step();
+    end
+    finish_traffic("registers");
+    quiet_check("registers", case_blocks);
+
+    // Counters settle to the exact counts
+    repeat (40) fabric_step();
+    check_counters("registers end", 1'b1, 1'b0);
+    if (order_count != case_order_errors)
+      fail($sformatf("bench counted %0d order errors, the case has %0d", order_count, case_order_errors));
+    $display("[%s] registers: ORDER_ERRORS %0d, TILE_BEATS %0d, TILE_STALLS %0d, RESULT_COUNT %0d", now(),
+             order_count, tile_count, stall_count, result_count);
+  endtask
+
+  // One MBIST run on an idle engine
+  task automatic run_mbist(bit algorithm, string what, bit fault);
+    logic [31:0] status;
+    longint start;
+    longint first_running;
+    longint last_running;
+    bit started;
+    logic [31:0] fail1;
+    fail1 = fault ? 32'h1 << (STUCK_SRAM_INDEX - 32) : 32'h0;
+    ahb_write(REG_MBIST_CTRL, {30'h0, algorithm, 1'b1});
+    start = fabric_cycle;
+    first_running = -1;
+    last_running = -1;
+    started = 1'b0;
+    for (int i = 0; i < 4000; i++) begin
+      ahb_read(REG_STATUS, status);
+      if (status[2]) begin
+        if (first_running < 0)
+          first_running = fabric_cycle;
+        last_running = fabric_cycle;
+      end
+      if (status[2] || !status[3])
+        started = 1'b1;
+      if (started && status[3] && !status[2])
+        break;
+    end
+    if (!(started && status[3]))
+      fail($sformatf("%s: MBIST did not finish (STATUS %08h)", what, status));
+    $display("[%s] %s: done after about %0d fabric cycles, STATUS %02h", now(), what, fabric_cycle - start,
+             status[5:0]);
+    if (status[4] != fault)
+      fail($sformatf("%s: STATUS[4] reads %0b", what, status[4]));
+    if (status[5])
+      fail($sformatf("%s: STATUS[5] set after an accepted start", what));
+
+    // West readies low while it ran
+    if (first_running >= 0 && last_running - COPY_AGE > first_running) begin
+      if (ready_history[(last_running - COPY_AGE) & 8191] != ready_history[first_running & 8191])
+        fail($sformatf("%s: a west ready was high while MBIST ran", what));
+      $display("[%s] %s: west readies low through %0d fabric cycles of the run", now(), what,
+               last_running - COPY_AGE - first_running);
+    end
+    expect_register(REG_MBIST_FAIL0, '1, 0, {what, ", MBIST_FAIL0"});
+    expect_register(REG_MBIST_FAIL1, 32'hffff, fail1, {what, ", MBIST_FAIL1"});
+    expect_register(REG_MBIST_CTRL, 32'h3, {30'h0, algorithm, 1'b0}, {what, ", MBIST_CTRL"});
+    wait_readies({what, ", readies after MBIST"});
+  endtask
+
+  task automatic test_mbist(bit fault);
+    string stuck;
+    logic [31:0] status;
+    bit refused;
+    deadline = 100000;
+    load_case("mbist");
+    if ($value$plusargs("sram_stuck=%s", stuck) != fault) begin
+      $display("BENCH FAIL: +sram_stuck must be given with test mbist_fault only");
+      $finish;
+    end
+    if (fault && stuck != STUCK_SRAM_PATH) begin
+      $display("BENCH FAIL: +sram_stuck=%s, the bench expects %s", stuck, STUCK_SRAM_PATH);
+      $finish;
+    end
+    power_on(1'b1);
+    run_mbist(1'b0, "March C-", fault);
+    run_mbist(1'b1, "solid zeros and ones", fault);
+    if (fault)
+      return;
+
+    // A start while busy is refused
+    start_traffic(0, 16, 1'b0);
+    wait_descriptors(4);
+    ahb_write(REG_MBIST_CTRL, 32'h1);
+    refused = 1'b0;
+    for (int i = 0; i < 40 && !refused; i++) begin
+      ahb_read(REG_STATUS, status);
+      if (status[2])
+        fail("MBIST started while the engine was busy");
+      refused = status[5];
+    end
+    if (!refused)
+      fail("STATUS[5] not set by a start while busy");
+    finish_traffic("traffic through a refused MBIST start");
+    expect_register(REG_STATUS, 32'h24, 32'h20, "STATUS[5] kept until the next start");
+
+    // Start again once idle, then traffic on the tested SRAMs
+    repeat (20) core_step();
+    run_mbist(1'b0, "March C- after traffic", 1'b0);
+    start_traffic(16, case_blocks, 1'b0);
+    finish_traffic("traffic after MBIST");
+    quiet_check("mbist", case_blocks);
+  endtask
+
+  task automatic test_one_ahead();
+    deadline = 80000;
+    load_case("one_ahead");
+    power_on(1'b1);
+    lead_limit = 2;
+    start_traffic(0, case_blocks, 1'b1);
+    finish_traffic("one_ahead");
+    quiet_check("one_ahead", case_blocks);
+  endtask
+
+  task automatic test_short_batch();
+    deadline = 40000;
+    load_case("short_batch");
+    power_on(1'b1);
+    start_traffic(0, case_blocks, 1'b0);
+    finish_traffic("short_batch");
+    quiet_check("short_batch", case_blocks);
+    repeat (40) fabric_step();
+    check_counters("short_batch end", 1'b1, 1'b0);
+  endtask
+
+  task automatic test_random();
+    deadline = 60000;
+    load_case("random");
+    gap_permille = 250;
+    gap_longest = 6;
+    sink_mode = SINK_RANDOM;
+    sink_permille = 600;
+    power_on(1'b1);
+    start_traffic(0, case_blocks, 1'b0);
+    while (traffic_running > 0) begin
+      check_counters("random traffic", 1'b0, 1'b0);
+      repeat (150) fabric_step();
+    end
+    finish_traffic("random");
+    quiet_check("random", case_blocks);
+    repeat (40) fabric_step();
+    check_counters("random end", 1'b1, 1'b0);
+  endtask
