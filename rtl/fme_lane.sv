@@ -32,7 +32,7 @@ module fme_lane (
 
   localparam int INTERP_WIDTH = 8;
 
-  // Tile input and decoder
+  // Buffer and decode tiles
   logic         head_valid;
   logic         head_last;
   logic [255:0] head_data;
@@ -83,7 +83,7 @@ module fme_lane (
     .idle          (decoder_idle)
   );
 
-  // Window banks
+  // Store windows
   logic         window_read_enable;
   logic         window_read_select;
   logic [5:0]   window_read_address;
@@ -120,7 +120,7 @@ module fme_lane (
     .bank_read_data3   (window_bank_data[3])
   );
 
-  // Source buffer
+  // Buffer source blocks
   logic        source_credit;
   logic        source_claim;
   logic        source_ready;
@@ -160,7 +160,7 @@ module fme_lane (
     .bank_read_data1   (source_bank_data[1])
   );
 
-  // Memory BIST
+  // Test the SRAMs
   logic lane_bist_done;
 
   lane_bist u_bist (
@@ -187,7 +187,7 @@ module fme_lane (
     .source_read_data1        (source_bank_data[1])
   );
 
-  // Control
+  // Sequence the lane
   logic              descriptor_credit;
   logic              row_load;
   logic              row_load_down;
@@ -265,7 +265,7 @@ module fme_lane (
     .idle                (control_idle)
   );
 
-  // Interpolator
+  // Interpolate candidates
   logic                      predict_valid;
   logic                      predict_last;
   logic                      predict_integer;
@@ -299,7 +299,7 @@ module fme_lane (
     .integer_samples (integer_samples)
   );
 
-  // SATD of the candidate and of the integer position
+  // Sum transformed differences of the candidate and the integer position
   // The integer position takes one quad of each row segment, the left one
   // in the first half pass and the right one in the second.
   logic        satd_valid;
@@ -338,7 +338,7 @@ module fme_lane (
     .satd            (integer_satd)
   );
 
-  // Cost and result
+  // Cost, select and report
   lane_cost_select u_cost_select (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
@@ -362,16 +362,19 @@ module fme_lane (
     .result_data     (result_data)
   );
 
-  // Outputs held low while in reset
-  assign tile_credit = fifo_credit && core_rst_n;
-  assign feed_src_credit = source_credit && core_rst_n;
-  assign feed_desc_credit = descriptor_credit && core_rst_n;
-  assign res_valid = result_valid && core_rst_n;
+  // Register outputs
+  // The lane's outputs come straight from flops, so no path runs from a pin to a pin. The top
+  // holds its credit counters in reset for longer than the lane, so a credit flop that is still
+  // high in the first cycle of a reset is ignored there.
+  assign tile_credit = fifo_credit;
+  assign feed_src_credit = source_credit;
+  assign feed_desc_credit = descriptor_credit;
+  assign res_valid = result_valid;
   assign res_data = result_data;
-  assign bist_done = lane_bist_done && core_rst_n;
+  assign bist_done = lane_bist_done;
   assign bist_idle = control_idle && source_idle && !head_valid && decoder_idle;
 
-  // Scan chains are stitched after synthesis
+  // Tie off scan outputs, since chains are stitched after synthesis
   assign scan_out = 8'h00;
 
 endmodule
