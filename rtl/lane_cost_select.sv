@@ -26,11 +26,14 @@ module lane_cost_select (
   output logic [63:0]       result_data
 );
 
-  // Signed Exp-Golomb length of a vector difference
-  function automatic logic [4:0] golomb_bits(input logic signed [15:0] v);
-    logic [15:0] code;
-    logic [4:0]  length;
-    code = (v > 0) ? 16'(2 * v) : 16'(1 - 2 * v);
+  // Exp-Golomb code number plus one, 2v for v > 0 and 1 - 2v otherwise
+  function automatic logic [15:0] golomb_code(input logic signed [15:0] v);
+    return (v > 0) ? 16'(2 * v) : 16'(1 - 2 * v);
+  endfunction
+
+  // Code length, twice the position of the leading one plus one
+  function automatic logic [4:0] golomb_bits(input logic [15:0] code);
+    logic [4:0] length;
     length = 5'd1;
     for (int b = 1; b < 16; b++) begin
       if (code[b]) begin
@@ -40,7 +43,7 @@ module lane_cost_select (
     return length;
   endfunction
 
-  // Macroblock fields
+  // Copy the macroblock fields
   logic [11:0]        block_mv_x;
   logic [11:0]        block_mv_y;
   logic signed [15:0] offset_x;
@@ -59,17 +62,25 @@ module lane_cost_select (
     end
   end
 
-  // Vector cost of the candidate, then of the integer position
-  // The code lengths and the product with lambda take one cycle each.
+  // Cost the vector of the candidate, then of the integer position
+  // Vector differences, code numbers, code lengths and the product with
+  // lambda take one cycle each.
   logic              first_pending;
   logic              evaluate_candidate;
   logic              evaluate_integer;
+  logic              vector_candidate;
+  logic              vector_integer;
+  logic              code_candidate;
+  logic              code_integer;
   logic              length_candidate;
   logic              length_integer;
   logic signed [2:0] pending_qx;
   logic signed [2:0] pending_qy;
+  logic signed [15:0] vector_x;
+  logic signed [15:0] vector_y;
+  logic [15:0]       code_x;
+  logic [15:0]       code_y;
   logic [5:0]        length;
-  logic [5:0]        length_register;
   logic [13:0]       candidate_vector_cost;
   logic [13:0]       integer_vector_cost;
 
@@ -77,13 +88,21 @@ module lane_cost_select (
     if (!core_rst_n) begin
       evaluate_candidate <= 1'b0;
       evaluate_integer <= 1'b0;
+      vector_candidate <= 1'b0;
+      vector_integer <= 1'b0;
+      code_candidate <= 1'b0;
+      code_integer <= 1'b0;
       length_candidate <= 1'b0;
       length_integer <= 1'b0;
     end else begin
       evaluate_candidate <= candidate_valid;
       evaluate_integer <= evaluate_candidate && first_pending;
-      length_candidate <= evaluate_candidate;
-      length_integer <= evaluate_integer;
+      vector_candidate <= evaluate_candidate;
+      vector_integer <= evaluate_integer;
+      code_candidate <= vector_candidate;
+      code_integer <= vector_integer;
+      length_candidate <= code_candidate;
+      length_integer <= code_integer;
     end
   end
 
@@ -94,21 +113,44 @@ module lane_cost_select (
     end
   end
 
-  always_comb begin
+  always_ff @(posedge core_clk) begin
     logic signed [2:0] qx;
     logic signed [2:0] qy;
     qx = evaluate_candidate ? pending_qx : 3'sd0;
     qy = evaluate_candidate ? pending_qy : 3'sd0;
-    length = 6'(golomb_bits(offset_x + 16'(qx))) + 6'(golomb_bits(offset_y + 16'(qy)));
+    vector_x <= offset_x + 16'(qx);
+    vector_y <= offset_y + 16'(qy);
+    code_x <= golomb_code(vector_x);
+    code_y <= golomb_code(vector_y);
+    length <= 6'(golomb_bits(code_x)) + 6'(golomb_bits(code_y));
   end
 
   always_ff @(posedge core_clk) begin
-    length_register <= length;
     if (length_candidate) begin
-      candidate_vector_cost <= block_lambda * length_register;
+      candidate_vector_cost <= block_lambda * length;
     end
     if (length_integer) begin
-      integer_vector_cost <= block_lambda * length_register;
+      integer_vector_cost <= block_lambda * length;
+    end
+  end
+
+  // Add SATD and vector costs
+  logic        cost_valid;
+  logic [17:0] candidate_cost;
+  logic [17:0] integer_cost;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      cost_valid <= 1'b0;
+    end else begin
+      cost_valid <= satd_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (satd_valid) begin
+      candidate_cost <= 18'(satd[17:1]) + 18'(candidate_vector_cost);
+      integer_cost <= 18'(integer_satd[17:1]) + 18'(integer_vector_cost);
     end
   end
 
@@ -118,16 +160,12 @@ module lane_cost_select (
   logic              second_pending;
   logic [4:0]        candidate_count;
   logic [17:0]       best_cost;
-  logic [17:0]       candidate_cost;
-  logic [17:0]       integer_cost;
   logic              integer_first;
   logic [17:0]       reference_cost;
   logic signed [2:0] reference_qx;
   logic signed [2:0] reference_qy;
   logic              announce_result;
 
-  assign candidate_cost = 18'(satd[17:1]) + 18'(candidate_vector_cost);
-  assign integer_cost = 18'(integer_satd[17:1]) + 18'(integer_vector_cost);
   assign integer_first = second_pending && !(best_cost < integer_cost);
   assign reference_cost = integer_first ? integer_cost : best_cost;
   assign reference_qx = integer_first ? 3'sd0 : best_qx;
@@ -143,24 +181,24 @@ module lane_cost_select (
     end else begin
       if (candidate_valid && candidate_first) begin
         first_pending <= 1'b1;
-      end else if (satd_valid) begin
+      end else if (cost_valid) begin
         first_pending <= 1'b0;
       end
-      if (satd_valid) begin
+      if (cost_valid) begin
         second_pending <= first_pending;
       end
       if (candidate_valid && candidate_first) begin
         candidate_count <= 5'd0;
-      end else if (satd_valid) begin
+      end else if (cost_valid) begin
         candidate_count <= candidate_count + 5'd1;
       end
-      decision_valid <= satd_valid && (candidate_count == 5'd7);
-      announce_result <= satd_valid && (candidate_count == 5'd15);
+      decision_valid <= cost_valid && (candidate_count == 5'd7);
+      announce_result <= cost_valid && (candidate_count == 5'd15);
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (satd_valid) begin
+    if (cost_valid) begin
       if (first_pending || candidate_cost < reference_cost) begin
         best_cost <= candidate_cost;
         best_qx <= pending_qx;
@@ -173,7 +211,7 @@ module lane_cost_select (
     end
   end
 
-  // Result word
+  // Build the result word
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       result_valid <= 1'b0;

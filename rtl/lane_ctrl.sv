@@ -55,12 +55,24 @@ module lane_ctrl (
   output logic              idle
 );
 
-  localparam logic signed [2:0] HALF_X [8] = '{-3'sd2, 3'sd0, 3'sd2, -3'sd2, 3'sd2, -3'sd2, 3'sd0, 3'sd2};
-  localparam logic signed [2:0] HALF_Y [8] = '{-3'sd2, -3'sd2, -3'sd2, 3'sd0, 3'sd0, 3'sd2, 3'sd2, 3'sd2};
-  localparam logic signed [2:0] STEP_X [8] = '{-3'sd1, 3'sd0, 3'sd1, -3'sd1, 3'sd1, -3'sd1, 3'sd0, 3'sd1};
-  localparam logic signed [2:0] STEP_Y [8] = '{-3'sd1, -3'sd1, -3'sd1, 3'sd0, 3'sd0, 3'sd1, 3'sd1, 3'sd1};
+  // Look up neighbour offsets in candidate order
+  function automatic logic signed [1:0] neighbour_x(input logic [2:0] index);
+    case (index)
+      3'd0, 3'd3, 3'd5: return -2'sd1;
+      3'd1, 3'd6: return 2'sd0;
+      default: return 2'sd1;
+    endcase
+  endfunction
 
-  // Descriptor FIFO
+  function automatic logic signed [1:0] neighbour_y(input logic [2:0] index);
+    case (index)
+      3'd0, 3'd1, 3'd2: return -2'sd1;
+      3'd3, 3'd4: return 2'sd0;
+      default: return 2'sd1;
+    endcase
+  endfunction
+
+  // Store descriptors
   // Entries are numbered by macroblock, so the decoder and the sequencer
   // index the same storage: entry k & 3 belongs to macroblock k of the lane.
   logic [69:0] entry [4];
@@ -80,7 +92,7 @@ module lane_ctrl (
       .gated_clock (entry_clock)
     );
 
-    // Batch end and the reserved bit are not kept
+    // Drop batch end and the reserved bit
     always_ff @(posedge entry_clock) begin
       fields <= {descriptor_data[71:54], descriptor_data[51:0]};
     end
@@ -102,7 +114,7 @@ module lane_ctrl (
     end
   end
 
-  // Credit return, four after reset and one per freed entry
+  // Return credits, four after reset and one per freed entry
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       credits_owed <= 3'd4;
@@ -113,7 +125,7 @@ module lane_ctrl (
     end
   end
 
-  // Window fill requests
+  // Request window fills
   logic [2:0]  fill_index;
   logic [2:0]  filled_count;
   logic [2:0]  refine_index;
@@ -151,7 +163,7 @@ module lane_ctrl (
     end
   end
 
-  // Result credits
+  // Count result credits and blocks in flight
   logic [1:0] result_credits;
   logic [1:0] in_flight;
   logic       block_start;
@@ -166,7 +178,7 @@ module lane_ctrl (
     end
   end
 
-  // Pass sequencer
+  // Sequence the passes
   // Each cycle plans one row segment. The row it needs is read from the
   // window banks in the plan cycle, shifted into the row buffer in the next
   // cycle, and issued to the interpolator in the cycle after that.
@@ -189,9 +201,11 @@ module lane_ctrl (
   logic [4:0]        held_row [2];
   logic              held_valid [2];
 
+  logic              planning;
+  logic signed [2:0] centre_qx;
+  logic signed [2:0] centre_qy;
   logic              last_step;
   logic              block_end;
-  logic              plan_issue;
   logic              plan_right;
   logic [3:0]        plan_row;
   logic signed [2:0] plan_qx;
@@ -202,22 +216,27 @@ module lane_ctrl (
   logic signed [5:0] new_row;
   logic              row_held;
 
-  assign last_step = mode == SEQUENCE_PASS && step == 5'd31;
+  // Plan the first quarter segment in the cycle the decision arrives
+  assign planning = mode == SEQUENCE_PASS || (mode == SEQUENCE_DECIDE && decision_valid);
+  assign centre_qx = (mode == SEQUENCE_DECIDE) ? best_qx : centre_x;
+  assign centre_qy = (mode == SEQUENCE_DECIDE) ? best_qy : centre_y;
+  assign last_step = planning && step == 5'd31;
   assign block_end = last_step && pass == 4'd15;
   assign block_start = (mode == SEQUENCE_IDLE || block_end) && source_ready && result_credits != 2'd0
                        && refine_index != filled_count;
 
-  // Candidate and row of the plan cycle
+  // Derive candidate and row of the plan cycle
   always_comb begin
-    plan_issue = mode == SEQUENCE_PASS;
     plan_right = step[4];
     plan_row = step[4] ? ~step[3:0] : step[3:0];
+    // Half passes step by two around (0, 0), quarter passes by one around
+    // the winner
     if (!pass[3]) begin
-      plan_qx = HALF_X[pass[2:0]];
-      plan_qy = HALF_Y[pass[2:0]];
+      plan_qx = 3'(neighbour_x(pass[2:0])) <<< 1;
+      plan_qy = 3'(neighbour_y(pass[2:0])) <<< 1;
     end else begin
-      plan_qx = centre_x + STEP_X[pass[2:0]];
-      plan_qy = centre_y + STEP_Y[pass[2:0]];
+      plan_qx = centre_qx + 3'(neighbour_x(pass[2:0]));
+      plan_qy = centre_qy + 3'(neighbour_y(pass[2:0]));
     end
     if (mode == SEQUENCE_FILL) begin
       plan_top = 6'(step) - 6'sd4;
@@ -226,13 +245,14 @@ module lane_ctrl (
     end
   end
 
-  // Row buffer moves by one row at most
-  assign shift_up = (mode == SEQUENCE_FILL || mode == SEQUENCE_PASS) && plan_top == buffer_top + 6'sd1;
-  assign shift_down = mode == SEQUENCE_PASS && plan_top == buffer_top - 6'sd1;
+  // Move the row buffer by one row at most
+  assign shift_up = (mode == SEQUENCE_FILL || planning) && plan_top == buffer_top + 6'sd1;
+  assign shift_down = planning && plan_top == buffer_top - 6'sd1;
   assign new_row = shift_up ? plan_top + 6'sd5 : plan_top;
   assign row_held = held_valid[new_row[0]] && held_row[new_row[0]] == new_row[4:0];
 
-  // A bank keeps its last read word, so a pair read serves both of its rows
+  // Read only rows not on a bank output already, because a bank keeps its
+  // last word and a pair read serves both of its rows
   assign window_read_enable = (shift_up || shift_down) && !row_held;
   assign window_read_select = active_window;
   assign window_read_address = {2'b00, new_row[4:1]};
@@ -273,6 +293,7 @@ module lane_ctrl (
           SEQUENCE_DECIDE: begin
             if (decision_valid) begin
               mode <= SEQUENCE_PASS;
+              step <= 5'd1;
             end
           end
           default: begin
@@ -294,7 +315,7 @@ module lane_ctrl (
     end
   end
 
-  // Buffer position and the rows held on the bank outputs
+  // Track the buffer position and the rows held on the bank outputs
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       buffer_top <= 6'sd0;
@@ -324,7 +345,7 @@ module lane_ctrl (
     end
   end
 
-  // Load stage
+  // Shift the row buffer
   logic              load_issue;
   logic              load_right;
   logic [3:0]        load_row;
@@ -341,7 +362,7 @@ module lane_ctrl (
       load_block_end <= 1'b0;
     end else begin
       row_load <= shift_up || shift_down;
-      load_issue <= plan_issue;
+      load_issue <= planning;
       load_block_end <= block_end;
     end
   end
@@ -358,7 +379,7 @@ module lane_ctrl (
     load_integer <= pass[3:1] == 3'd0;
   end
 
-  // Window of the finished block goes back to the decoder
+  // Release the window of the finished block
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       released_count <= 3'd0;
@@ -367,7 +388,7 @@ module lane_ctrl (
     end
   end
 
-  // Issue stage
+  // Issue to the interpolator
   logic [3:0] issue_row;
   logic       issue_block_end;
 
@@ -390,25 +411,38 @@ module lane_ctrl (
     issue_integer <= load_integer;
   end
 
-  // Source read, one cycle behind the issue to meet the prediction
+  // Read the source two cycles behind the issue, to meet the prediction
+  logic       delay_valid;
+  logic       delay_block_end;
+  logic [3:0] delay_row;
+  logic       delay_right;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      delay_valid <= 1'b0;
+      delay_block_end <= 1'b0;
       source_read_enable <= 1'b0;
       source_release <= 1'b0;
     end else begin
-      source_read_enable <= issue_valid;
-      source_release <= issue_block_end;
+      delay_valid <= issue_valid;
+      delay_block_end <= issue_block_end;
+      source_read_enable <= delay_valid;
+      source_release <= delay_block_end;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    source_read_row <= issue_row;
-    source_read_half <= issue_right;
+    delay_row <= issue_row;
+    delay_right <= issue_right;
+    source_read_row <= delay_row;
+    source_read_half <= delay_right;
   end
 
   assign source_claim = block_start;
 
-  // Candidate to the cost unit at the last plan cycle of its pass
+  // Announce each candidate at the last plan cycle of its pass
+  // The cost unit copies the descriptor with the first candidate, which
+  // frees the FIFO entry.
   logic [69:0] active_fields;
 
   assign active_fields = entry[active_entry];

@@ -34,42 +34,26 @@ module lane_interp #(
   localparam int COLUMNS = 22;
   localparam int RIGHT_START = 16 - W;
 
-  // Six-tap sum of integer samples
-  // The taps are folded as outer + 5 (4 centre - inner), which maps to
-  // fewer adders than the three constant products.
+  // Six-tap sums, written as one sum of shifted terms so that each maps to a
+  // carry-save tree and a single carry-propagate adder
   function automatic logic signed [14:0] tap_narrow(input logic [7:0] p0,
                                                     input logic [7:0] p1,
                                                     input logic [7:0] p2,
                                                     input logic [7:0] p3,
                                                     input logic [7:0] p4,
                                                     input logic [7:0] p5);
-    logic [8:0]         outer;
-    logic [8:0]         inner;
-    logic [8:0]         centre;
-    logic signed [14:0] folded;
-    outer = 9'(p0) + 9'(p5);
-    inner = 9'(p1) + 9'(p4);
-    centre = 9'(p2) + 9'(p3);
-    folded = 15'({centre, 2'b00}) - 15'(inner);
-    return 15'(outer) + folded + (folded <<< 2);
+    return 15'(p0) + 15'(p5) - 15'(p1) - 15'(p4) - 15'({p1, 2'b00}) - 15'({p4, 2'b00})
+           + 15'({p2, 4'b0000}) + 15'({p3, 4'b0000}) + 15'({p2, 2'b00}) + 15'({p3, 2'b00});
   endfunction
 
-  // Six-tap sum of unrounded intermediates
   function automatic logic signed [19:0] tap_wide(input logic signed [14:0] p0,
                                                   input logic signed [14:0] p1,
                                                   input logic signed [14:0] p2,
                                                   input logic signed [14:0] p3,
                                                   input logic signed [14:0] p4,
                                                   input logic signed [14:0] p5);
-    logic signed [15:0] outer;
-    logic signed [15:0] inner;
-    logic signed [15:0] centre;
-    logic signed [19:0] folded;
-    outer = 16'(p0) + 16'(p5);
-    inner = 16'(p1) + 16'(p4);
-    centre = 16'(p2) + 16'(p3);
-    folded = (20'(centre) <<< 2) - 20'(inner);
-    return 20'(outer) + folded + (folded <<< 2);
+    return 20'(p0) + 20'(p5) - 20'(p1) - 20'(p4) - (20'(p1) <<< 2) - (20'(p4) <<< 2)
+           + (20'(p2) <<< 4) + (20'(p3) <<< 4) + (20'(p2) <<< 2) + (20'(p3) <<< 2);
   endfunction
 
   // Round, shift and clip to a sample
@@ -97,7 +81,7 @@ module lane_interp #(
     return rounded[7:0];
   endfunction
 
-  // Row buffer of window columns 1 to 22
+  // Align and hold window columns 1 to 22
   logic [7:0]   rows [ROWS][COLUMNS];
   logic [255:0] load_word;
   logic [255:0] load_aligned;
@@ -122,20 +106,22 @@ module lane_interp #(
 
   // Shift rows toward the free end
   always_ff @(posedge row_clock) begin
-    if (row_load_down) begin
-      rows[0] <= load_row;
-      for (int r = 1; r < ROWS; r++) begin
-        rows[r] <= rows[r - 1];
-      end
-    end else begin
-      rows[ROWS - 1] <= load_row;
-      for (int r = 0; r < ROWS - 1; r++) begin
-        rows[r] <= rows[r + 1];
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (row_load_down) begin
+        rows[0][c] <= load_row[c];
+        for (int r = 1; r < ROWS; r++) begin
+          rows[r][c] <= rows[r - 1][c];
+        end
+      end else begin
+        rows[ROWS - 1][c] <= load_row[c];
+        for (int r = 0; r < ROWS - 1; r++) begin
+          rows[r][c] <= rows[r + 1][c];
+        end
       end
     end
   end
 
-  // Patch select
+  // Select the patch
   logic [7:0] patch [ROWS][PATCH];
 
   always_comb begin
@@ -150,7 +136,49 @@ module lane_interp #(
     end
   end
 
-  // Stage 0: vertical and horizontal six-tap filters
+  // Register the patch
+  // The patch select fans out to every filter input, so it gets a stage of
+  // its own ahead of the adders.
+  logic       patch_valid;
+  logic       patch_last;
+  logic       patch_integer;
+  logic       patch_integer_high;
+  logic       patch_lower_row;
+  logic [1:0] patch_fx;
+  logic [1:0] patch_fy;
+  logic [7:0] patch_register [ROWS][PATCH];
+  logic       patch_clock;
+
+  fme_clock_gate u_patch_gate (
+    .clock       (core_clk),
+    .enable      (issue_valid),
+    .test_enable (scan_en),
+    .gated_clock (patch_clock)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      patch_valid <= 1'b0;
+    end else begin
+      patch_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge patch_clock) begin
+    patch_last <= issue_last;
+    patch_integer <= issue_integer;
+    patch_integer_high <= !issue_qx[2];
+    patch_lower_row <= issue_qy[1:0] == 2'd3;
+    patch_fx <= issue_qx[1:0];
+    patch_fy <= issue_qy[1:0];
+    for (int r = 0; r < ROWS; r++) begin
+      for (int k = 0; k < PATCH; k++) begin
+        patch_register[r][k] <= patch[r][k];
+      end
+    end
+  end
+
+  // Filter the columns and one row
   // No position averages b with s, so one horizontal filter row serves both:
   // row Y gives b, and row Y + 1 gives s for vertical quarter 3.
   logic signed [14:0] vertical_sum [PATCH];
@@ -159,9 +187,9 @@ module lane_interp #(
 
   always_comb begin
     for (int k = 0; k < PATCH; k++) begin
-      vertical_sum[k] = tap_narrow(patch[0][k], patch[1][k], patch[2][k],
-                                   patch[3][k], patch[4][k], patch[5][k]);
-      horizontal_row[k] = (issue_qy[1:0] == 2'd3) ? patch[3][k] : patch[2][k];
+      vertical_sum[k] = tap_narrow(patch_register[0][k], patch_register[1][k], patch_register[2][k],
+                                   patch_register[3][k], patch_register[4][k], patch_register[5][k]);
+      horizontal_row[k] = patch_lower_row ? patch_register[3][k] : patch_register[2][k];
     end
     for (int i = 0; i < W; i++) begin
       horizontal_sum[i] = tap_narrow(horizontal_row[i], horizontal_row[i + 1], horizontal_row[i + 2],
@@ -183,7 +211,7 @@ module lane_interp #(
 
   fme_clock_gate u_stage0_gate (
     .clock       (core_clk),
-    .enable      (issue_valid),
+    .enable      (patch_valid),
     .test_enable (scan_en),
     .gated_clock (stage0_clock)
   );
@@ -192,25 +220,29 @@ module lane_interp #(
     if (!core_rst_n) begin
       stage0_valid <= 1'b0;
     end else begin
-      stage0_valid <= issue_valid;
+      stage0_valid <= patch_valid;
     end
   end
 
   always_ff @(posedge stage0_clock) begin
-    stage0_last <= issue_last;
-    stage0_integer <= issue_integer;
-    stage0_integer_high <= !issue_qx[2];
-    stage0_fx <= issue_qx[1:0];
-    stage0_fy <= issue_qy[1:0];
-    stage0_vertical <= vertical_sum;
-    stage0_horizontal <= horizontal_sum;
+    stage0_last <= patch_last;
+    stage0_integer <= patch_integer;
+    stage0_integer_high <= patch_integer_high;
+    stage0_fx <= patch_fx;
+    stage0_fy <= patch_fy;
+    for (int k = 0; k < PATCH; k++) begin
+      stage0_vertical[k] <= vertical_sum[k];
+    end
+    for (int i = 0; i < W; i++) begin
+      stage0_horizontal[i] <= horizontal_sum[i];
+    end
     for (int i = 0; i <= W; i++) begin
-      stage0_top[i] <= patch[2][i + 2];
-      stage0_bottom[i] <= patch[3][i + 2];
+      stage0_top[i] <= patch_register[2][i + 2];
+      stage0_bottom[i] <= patch_register[3][i + 2];
     end
   end
 
-  // Stage 1: centre sums and operand select
+  // Filter the centre and pick operands
   logic signed [19:0] centre_sum [W];
   logic [7:0]         half_column [W + 1];
   logic [7:0]         half_row [W];
@@ -232,7 +264,7 @@ module lane_interp #(
     end
   end
 
-  // Operands of the quarter average (G, H, M integer; b, s, h, m half)
+  // Pick the averaged pair (G, H, M integer; b, s, h, m half)
   always_comb begin
     a_is_centre = 1'b0;
     b_is_centre = 1'b0;
@@ -327,23 +359,25 @@ module lane_interp #(
     end
   end
 
-  // Integer samples, the left quad in the first half pass (-2, -2) and the
-  // right quad in the second (0, -2)
+  // Keep the integer samples, the left quad in the first half pass (-2, -2)
+  // and the right quad in the second (0, -2)
   always_ff @(posedge stage1_clock) begin
     stage1_last <= stage0_last;
     stage1_integer <= stage0_integer;
     stage1_integer_high <= stage0_integer_high;
     stage1_a_is_centre <= a_is_centre;
     stage1_b_is_centre <= b_is_centre;
-    stage1_centre <= centre_sum;
-    stage1_a <= operand_a;
-    stage1_b <= operand_b;
+    for (int i = 0; i < W; i++) begin
+      stage1_centre[i] <= centre_sum[i];
+      stage1_a[i] <= operand_a[i];
+      stage1_b[i] <= operand_b[i];
+    end
     for (int i = 0; i < 4; i++) begin
       stage1_whole[i] <= stage0_integer_high ? stage0_bottom[i + 4] : stage0_bottom[i + 1];
     end
   end
 
-  // Stage 2: centre sample and quarter average
+  // Round the centre and average
   logic [8*W-1:0] average;
 
   always_comb begin

@@ -15,14 +15,12 @@ module lane_satd #(
   output logic [17:0]        satd
 );
 
-  localparam int COLUMNS = WIDTH;
-
   function automatic logic [10:0] magnitude(input logic signed [11:0] value);
     return value < 0 ? 11'(-value) : 11'(value);
   endfunction
 
-  // Residual rows and horizontal transform
-  logic signed [10:0] row_transform [COLUMNS];
+  // Transform residual rows
+  logic signed [10:0] row_transform [WIDTH];
 
   always_comb begin
     for (int q = 0; q < WIDTH / 4; q++) begin
@@ -46,7 +44,7 @@ module lane_satd #(
   logic               row_valid;
   logic               row_last;
   logic [1:0]         row_phase;
-  logic signed [10:0] row_register [COLUMNS];
+  logic signed [10:0] row_register [WIDTH];
   logic               row_clock;
 
   fme_clock_gate u_row_gate (
@@ -70,20 +68,23 @@ module lane_satd #(
 
   always_ff @(posedge row_clock) begin
     row_last <= sample_last;
-    row_register <= row_transform;
+    for (int v = 0; v < WIDTH; v++) begin
+      row_register[v] <= row_transform[v];
+    end
   end
 
-  // Vertical transform of four rows
+  // Combine four rows
   // The last butterfly is not formed: for any x and y, |x + y| + |x - y| is
   // 2 max(|x|, |y|). Each column keeps the magnitudes of the row 0/1 sum and
   // difference, and row 3 replaces them with the maxima against rows 2/3.
-  logic signed [10:0] held_row [COLUMNS];
-  logic [10:0]        sum_peak [COLUMNS];
-  logic [10:0]        difference_peak [COLUMNS];
+  logic signed [10:0] held_row [WIDTH];
+  logic [10:0]        sum_magnitude [WIDTH];
+  logic [10:0]        difference_magnitude [WIDTH];
+  logic               magnitude_valid;
+  logic               magnitude_second;
+  logic               magnitude_last;
   logic               held_clock;
-  logic               peak_clock;
-  logic               peak_valid;
-  logic               peak_last;
+  logic               magnitude_clock;
 
   fme_clock_gate u_held_gate (
     .clock       (core_clk),
@@ -92,28 +93,58 @@ module lane_satd #(
     .gated_clock (held_clock)
   );
 
-  fme_clock_gate u_peak_gate (
+  fme_clock_gate u_magnitude_gate (
     .clock       (core_clk),
     .enable      (row_valid && row_phase[0]),
+    .test_enable (scan_en),
+    .gated_clock (magnitude_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    for (int v = 0; v < WIDTH; v++) begin
+      held_row[v] <= row_register[v];
+    end
+  end
+
+  always_ff @(posedge magnitude_clock) begin
+    for (int v = 0; v < WIDTH; v++) begin
+      sum_magnitude[v] <= magnitude(12'(held_row[v]) + 12'(row_register[v]));
+      difference_magnitude[v] <= magnitude(12'(held_row[v]) - 12'(row_register[v]));
+    end
+    magnitude_second <= row_phase[1];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      magnitude_valid <= 1'b0;
+      magnitude_last <= 1'b0;
+    end else begin
+      magnitude_valid <= row_valid && row_phase[0];
+      magnitude_last <= row_valid && row_phase == 2'd3 && row_last;
+    end
+  end
+
+  // Keep the peaks of rows 0/1 against rows 2/3
+  logic [10:0] sum_peak [WIDTH];
+  logic [10:0] difference_peak [WIDTH];
+  logic        peak_valid;
+  logic        peak_last;
+  logic        peak_clock;
+
+  fme_clock_gate u_peak_gate (
+    .clock       (core_clk),
+    .enable      (magnitude_valid),
     .test_enable (scan_en),
     .gated_clock (peak_clock)
   );
 
-  always_ff @(posedge held_clock) begin
-    held_row <= row_register;
-  end
-
   always_ff @(posedge peak_clock) begin
-    for (int v = 0; v < COLUMNS; v++) begin
-      logic [10:0] sum_magnitude;
-      logic [10:0] difference_magnitude;
-      sum_magnitude = magnitude(12'(held_row[v]) + 12'(row_register[v]));
-      difference_magnitude = magnitude(12'(held_row[v]) - 12'(row_register[v]));
-      if (!row_phase[1] || sum_magnitude > sum_peak[v]) begin
-        sum_peak[v] <= sum_magnitude;
+    for (int v = 0; v < WIDTH; v++) begin
+      if (!magnitude_second || sum_magnitude[v] > sum_peak[v]) begin
+        sum_peak[v] <= sum_magnitude[v];
       end
-      if (!row_phase[1] || difference_magnitude > difference_peak[v]) begin
-        difference_peak[v] <= difference_magnitude;
+      if (!magnitude_second || difference_magnitude[v] > difference_peak[v]) begin
+        difference_peak[v] <= difference_magnitude[v];
       end
     end
   end
@@ -123,22 +154,27 @@ module lane_satd #(
       peak_valid <= 1'b0;
       peak_last <= 1'b0;
     end else begin
-      peak_valid <= row_valid && row_phase == 2'd3;
-      peak_last <= row_valid && row_phase == 2'd3 && row_last;
+      peak_valid <= magnitude_valid && magnitude_second;
+      peak_last <= magnitude_last;
     end
   end
 
-  // Sum of the peaks, read before the next block's row 1 overwrites them
-  logic [13:0] peak_sum;
-  logic [13:0] group_sum;
+  // Sum the peaks in four groups, before the next block's row 1 overwrites
+  // them
+  localparam int GROUP = WIDTH / 4;
+
+  logic [13:0] peak_sum [4];
+  logic [13:0] group_sum [4];
   logic        group_valid;
   logic        group_last;
   logic        group_clock;
 
   always_comb begin
-    peak_sum = 14'd0;
-    for (int v = 0; v < COLUMNS; v++) begin
-      peak_sum = peak_sum + 14'(sum_peak[v]) + 14'(difference_peak[v]);
+    for (int g = 0; g < 4; g++) begin
+      peak_sum[g] = 14'd0;
+      for (int j = 0; j < GROUP; j++) begin
+        peak_sum[g] = peak_sum[g] + 14'(sum_peak[g * GROUP + j]) + 14'(difference_peak[g * GROUP + j]);
+      end
     end
   end
 
@@ -150,7 +186,9 @@ module lane_satd #(
   );
 
   always_ff @(posedge group_clock) begin
-    group_sum <= peak_sum;
+    for (int g = 0; g < 4; g++) begin
+      group_sum[g] <= peak_sum[g];
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -163,11 +201,12 @@ module lane_satd #(
     end
   end
 
-  // Pass total, twice the sum of the peaks
+  // Total the pass, twice the sum of the peaks
   logic [17:0] running;
   logic [17:0] total;
 
-  assign total = running + {3'b000, group_sum, 1'b0};
+  assign total = running + {3'b000, group_sum[0], 1'b0} + {3'b000, group_sum[1], 1'b0}
+                 + {3'b000, group_sum[2], 1'b0} + {3'b000, group_sum[3], 1'b0};
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

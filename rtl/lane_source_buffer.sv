@@ -26,7 +26,7 @@ module lane_source_buffer (
   output logic [63:0]  bank_read_data1
 );
 
-  // Input FIFO
+  // Buffer input beats
   logic [127:0] beat [4];
   logic [1:0]   fifo_write;
   logic [1:0]   fifo_read;
@@ -68,7 +68,7 @@ module lane_source_buffer (
     end
   end
 
-  // Credit return, four after reset and one per beat written
+  // Return credits, four after reset and one per beat written
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       credits_owed <= 3'd4;
@@ -79,7 +79,7 @@ module lane_source_buffer (
     end
   end
 
-  // Block counters
+  // Count blocks
   // Block j is written to bank (j >> 1) & 1, slot j & 1. Up to four blocks
   // are held from the first write of a block to the release of its reads.
   logic [2:0] write_block;
@@ -123,7 +123,8 @@ module lane_source_buffer (
     end
   end
 
-  // Source SRAMs, a write waits while its bank is read
+  // Write and read the SRAMs
+  // A write waits while its bank is read, because the SRAMs are single-port.
   logic [63:0] bank_data [2];
   logic [63:0] head_word;
   logic [6:0]  write_address;
@@ -158,7 +159,7 @@ module lane_source_buffer (
   assign bank_read_data0 = bank_data[0];
   assign bank_read_data1 = bank_data[1];
 
-  // Read data register
+  // Register the read data
   logic read_pending;
   logic read_pending_bank;
   logic read_clock;

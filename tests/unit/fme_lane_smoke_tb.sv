@@ -106,8 +106,17 @@ module fme_lane_smoke_tb;
   int feed_gap = 0;
   int tile_gap = 0;
 
+  int credits_given = 0;
+
   always_ff @(posedge core_clk) begin
+    if (res_credit) begin
+      credits_given <= credits_given + 1;
+    end
     if (res_valid) begin
+      if (received >= credits_given) begin
+        errors++;
+        $display("ERROR result %0d sent without a result credit", received);
+      end
       if (res_data !== results[received]) begin
         errors++;
         $display("ERROR result %0d: %h, expected %h", received, res_data, results[received]);

@@ -142,10 +142,10 @@ module lane_refine_tb;
   int current_case;
   int issue_candidate;
   int issue_row;
-  int track_candidate [3];
-  int track_row [3];
-  logic track_right [3];
-  logic track_valid [3];
+  int track_candidate [4];
+  int track_row [4];
+  logic track_right [4];
+  logic track_valid [4];
   int errors = 0;
   int checked_predictions = 0;
   int checked_satds = 0;
@@ -158,7 +158,7 @@ module lane_refine_tb;
     track_candidate[0] <= issue_candidate;
     track_row[0] <= issue_row;
     track_right[0] <= issue_right;
-    for (int s = 1; s < 3; s++) begin
+    for (int s = 1; s < 4; s++) begin
       track_valid[s] <= track_valid[s - 1];
       track_candidate[s] <= track_candidate[s - 1];
       track_row[s] <= track_row[s - 1];
@@ -167,27 +167,27 @@ module lane_refine_tb;
   end
 
   // The SATD path is checked at a width of 8 only
-  assign source_samples = SAMPLE_BITS'(sources[current_case * 32 + track_row[2] * 2 + int'(track_right[2])]);
+  assign source_samples = SAMPLE_BITS'(sources[current_case * 32 + track_row[3] * 2 + int'(track_right[3])]);
 
   always_ff @(posedge core_clk) begin
-    if (predict_valid !== track_valid[2]) begin
-      $display("ERROR predict_valid %b, expected %b", predict_valid, track_valid[2]);
+    if (predict_valid !== track_valid[3]) begin
+      $display("ERROR predict_valid %b, expected %b", predict_valid, track_valid[3]);
       errors++;
     end
     if (predict_valid && check_predictions) begin
       logic [127:0]   expected_row;
       logic [8*W-1:0] expected;
       int             base;
-      base = (current_case * CANDIDATES + track_candidate[2]) * 32 + track_row[2] * 2;
+      base = (current_case * CANDIDATES + track_candidate[3]) * 32 + track_row[3] * 2;
       expected_row = {predictions[base + 1], predictions[base]};
-      expected = expected_row[(track_right[2] ? 8 * (16 - W) : 0) +: 8 * W];
+      expected = expected_row[(track_right[3] ? 8 * (16 - W) : 0) +: 8 * W];
       checked_predictions++;
       if (predict_samples !== expected) begin
         errors++;
         if (errors < 20) begin
           $display("ERROR case %0d candidate (%0d, %0d) row %0d half %0d: prediction %h, expected %h",
-                   current_case, track_candidate[2] % 7 - 3, track_candidate[2] / 7 - 3,
-                   track_row[2], track_right[2], predict_samples, expected);
+                   current_case, track_candidate[3] % 7 - 3, track_candidate[3] / 7 - 3,
+                   track_row[3], track_right[3], predict_samples, expected);
         end
       end
     end
