@@ -183,9 +183,7 @@ module lane_tile_decoder (
   assign tile_start = preloaded && (!decode_active || (advance && last_code));
   assign last_column = (window_ox > 4'd8) ? 2'd2 : 2'd1;
 
-  // Hold the next tile row back while the assembled rows drain
-  // With the window at grid column 0, the first samples of the next tile row
-  // would land in the assembly buffer before its last row is written out.
+  // Decode state
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       decode_active <= 1'b0;
@@ -203,6 +201,10 @@ module lane_tile_decoder (
         end
         code_index <= code_index + 4'd1;
       end
+      // Hold the next tile row back while the assembled rows drain. With the
+      // window words starting at grid column 0, the next tile row's first
+      // samples would otherwise reach the assembly buffer before its last
+      // row has been written out.
       if (advance && last_code && tile_info.row_end && !window_ox[3]) begin
         gap <= 2'd3;
       end else if (gap != 2'd0) begin
@@ -257,8 +259,13 @@ module lane_tile_decoder (
   logic [3:0]        row_zeros [ROWS];
 
   logic preload;
+  logic start_idle;
+  logic start_after;
 
+  // Start cases split by whether a code is taken in the same cycle
   assign preload = tile_ready && !preloaded;
+  assign start_idle = preloaded && !decode_active;
+  assign start_after = preloaded && last_code;
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic [4:0]        fetch_index;
@@ -299,9 +306,9 @@ module lane_tile_decoder (
     // folded into the same AND-OR instead of muxes behind it. The count
     // thresholds (ready for a code, room for a word) are selected the same
     // way and kept in flops, which keeps the compares off the advance path.
-    assign hold = !tile_start && !advance;
-    assign take_raw = !tile_start && advance && tile_raw;
-    assign take_code = {9{!tile_start && advance && !tile_raw}} & first_one;
+    assign hold = !advance && !start_idle;
+    assign take_raw = advance && tile_raw && !start_after;
+    assign take_code = {9{advance && !tile_raw && !start_after}} & first_one;
 
     always_comb begin
       next_bits = ({BUFFER{tile_start}} & BUFFER'(row_start_word[r] >> start_skip[r]))
@@ -495,7 +502,8 @@ module lane_tile_decoder (
   assign pixel_stored = assemble_valid && !word_pixel[6] && !word_pixel[5];
 
   for (genvar p = 0; p < 32; p++) begin : g_pixel
-    logic pixel_clock;
+    logic        pixel_clock;
+    logic [31:0] column_samples;
 
     fme_clock_gate u_gate (
       .clock       (core_clk),
@@ -503,8 +511,6 @@ module lane_tile_decoder (
       .test_enable (scan_en),
       .gated_clock (pixel_clock)
     );
-
-    logic [31:0] column_samples;
 
     always_ff @(posedge pixel_clock) begin
       column_samples <= {assemble_sample[3], assemble_sample[2], assemble_sample[1], assemble_sample[0]};
@@ -517,7 +523,6 @@ module lane_tile_decoder (
   logic       writeout_trigger;
   logic       writeout_active;
   logic [1:0] writeout_index;
-  logic [2:0] writeout_tile_row;
   logic       writeout_window_last;
   logic [5:0] writeout_window_row;
 
@@ -542,22 +547,27 @@ module lane_tile_decoder (
     end
   end
 
+  // Window row of the grid row, rows outside 0 to 23 are dropped
   always_ff @(posedge core_clk) begin
     if (writeout_trigger) begin
-      writeout_tile_row <= assemble_info.row;
+      writeout_window_row <= {1'b0, assemble_info.row, 2'b00} - {4'b0000, window_oy};
       writeout_window_last <= assemble_info.window_last;
+    end else if (writeout_active) begin
+      writeout_window_row <= writeout_window_row + 6'd1;
     end
   end
 
-  // Window row of the grid row, rows outside 0 to 23 are dropped
-  assign writeout_window_row = {1'b0, writeout_tile_row, writeout_index} - {4'b0000, window_oy};
   assign write_valid = writeout_active && !writeout_window_row[5] && writeout_window_row[4:0] <= 5'd23;
   assign write_row = writeout_window_row[4:0];
   assign write_window = window_select;
 
+  // Row select as an AND-OR, which maps to fewer cells than a mux tree
   always_comb begin
+    write_data = '0;
     for (int p = 0; p < 32; p++) begin
-      write_data[8 * p +: 8] = assembly[p][8 * writeout_index +: 8];
+      for (int r = 0; r < ROWS; r++) begin
+        write_data[8 * p +: 8] = write_data[8 * p +: 8] | ({8{writeout_index == 2'(r)}} & assembly[p][8 * r +: 8]);
+      end
     end
   end
 

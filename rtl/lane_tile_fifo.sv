@@ -60,8 +60,16 @@ module lane_tile_fifo (
   end
 
   assign head_valid = occupancy != 4'd0;
-  assign head_last = entry[read_pointer][256];
-  assign head_data = entry[read_pointer][255:0];
+
+  // Head select as an AND-OR, which maps to fewer cells than a mux tree
+  always_comb begin
+    logic [256:0] head;
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head = head | ({257{read_pointer == 3'(i)}} & entry[i]);
+    end
+    {head_last, head_data} = head;
+  end
 
   // Credit return
   // Reset leaves all eight slots owed to the top. A pop can land while the

@@ -1,28 +1,25 @@
 #!/bin/sh
-# Tile decoder unit test (Icarus)
+# Tile decoder unit test: tile FIFO, decoder and window banks
 set -e
-ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-BUILD=$ROOT/build/unit_front/lane_tile_decoder
-CELLS=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SEED=${SEED:-1}
-mkdir -p "$BUILD"
 
-echo "Generating vectors (seed $SEED)"
-python3 "$ROOT/tests/unit/lane_tile_decoder_vectors.py" --out "$BUILD/vectors" --seed "$SEED"
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$root/build/unit_front/lane_tile_decoder
+rtl=$root/rtl
+seed=${SEED:-1}
+mkdir -p "$out"
+cd "$out"
 
-# The kit's cell model supplies the clock gate
-echo "Compiling"
-iverilog -g2012 -o "$BUILD/tb.vvp" -s lane_tile_decoder_tb \
-  "$ROOT/tests/unit/lane_tile_decoder_tb.sv" \
-  "$ROOT/rtl/lane_tile_fifo.sv" \
-  "$ROOT/rtl/lane_tile_decoder.sv" \
-  "$ROOT/rtl/lane_window_banks.sv" \
-  "$ROOT/rtl/fme_sram_64x256.sv" \
-  "$ROOT/rtl/fme_clock_gate.sv" \
-  "$ROOT/sim/fakeram7_64x256.v" \
-  -l "$CELLS" 2>&1 | grep -v "sorry: ifnone\|sorry: constant selects" || true
+echo "== generating vectors from the reference model (seed $seed)"
+python3 "$root/tests/unit/lane_tile_decoder_vectors.py" --out vectors --seed "$seed"
 
-echo "Running"
-cd "$BUILD"
-vvp -n tb.vvp | tee sim.log
+echo "== building lane_tile_decoder_tb"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --Mdir obj \
+  --top-module lane_tile_decoder_tb -o lane_tile_decoder_tb \
+  "$rtl/lane_tile_fifo.sv" "$rtl/lane_tile_decoder.sv" "$rtl/lane_window_banks.sv" \
+  "$rtl/fme_sram_64x256.sv" "$rtl/fme_clock_gate.sv" \
+  "$root/sim/fakeram7_64x256.v" "$root/sim/ICGx1_ASAP7_75t_R.v" \
+  "$root/tests/unit/lane_tile_decoder_tb.sv" > build.log 2>&1
+
+echo "== running lane_tile_decoder_tb"
+./obj/lane_tile_decoder_tb | tee sim.log | grep -v "^- "
 grep -q "^PASS" sim.log

@@ -119,7 +119,7 @@ module lane_tile_decoder_tb;
     cycle <= cycle + 1;
   end
 
-  // Beat feeder on credits, with idle cycles in odd windows
+  // Beat feeder on credits, with random idle cycles in the second half
   int credits = 0;
   int credit_pulses = 0;
   int sent = 0;
@@ -195,7 +195,8 @@ module lane_tile_decoder_tb;
     end
     errors += pixel_errors;
     $display("window %0d: ox %0d oy %0d, %0d cycles, %0s", index, params[index][3:0],
-             params[index][5:4], finished[index] - started[index], pixel_errors ? "FAIL" : "ok");
+             params[index][5:4], finished[index] - started[index],
+             masks[index] == 0 ? "not checked" : pixel_errors ? "FAIL" : "ok");
   endtask
 
   initial begin
@@ -221,6 +222,7 @@ module lane_tile_decoder_tb;
     #0.1;
     core_rst_n = 1'b1;
     repeat (12) @(posedge core_clk);
+    #0.1;
     if (credit_pulses != 8) begin
       $display("ERROR %0d initial tile credits, expected 8", credit_pulses);
       errors++;
@@ -240,6 +242,11 @@ module lane_tile_decoder_tb;
     repeat (8) @(posedge core_clk);
     if (!decoder_idle || head_valid) begin
       $display("ERROR decoder not idle at the end");
+      errors++;
+    end
+    if (credit_pulses != 8 + total_beats) begin
+      $display("ERROR %0d tile credits for %0d beats, expected %0d", credit_pulses, total_beats,
+               8 + total_beats);
       errors++;
     end
     if (errors == 0) begin
