@@ -75,11 +75,11 @@
       "+test=backpressure",
       "+test=registers",
       "+test=mbist",
-      "+test=mbist_fault +sram_stuck=aloft_fme_tb.dut.u_lane5.u_window_banks.g_bank[2].u_sram.u_ram",
+      "+test=mbist_fault +sram_stuck=aloft_fme_tb.dut.u_lane5.u_window_banks.g_bank[3].u_sram.u_ram +sram_stuck_bit=187",
       "+test=one_ahead",
       "+test=short_batch",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=source_ahead +fabric_ns=40"
     ]
   },
   "spec": "doc/spec.rst",

@@ -9,17 +9,22 @@ module fakeram7_128x64 (
 );
 
   reg [63:0]  mem [0:127];
-  reg         stuck;
+  reg [63:0]  stuck_mask;
+  integer     stuck_bit;
   string      stuck_path;
 
-  // Arm the stuck-at-1 fault on read bit 0 of this instance
+  // Arm the stuck-at-1 fault on one read bit of this instance (bit 0 unless +sram_stuck_bit)
   initial begin
-    stuck = 1'b0;
-    if ($value$plusargs("sram_stuck=%s", stuck_path)) begin
-      stuck = (stuck_path == $sformatf("%m"));
-      if (stuck) begin
-        $display("%m: read bit 0 stuck at 1");
+    stuck_mask = {64{1'b0}};
+    stuck_bit = 0;
+    if ($value$plusargs("sram_stuck=%s", stuck_path) && stuck_path == $sformatf("%m")) begin
+      void'($value$plusargs("sram_stuck_bit=%d", stuck_bit));
+      if (stuck_bit < 0 || stuck_bit > 63) begin
+        $display("%m: +sram_stuck_bit=%0d is outside the word", stuck_bit);
+        $finish;
       end
+      stuck_mask[stuck_bit] = 1'b1;
+      $display("%m: read bit %0d stuck at 1", stuck_bit);
     end
   end
 
@@ -28,7 +33,7 @@ module fakeram7_128x64 (
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end else begin
-        rd_out <= mem[addr_in] | {{63{1'b0}}, stuck};
+        rd_out <= mem[addr_in] | stuck_mask;
       end
     end
   end

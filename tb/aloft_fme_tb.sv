@@ -11,10 +11,6 @@ module aloft_fme_tb;
   localparam int MAX_HISTORY = 64;
   localparam logic [15:0] AFTER_RESULTS = 16'hffff;
 
-  // SRAM for fault injection (lane 5, window bank 2)
-  localparam string STUCK_SRAM_PATH = "aloft_fme_tb.dut.u_lane5.u_window_banks.g_bank[2].u_sram.u_ram";
-  localparam int STUCK_SRAM_INDEX = 6 * 5 + 2;
-
   // Register map
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_LAMBDA = 8'h04;
@@ -38,22 +34,29 @@ module aloft_fme_tb;
   // Drive points after the rising edges
   localparam real CORE_DRIVE = 0.1;
   localparam real FABRIC_DRIVE = 0.2;
-  localparam real FABRIC_PERIOD = 2.5;
   localparam real FABRIC_PHASE = 0.7317;
 
   // Clocks
-  real core_period = 0.9259;
+  // A slow fabric clock (+fabric_ns) shows the configuration reload after a core reset.
+  function automatic real period_plusarg(string name, real nominal);
+    real value;
+    value = nominal;
+    void'($value$plusargs({name, "=%f"}, value));
+    return value;
+  endfunction
+
+  real core_period = period_plusarg("period_ns", 0.9259);
+  real fabric_period = period_plusarg("fabric_ns", 2.5);
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
 
   initial begin
-    void'($value$plusargs("period_ns=%f", core_period));
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
   initial begin
     #(FABRIC_PHASE);
-    forever #(FABRIC_PERIOD / 2.0) fabric_clk = ~fabric_clk;
+    forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
   end
 
   // Ports
@@ -398,19 +401,19 @@ module aloft_fme_tb;
   `include "aloft_fme_tb_tests.svh"
 
   // Test selection
-  string known_tests [0:10];
+  string known_tests [0:11];
   bit test_chosen = 1'b0;
 
   initial begin
     int seed;
     known_tests = '{"sustained", "virus", "core_reset", "fabric_reset", "backpressure", "registers", "mbist",
-                    "mbist_fault", "one_ahead", "short_batch", "random"};
+                    "mbist_fault", "one_ahead", "short_batch", "random", "source_ahead"};
     if (!$value$plusargs("test=%s", test_name))
       test_name = "sustained";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     $display("[%s] test %s, core_clk period %0.4f ns, fabric_clk period %0.1f ns", now(), test_name,
-             core_period, FABRIC_PERIOD);
+             core_period, fabric_period);
     if (!(test_name inside {known_tests})) begin
       $display("BENCH FAIL: unknown test %s", test_name);
       $finish;
@@ -503,6 +506,14 @@ module aloft_fme_tb;
     wait (test_chosen);
     if (test_name == "random") begin
       test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "source_ahead") begin
+      test_source_ahead();
       finish_run();
     end
   end

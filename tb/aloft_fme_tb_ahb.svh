@@ -29,6 +29,7 @@
   localparam int AHB_WRITE_READ = 2;
   localparam int AHB_IGNORED = 3;
   localparam int AHB_BURST = 4;
+  localparam int AHB_SIZED_READ = 5;
 
   bit ahb_request = 1'b0;
   int ahb_kind = AHB_READ;
@@ -37,6 +38,7 @@
   logic [31:0] ahb_data_request = '0;
   bit ahb_select_request = 1'b1;
   logic [1:0] ahb_transfer_request = 2'b10;
+  logic [2:0] ahb_size_request = 3'b010;
   int ahb_burst_count = 0;
   logic [31:0] ahb_result = '0;
   logic [31:0] ahb_burst_data [0:63];
@@ -128,6 +130,14 @@
           ahb_phase_end();
           ahb_result = ahb_rdata_sample;
         end
+        AHB_SIZED_READ: begin
+          ahb_drive_address(1'b0, ahb_address_request);
+          ahb_hsize = ahb_size_request;
+          ahb_phase_end();
+          ahb_drive_idle();
+          ahb_phase_end();
+          ahb_result = ahb_rdata_sample;
+        end
         AHB_IGNORED: begin
           ahb_hsel = ahb_select_request;
           ahb_haddr = ahb_address_request;
@@ -200,6 +210,13 @@
     ahb_select_request = select;
     ahb_transfer_request = transfer;
     ahb_call(AHB_IGNORED, address, data, 1'b0);
+  endtask
+
+  // Read of another size than a word, which must return 0
+  task automatic ahb_read_sized(logic [31:0] address, logic [2:0] size, output logic [31:0] data);
+    ahb_size_request = size;
+    ahb_call(AHB_SIZED_READ, address, 0, 1'b0);
+    data = ahb_result;
   endtask
 
   task automatic expect_register(logic [31:0] address, logic [31:0] mask, logic [31:0] value, string what);

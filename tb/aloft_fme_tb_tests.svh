@@ -317,6 +317,18 @@
       fail($sformatf("back-to-back reads of ID and LAMBDA gave %08h %08h", ahb_burst_data[0], ahb_burst_data[1]));
     expect_register(32'hffffff00, '1, ID_VALUE, "ID through upper address bits");
 
+    // Byte and halfword reads return 0, also right after a word read of the same offset
+    for (int i = 0; i < 4; i++) begin
+      logic [7:0] address;
+      logic [2:0] size;
+      address = i < 2 ? REG_ID : REG_LAMBDA;
+      size = i[0] ? 3'b001 : 3'b000;
+      ahb_read({24'h0, address}, data);
+      ahb_read_sized({24'h0, address}, size, data);
+      if (data != 0)
+        fail($sformatf("read of size %0d at %02h returned %08h", size, address, data));
+    end
+
     // Read-only and unmapped writes are ignored
     for (int i = 0; i < 8; i++)
       ahb_write({24'h0, read_only[i]}, 32'hffffffff);
@@ -384,16 +396,35 @@
              order_count, tile_count, stall_count, result_count);
   endtask
 
-  // One MBIST run on an idle engine
-  task automatic run_mbist(bit algorithm, string what, bit fault);
+  // SRAM number of a RAM instance path, -1 if none
+  function automatic int sram_number(string path);
+    string name;
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int s = 0; s < 6; s++) begin
+        if (s < 4)
+          name = $sformatf("aloft_fme_tb.dut.u_lane%0d.u_window_banks.g_bank[%0d].u_sram.u_ram", lane, s);
+        else
+          name = $sformatf("aloft_fme_tb.dut.u_lane%0d.u_source_buffer.g_bank[%0d].u_sram.u_ram", lane, s - 4);
+        if (path == name)
+          return 6 * lane + s;
+      end
+    end
+    return -1;
+  endfunction
+
+  int stuck_sram = -1;
+
+  // One MBIST run on an idle engine, or on one leaving reset with the start already written
+  task automatic run_mbist(bit algorithm, string what, bit fault, bit written = 1'b0);
     logic [31:0] status;
     longint start;
     longint first_running;
     longint last_running;
     bit started;
-    logic [31:0] fail1;
-    fail1 = fault ? 32'h1 << (STUCK_SRAM_INDEX - 32) : 32'h0;
-    ahb_write(REG_MBIST_CTRL, {30'h0, algorithm, 1'b1});
+    logic [47:0] fail_bits;
+    fail_bits = fault ? 48'h1 << stuck_sram : 48'h0;
+    if (!written)
+      ahb_write(REG_MBIST_CTRL, {30'h0, algorithm, 1'b1});
     start = fabric_cycle;
     first_running = -1;
     last_running = -1;
@@ -426,8 +457,8 @@
       $display("[%s] %s: west readies low through %0d fabric cycles of the run", now(), what,
                last_running - COPY_AGE - first_running);
     end
-    expect_register(REG_MBIST_FAIL0, '1, 0, {what, ", MBIST_FAIL0"});
-    expect_register(REG_MBIST_FAIL1, 32'hffff, fail1, {what, ", MBIST_FAIL1"});
+    expect_register(REG_MBIST_FAIL0, '1, fail_bits[31:0], {what, ", MBIST_FAIL0"});
+    expect_register(REG_MBIST_FAIL1, 32'hffff, {16'h0, fail_bits[47:32]}, {what, ", MBIST_FAIL1"});
     expect_register(REG_MBIST_CTRL, 32'h3, {30'h0, algorithm, 1'b0}, {what, ", MBIST_CTRL"});
     wait_readies({what, ", readies after MBIST"});
   endtask
@@ -442,12 +473,22 @@
       $display("BENCH FAIL: +sram_stuck must be given with test mbist_fault only");
       $finish;
     end
-    if (fault && stuck != STUCK_SRAM_PATH) begin
-      $display("BENCH FAIL: +sram_stuck=%s, the bench expects %s", stuck, STUCK_SRAM_PATH);
-      $finish;
+    if (fault) begin
+      stuck_sram = sram_number(stuck);
+      if (stuck_sram < 0) begin
+        $display("BENCH FAIL: +sram_stuck=%s names no SRAM of the engine", stuck);
+        $finish;
+      end
+      $display("[%s] fault in SRAM %0d", now(), stuck_sram);
     end
-    power_on(1'b1);
-    run_mbist(1'b0, "March C-", fault);
+
+    // A start written while the core is in reset runs after the release
+    power_on(1'b0);
+    ahb_write(REG_MBIST_CTRL, 32'h1);
+    repeat (2) fabric_step();
+    core_rst_n = 1'b1;
+    lambda_core_release();
+    run_mbist(1'b0, "March C- written in reset", fault, 1'b1);
     run_mbist(1'b1, "solid zeros and ones", fault);
     if (fault)
       return;
@@ -514,4 +555,47 @@
     quiet_check("random", case_blocks);
     repeat (40) fabric_step();
     check_counters("random end", 1'b1, 1'b0);
+  endtask
+
+  // Source blocks far ahead of the descriptors, then a core reset over a slow fabric
+  localparam logic [7:0] LAMBDA_AHEAD = 8'd90;
+
+  task automatic test_source_ahead();
+    longint release_cycle;
+    deadline = 40000;
+    load_case("source_ahead");
+    power_on(1'b1);
+
+    // Every lane holds four source blocks before descriptor 0 is offered, and the
+    // first eight descriptors go one result apart, so that the fifth block of each
+    // lane waits at the port while the lane holds four
+    source_head_start = 32;
+    serial_descriptors = 8;
+    start_traffic(0, case_blocks, 1'b0);
+    wait_descriptors(1);
+    $display("[%s] source_ahead: descriptor 0 accepted after %0d source beats", now(), src_count);
+    wait_descriptors(8);
+    $display("[%s] source_ahead: descriptor 7 accepted after %0d source beats", now(), src_count);
+    finish_traffic("sources ahead");
+    quiet_check("sources ahead", case_blocks, 100);
+    source_head_start = 0;
+    serial_descriptors = 0;
+
+    // Reload after a core reset: the first descriptor, offered in reset, must take the programmed lambda
+    write_lambda(LAMBDA_AHEAD);
+    wait_config("LAMBDA before the core reset");
+    core_rst_n = 1'b0;
+    $display("[%s] source_ahead: core reset asserted", now());
+    repeat (3) fabric_step();
+    start_traffic(0, case_blocks, 1'b0);
+    fabric_step();
+    core_rst_n = 1'b1;
+    lambda_core_release();
+    release_cycle = core_cycle;
+    wait_readies("source_ahead");
+    wait_descriptors(1);
+    $display("[%s] source_ahead: descriptor 0 accepted %0d core cycles after release", now(),
+             desc_cycle[0] - release_cycle);
+    finish_traffic("reload");
+    quiet_check("reload", case_blocks, 100);
   endtask

@@ -6,6 +6,8 @@
   int gap_permille = 0;
   int gap_longest = 4;
   int lead_limit = 0;
+  int source_head_start = 0;
+  int serial_descriptors = 0;
 
   // East sink settings
   localparam int SINK_ALWAYS = 0;
@@ -40,6 +42,17 @@
   task automatic drive_descriptors(int first, int last);
     bit go;
     int gap;
+    int head_beats;
+
+    // Source blocks sent before the first descriptor
+    head_beats = 16 * (first + source_head_start < last ? first + source_head_start : last);
+    while (source_head_start > 0 && src_count < head_beats) begin
+      w_desc_valid = 1'b0;
+      core_step();
+      if (traffic_abort)
+        return;
+    end
+
     for (int i = first; i < last; i++) begin
       gap = gap_cycles();
       if (gap > 0) begin
@@ -48,6 +61,15 @@
         if (!go)
           return;
       end
+
+      // Opening descriptors one result apart
+      while (i < serial_descriptors && result_count < i) begin
+        w_desc_valid = 1'b0;
+        core_step();
+        if (traffic_abort)
+          return;
+      end
+
       w_desc_data = desc_mem[i];
       w_desc_valid = 1'b1;
       while (desc_count <= i) begin

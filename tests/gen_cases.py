@@ -276,8 +276,17 @@ def random_traffic():
     return Case("random", blocks, padding_seed=1112)
 
 
+def source_ahead():
+    """The first eight macroblocks are batches of one, so that the bench can
+    send their descriptors one result apart while the sources run ahead."""
+    rng = np.random.default_rng(1313)
+    blocks = [make_block(rng, int(rng.integers(1024))) for _ in range(48)]
+    close_batches(blocks, [1] * 8 + [8] * 5)
+    return Case("source_ahead", blocks, lambdas=[4, 90])
+
+
 BUILDERS = [sustained, virus, core_reset, fabric_reset, backpressure, registers, mbist,
-            one_ahead, short_batch, random_traffic]
+            one_ahead, short_batch, random_traffic, source_ahead]
 
 
 def main():
