@@ -463,10 +463,44 @@
     wait_readies({what, ", readies after MBIST"});
   endtask
 
+  // A start that the engine must refuse
+  // Reading on after STATUS[5] rises covers the age of the status copies, so a
+  // run that starts late is seen as well.
+  task automatic expect_refused(string what);
+    logic [31:0] status;
+    bit started;
+    int first_refused;
+    ahb_write(REG_MBIST_CTRL, 32'h1);
+    started = 1'b0;
+    first_refused = -1;
+    for (int i = 0; i < 40; i++) begin
+      ahb_read(REG_STATUS, status);
+      started |= status[2];
+      if (status[5] && first_refused < 0)
+        first_refused = i;
+    end
+    if (started)
+      fail($sformatf("%s: MBIST started", what));
+    else if (!status[5])
+      fail($sformatf("%s: STATUS[5] not set (STATUS %08h)", what, status));
+    else
+      $display("[%s] %s: refused at read %0d, %0d results out", now(), what, first_refused, result_count);
+  endtask
+
+  // Tile beats of the batches closed within the first descriptors
+  function automatic int tile_beats_before(int descriptors);
+    int count;
+    count = 0;
+    for (int j = 0; j < case_tiles; j++) begin
+      if (tile_need(j) != AFTER_RESULTS && tile_need(j) <= descriptors)
+        count++;
+    end
+    return count;
+  endfunction
+
   task automatic test_mbist(bit fault);
     string stuck;
-    logic [31:0] status;
-    bit refused;
+    longint start_cycle;
     deadline = 100000;
     load_case("mbist");
     if ($value$plusargs("sram_stuck=%s", stuck) != fault) begin
@@ -496,23 +530,38 @@
     // A start while busy is refused
     start_traffic(0, 16, 1'b0);
     wait_descriptors(4);
-    ahb_write(REG_MBIST_CTRL, 32'h1);
-    refused = 1'b0;
-    for (int i = 0; i < 40 && !refused; i++) begin
-      ahb_read(REG_STATUS, status);
-      if (status[2])
-        fail("MBIST started while the engine was busy");
-      refused = status[5];
-    end
-    if (!refused)
-      fail("STATUS[5] not set by a start while busy");
+    expect_refused("start with every lane busy");
     finish_traffic("traffic through a refused MBIST start");
     expect_register(REG_STATUS, 32'h24, 32'h20, "STATUS[5] kept until the next start");
 
-    // Start again once idle, then traffic on the tested SRAMs
+    // Start again once idle
     repeat (20) core_step();
     run_mbist(1'b0, "March C- after traffic", 1'b0);
-    start_traffic(16, case_blocks, 1'b0);
+
+    // Lane 0 alone holds the first beat of source block 16
+    w_src_data = source_mem[16 * 16];
+    w_src_valid = 1'b1;
+    while (src_count <= 16 * 16)
+      core_step();
+    w_src_valid = 1'b0;
+    repeat (20) core_step();
+    expect_refused("start with one source beat in lane 0");
+
+    // Lane 0 alone refines macroblock 16, a batch of one, once its tiles are decoded
+    start_traffic(16, 17, 1'b0);
+    while (tile_count < tile_beats_before(17))
+      core_step();
+    repeat (200) core_step();
+    if (result_count != 16)
+      fail($sformatf("result 16 out before the start while lane 0 refines (%0d results)", result_count));
+    start_cycle = core_cycle;
+    expect_refused("start while lane 0 refines");
+    finish_traffic("macroblock 16 through two refused starts");
+    $display("[%s] result 16 out %0d core cycles after the start was written", now(),
+             result_cycle[16] - start_cycle);
+
+    // Traffic on the tested SRAMs
+    start_traffic(17, case_blocks, 1'b0);
     finish_traffic("traffic after MBIST");
     quiet_check("mbist", case_blocks);
   endtask

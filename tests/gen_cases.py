@@ -229,9 +229,11 @@ def registers():
 
 
 def mbist():
+    """Macroblock 16 is a batch of one, so that the bench can keep lane 0 busy
+    with it alone while a start is refused."""
     rng = np.random.default_rng(707)
     blocks = [make_block(rng, int(rng.integers(1024))) for _ in range(32)]
-    close_batches(blocks, [8, 8, 8, 8])
+    close_batches(blocks, [8, 8, 1, 7, 8])
     return Case("mbist", blocks)
 
 

@@ -139,13 +139,16 @@ module lane_refine_tb;
   );
 
   // Issue tracking through the interpolator latency
+  localparam int LATENCY = 5;
+  localparam int LAST = LATENCY - 1;
+
   int current_case;
   int issue_candidate;
   int issue_row;
-  int track_candidate [4];
-  int track_row [4];
-  logic track_right [4];
-  logic track_valid [4];
+  int track_candidate [LATENCY];
+  int track_row [LATENCY];
+  logic track_right [LATENCY];
+  logic track_valid [LATENCY];
   int errors = 0;
   int checked_predictions = 0;
   int checked_satds = 0;
@@ -158,7 +161,7 @@ module lane_refine_tb;
     track_candidate[0] <= issue_candidate;
     track_row[0] <= issue_row;
     track_right[0] <= issue_right;
-    for (int s = 1; s < 4; s++) begin
+    for (int s = 1; s < LATENCY; s++) begin
       track_valid[s] <= track_valid[s - 1];
       track_candidate[s] <= track_candidate[s - 1];
       track_row[s] <= track_row[s - 1];
@@ -167,27 +170,27 @@ module lane_refine_tb;
   end
 
   // The SATD path is checked at a width of 8 only
-  assign source_samples = SAMPLE_BITS'(sources[current_case * 32 + track_row[3] * 2 + int'(track_right[3])]);
+  assign source_samples = SAMPLE_BITS'(sources[current_case * 32 + track_row[LAST] * 2 + int'(track_right[LAST])]);
 
   always_ff @(posedge core_clk) begin
-    if (predict_valid !== track_valid[3]) begin
-      $display("ERROR predict_valid %b, expected %b", predict_valid, track_valid[3]);
+    if (predict_valid !== track_valid[LAST]) begin
+      $display("ERROR predict_valid %b, expected %b", predict_valid, track_valid[LAST]);
       errors++;
     end
     if (predict_valid && check_predictions) begin
       logic [127:0]   expected_row;
       logic [8*W-1:0] expected;
       int             base;
-      base = (current_case * CANDIDATES + track_candidate[3]) * 32 + track_row[3] * 2;
+      base = (current_case * CANDIDATES + track_candidate[LAST]) * 32 + track_row[LAST] * 2;
       expected_row = {predictions[base + 1], predictions[base]};
-      expected = expected_row[(track_right[3] ? 8 * (16 - W) : 0) +: 8 * W];
+      expected = expected_row[(track_right[LAST] ? 8 * (16 - W) : 0) +: 8 * W];
       checked_predictions++;
       if (predict_samples !== expected) begin
         errors++;
         if (errors < 20) begin
           $display("ERROR case %0d candidate (%0d, %0d) row %0d half %0d: prediction %h, expected %h",
-                   current_case, track_candidate[3] % 7 - 3, track_candidate[3] / 7 - 3,
-                   track_row[3], track_right[3], predict_samples, expected);
+                   current_case, track_candidate[LAST] % 7 - 3, track_candidate[LAST] / 7 - 3,
+                   track_row[LAST], track_right[LAST], predict_samples, expected);
         end
       end
     end
