@@ -15,6 +15,7 @@ set_load 10 [get_ports {e_res_valid e_res_data[*]}]
 set_load 5 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_load 5 [get_ports {scan_out[*]}]
 
+# Budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fabric_clk]
@@ -67,8 +68,9 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[32]}]
 # Asynchronous resets
 # Both resets are asserted at any time and released through synchronizers in
 # each domain, so they have no clocked budget. A bound of one core period keeps
-# the assertion to the synchronizers and the west readies within a cycle.
-set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] 925.9
+# the assertion to the synchronizers and the west readies within a cycle, and
+# in scan test, where the pins drive the internal resets, to every register.
+set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] $core_period
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # Clock domain crossings
@@ -76,10 +78,10 @@ set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 # two-flop synchronizer or at a register that takes a word the handshake holds
 # stable, so it is bounded to one core period, which keeps the bits of a word
 # together, and has no hold check.
-set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk] 925.9
+set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk] $core_period
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # The status words and the acknowledge return the same way from core_clk to
 # fabric_clk and take the same bound.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk] 925.9
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk] $core_period
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

@@ -17,6 +17,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 

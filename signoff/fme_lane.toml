@@ -10,6 +10,14 @@ gds = "build/fme_lane/final.gds"
 name = "func"
 sdc = ["constraints/fme_lane_func.sdc"]
 
+[[mode]]
+name = "mbist"
+sdc = ["constraints/fme_lane_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fme_lane_shift.sdc"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
@@ -17,3 +25,22 @@ model = ["sim/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]
+
+# Lane pin budgets
+# Each lane pin is one register stage from a top-level register across a
+# channel, so half the period is given to each side of the pin.
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4629]
+output_ns = [0.0, 0.4629]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
