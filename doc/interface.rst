@@ -196,9 +196,12 @@ Result
    * - 31:16
      - ``mv_y``
      - refined vertical vector in quarter samples, two's complement
-   * - 53:32
+   * - 49:32
      - ``cost``
      - cost of the refined vector, unsigned
+   * - 53:50
+     - reserved
+     - 0
    * - 63:54
      - ``tag``
      - the descriptor's tag
@@ -234,7 +237,9 @@ D = source - P, where H has the rows (1, 1, 1, 1), (1, 1, -1, -1),
 (1, -1, -1, 1) and (1, -1, 1, -1). The shift is applied to the total, not
 to each block. bits(v) is the length of the signed Exp-Golomb code of v,
 2 floor(log2(k + 1)) + 1 with k = 2v - 1 for v > 0 and k = -2v otherwise.
-A cost always fits in 22 bits.
+A cost always fits in 18 bits: a 4x4 block's sum of absolute Hadamard
+coefficients is at most 16 x 4 x 255 = 16,320, so SATD >> 1 is at most
+130,560, and the vector term is at most 255 x 62 = 15,810.
 
 The candidates are tried in this order, and the one with the lowest cost
 wins. A later candidate wins only with a strictly lower cost.

@@ -14,7 +14,9 @@ orfs = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 run = $(call orfs,$(1)) run RUN_SCRIPT=flow/$(2).tcl RUN_LOG_NAME_STEM=$(notdir $(2))
 
+MODES = func mbist shift
 LANE_RESULTS = $(ROOT)/build/flow_fme_lane/results/asap7/fme_lane/base
+LANE_VIEWS = $(ROOT)/build/flow_fme_lane/results/asap7/fme_lane/views
 
 .PHONY: lane lane-synth lane-floorplan lane-place lane-views lane-report lane-check lane-picture
 .PHONY: top top-synth top-floorplan top-place top-report top-check top-picture clean-lane clean-top
@@ -32,15 +34,19 @@ lane-place:
 	$(call orfs,fme_lane) place
 
 lane-views: lane-place
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LANE_VIEWS)/fme_lane_fast.lib
+
+$(LANE_VIEWS)/fme_lane_fast.lib: $(LANE_RESULTS)/3_place.odb
 	$(call run,fme_lane,views) VIEW_CORNER=slow
+	$(call run,fme_lane,views) VIEW_CORNER=typical
 	$(call run,fme_lane,views) VIEW_CORNER=fast
 
 lane-report: lane-place
 	$(call run,fme_lane,report_placed)
 
 lane-check: lane-place
-	$(call orfs,fme_lane) vars
 	$(call run,fme_lane,check_floorplan)
+	for mode in $(MODES); do $(call run,fme_lane,check_floorplan) CHECK_MODE=$$mode || exit 1; done
 
 lane-picture: lane-place
 	$(call run,fme_lane,picture)
@@ -61,8 +67,8 @@ top-report: top-place
 	$(call run,aloft_fme,report_placed)
 
 top-check: top-place
-	$(call orfs,aloft_fme) vars
 	$(call run,aloft_fme,check_floorplan)
+	for mode in $(MODES); do $(call run,aloft_fme,check_floorplan) CHECK_MODE=$$mode || exit 1; done
 
 top-picture: top-place
 	$(call run,aloft_fme,picture)

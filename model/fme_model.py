@@ -15,7 +15,7 @@ HEADER_BITS = 48
 LENGTH_BITS = 9
 COMPRESSED_LIMIT = 512
 BEAT_BITS = 256
-COST_BITS = 22
+COST_BITS = 18
 SIX_TAP = np.array([1, -5, 20, 20, -5, 1], dtype=np.int64)
 HADAMARD = np.array([[1, 1, 1, 1],
                      [1, 1, -1, -1],

@@ -347,7 +347,7 @@ def test_result_round_trip():
     rng = np.random.default_rng(9)
     for _ in range(500):
         result = {"mv_x_q": int(rng.integers(-8195, 8192)), "mv_y_q": int(rng.integers(-8195, 8192)),
-                  "cost": int(rng.integers(1 << 22)), "tag": int(rng.integers(1024))}
+                  "cost": int(rng.integers(1 << 18)), "tag": int(rng.integers(1024))}
         assert fme.unpack_result(fme.pack_result(**result)) == result
     assert fme.pack_result(-1, 2, 5, 3) == 0xFFFF | 2 << 16 | 5 << 32 | 3 << 54
 

@@ -44,8 +44,11 @@ module fme_result_collector (
     logic [SLOTS-1:0]       slot_clock;
     logic [SLOTS-1:0][63:0] slot_data;
 
+    // Drop the cost's unused top bits
+    // A cost never exceeds 18 bits, so result bits 53:50 are zero by definition and are not
+    // carried through the collector.
     always_ff @(posedge core_clk) begin
-      input_data[lane] <= res_data[lane];
+      input_data[lane] <= {res_data[lane][63:54], 4'b0000, res_data[lane][49:0]};
     end
 
     always_ff @(posedge core_clk) begin

@@ -246,7 +246,7 @@ module aloft_fme_tb;
 
   function automatic string result_text(logic [63:0] word);
     return $sformatf("%016h (mv %0d,%0d cost %0d tag %0d)", word, $signed(word[15:0]),
-                     $signed(word[31:16]), word[53:32], word[63:54]);
+                     $signed(word[31:16]), word[49:32], word[63:54]);
   endfunction
 
   // Core reset release reloads the configuration

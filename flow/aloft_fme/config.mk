@@ -24,11 +24,17 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/fme_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/fme_lane_fast.lib
 
 # Synthesis
+# The SDC gives its period through a variable, which the flow's own parser
+# cannot read, so ABC gets the period here.
+export ABC_CLOCK_PERIOD_IN_PS = 925.9
 export ASAP7_USE_VT = LVT RVT SLVT
-export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The stock adder map and the generic ABC pass inside synth both cost speed
+# at this size.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
 
 # Floorplan
 # The outline follows from the lane abstract, so outline.tcl sets the die and
@@ -44,6 +50,7 @@ export PDN_TCL = flow/aloft_fme/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 10
+export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2

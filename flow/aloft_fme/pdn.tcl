@@ -8,8 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
 # Rails and M5/M6 straps serve the strips and channels. M7 runs over
-# everything, and M8 and M9 carry power only, M9 under the bumps.
-define_pdn_grid -name top -voltage_domains CORE
+# everything, and M8 and M9 carry power only. The M9 straps, under the bumps,
+# are the supply pins.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3

@@ -18,19 +18,26 @@ export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 
 # Corners
-# The SRAMs have a typical view only, so the same file serves both corners.
+# The SRAMs have a typical view only, so the same file serves every corner.
+# The typical corner serves only the lane's views for the top.
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
-# The stock adder map and an ABC pass inside synth both cost speed at this size.
+# The SDC gives its period through a variable, which the flow's own parser
+# cannot read, so ABC gets the period here.
+export ABC_CLOCK_PERIOD_IN_PS = 925.9
 export ASAP7_USE_VT = LVT RVT SLVT
-export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The stock adder map and the generic ABC pass inside synth both cost speed
+# at this size.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
 
 # Floorplan
 export CORE_UTILIZATION = 54
@@ -48,6 +55,7 @@ export PDN_TCL = flow/fme_lane/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 10
+export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -68,13 +68,13 @@ place_macro -macro_name [lindex $sources 0] -location [list $source_west $source
 place_macro -macro_name [lindex $sources 1] -location [list $source_east $source_top] -orientation R0
 
 # Keep-outs
-# Every SRAM gets a halo that the placer and the row cut both honour, and the
-# gap inside each bank column stays free for the read buses.
+# Every SRAM gets a halo as wide as the row cut around it, and the gap inside
+# each bank column stays free of cells for the read buses.
 set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
 foreach name [concat $banks $sources] {
   odb::dbBox_create [$block findInst $name] $halo $halo $halo $halo
 }
-foreach {upper lower} [list [lindex $banks 0] [lindex $banks 1] [lindex $banks 2] [lindex $banks 3]] {
+foreach {upper lower} $banks {
   set upper_box [[$block findInst $upper] getBBox]
   set lower_box [[$block findInst $lower] getBBox]
   set gap [odb::dbBlockage_create $block [$lower_box xMin] [$lower_box yMax] [$upper_box xMax] [$upper_box yMin]]
