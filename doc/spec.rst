@@ -1,8 +1,6 @@
 Aloft-FME specification
 =======================
 
-.. |lane_cell_area| replace:: **to be measured** by the first synthesis of ``fme_lane``
-.. |lane_outline| replace:: **to be measured** from the same synthesis
 
 Aloft-FME refines the integer motion vectors of one encoder pipe to
 quarter-sample precision. Each of the SoC's two pipes has one. Integer motion
@@ -512,23 +510,52 @@ rows a cycle while a pass consumes one row every two cycles, so the reads
 never limit a pass. The source buffer gives one 64-bit word a cycle, exactly
 the eight source pixels that the SATD needs at W = 8.
 
-A width above 8 shortens a pass only if one cycle can cover the end of one
-output row and the start of the next. The row buffer then holds seven rows,
-and the SATD needs W source pixels a cycle, more than one word. In that case
-the lane copies the macroblock's 16 source rows into a source line register
-of 16 x 128 bits in the 32 cycles before its first pass, and every pass reads
-the register. At W = 12 a pass takes 22 cycles, so the macroblock takes at
-most 16 x 22 + 32 + 3 + 12 = 399 cycles. At W = 8 the lane has neither the
-seventh row nor the line register.
+``INTERP_WIDTH`` is 8. A row segment is half a macroblock row, which matches
+one 64-bit source word a cycle. A larger width would need more than one
+source word a cycle, which the single-port source SRAM, holding a
+macroblock in one bank, cannot supply. The width was also chosen for size:
+the lane synthesizes to about 69,000 cells at W = 8, the smallest legal
+width, against the estimate of 27,000, so no width from 8 to 12 comes nearer
+to the estimate and no other width was synthesized.
 
 Cycle-by-cycle schedule
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-**To be filled from the schedule of** ``lane_ctrl``. The table will give, for
-every cycle of a macroblock at W = 8, the window rows read, the row-buffer
-rows loaded, the candidate and row in the interpolator, and the SATD block
-that completes. Its total is checked against ``mb_cycles`` from
-``+test=sustained``.
+The lane controller runs the schedule below. A pass reads the left eight
+columns of rows 0 to 15 top to bottom and then the right eight columns
+bottom to top, so the six-row buffer loads one new row a cycle and is never
+refilled between passes. The buffer holds rows y + 1 to y + 6 of the window
+for candidates with a negative qy and rows y + 2 to y + 7 otherwise. At a
+pass boundary where the sign of qy changes it moves by one row, with no
+stall. The integer candidate's SATD runs on a second, 4-wide path: the left
+four columns of each segment in the first half pass and the right four in
+the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - work
+   * - 0 to 5
+     - fill: window rows 1 to 6 read from the bank pair, one a cycle, each
+       shifted into the row buffer the next cycle
+   * - 6 to 261
+     - half passes 1 to 8, 32 cycles each, with the integer SATD in passes 1
+       and 2
+   * - 262 to 273
+     - decision gap: the last segment of the last half pass through the
+       interpolator, SATD and cost pipelines, then the decision
+   * - 274 to 529
+     - quarter passes 9 to 16 around the winner
+   * - 530
+     - the next macroblock's fill starts; this macroblock's result leaves the
+       lane 13 cycles later, overlapped with that fill
+
+The total is 530 cycles between two results of one lane, 10 below the limit.
+The sustained run of the bench measures it as ``mb_cycles`` from each lane's
+second result onward. A lane's first interval also holds the decoding of its
+first two windows while the tile port is shared by all eight lanes, and is
+not part of the sustained rate.
 
 Tile port
 ~~~~~~~~~
@@ -560,10 +587,11 @@ utilization. Utilization counts cells and macros over the core, as
     width    = sqrt(1.6 x A_lane)
     height   = sqrt(A_lane / 1.6)
 
-A_cells, the standard-cell area of the synthesized lane, is |lane_cell_area|,
-and the outline that it gives is |lane_outline|. Until then the outline is
-181 x 113 µm (20,453 µm²), which assumes about 4,100 µm² of cells, 27,000 cells at an
-average of 0.15 µm². The SRAMs alone take 34% of it.
+The plan assumed 27,000 cells and an outline of 181 x 113 µm. The first
+synthesis gave 65,749 cells with 8,448 µm² of standard cells, so the core is
+(8,448 + 6,947) / 0.54 = 28,510 µm², 213.5 x 133.1 µm, and the die with its
+1 µm margin is 215.5 x 135.4 µm. The floorplan script derives the outline
+from the synthesized area at every run.
 
 Window banks 0 and 1 stand in a column at the west end, mirrored (MY) so that
 their pins face east. Banks 2 and 3 stand in a column at the east end in R0,
@@ -578,50 +606,40 @@ and result pins.
 Top
 ~~~
 
-The top is a rectangle of 805 x 280 µm (2.9:1). The lanes stand in two rows of
-four, with the north row in R0 and the south row mirrored (MX). Every lane's
-tile pins then face the centre channel, and its other pins face the die edge.
+The top is a rectangle, long east-west. The lanes stand in two rows of four,
+with the north row in R0 and the south row mirrored (MX). Every lane's tile
+pins then face the centre channel, and its other pins face the die edge. The
+outline script takes the lane size from the lane's LEF, so the top follows
+the lane. With the lane at 215.5 x 135.4 µm:
 
 ::
 
-    width  = 4 x 181 (lanes) + 3 x 12 (channels) + 25 (west strip) + 20 (east strip) = 805 µm
-    height = 2 x 113 (lanes) + 12 (centre channel) + 12 (north channel) + 30 (south strip) = 280 µm
+    width  = 4 x 215.5 (lanes) + 3 x 11.9 (channels) + 25 (west strip) + 20 (east strip) = 942.7 µm
+    height = 2 x 135.4 (lanes) + 11.9 (centre channel) + 11.9 (north channel) + 30 (south strip) = 324.7 µm
+
+That is 2.9:1. The plan's 805 x 280 µm assumed a lane of 181 x 113 µm.
+Channels are 11.9 µm rather than 12 µm so that they stay within the limit
+after the lanes are snapped to the placement grid.
 
 .. list-table::
    :header-rows: 1
 
    * - region
-     - x (µm)
-     - y (µm)
      - holds
-   * - west strip
-     - 0 to 25
-     - 0 to 280
+   * - west strip, 25 µm wide, full height
      - input registers, descriptor queue, distributor, source router
-   * - east strip
-     - 785 to 805
-     - 0 to 280
+   * - east strip, 20 µm wide, full height
      - collector and output registers
-   * - south strip
-     - 25 to 785
-     - 0 to 30
+   * - south strip, 30 µm tall, between the east and west strips
      - AHB slave, registers, MBIST controller, test control, feed and result
        buses of the south row
-   * - ``u_lane4`` to ``u_lane7`` (MX)
-     - 25 + 193 k to 206 + 193 k
-     - 30 to 143
-     - south row, k = 0 to 3 west to east
-   * - centre channel
-     - 25 to 785
-     - 143 to 155
+   * - ``u_lane4`` to ``u_lane7`` (MX), above the south strip
+     - south row, west to east
+   * - centre channel, 11.9 µm
      - tile bus, ``core_clk`` trunk
-   * - ``u_lane0`` to ``u_lane3`` (R0)
-     - 25 + 193 k to 206 + 193 k
-     - 155 to 268
-     - north row, k = 0 to 3 west to east
-   * - north channel
-     - 25 to 785
-     - 268 to 280
+   * - ``u_lane0`` to ``u_lane3`` (R0), above the centre channel
+     - north row, west to east
+   * - north channel, 11.9 µm
      - feed and result buses of the north row
 
 Every gap between lanes, the centre channel included, and the north channel

@@ -10,7 +10,14 @@ set hidden {}
 foreach layer {M1 M2 M3 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-# Keep about 0.1 um to a pixel, so that the cells are still drawn
+# Keep about 0.1 um to a pixel, so that the cells are still drawn, unless a
+# width is asked for
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -width [expr {min(8000, int($width * 10))}] {*}$hidden $pictures/$::env(DESIGN_NAME)_placed.png
-puts "Picture: $pictures/$::env(DESIGN_NAME)_placed.png"
+set pixels [expr {min(8000, int($width * 10))}]
+set name $::env(DESIGN_NAME)_placed
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set pixels $::env(PICTURE_WIDTH)
+  set name ${name}_$pixels
+}
+save_image -width $pixels {*}$hidden $pictures/$name.png
+puts "Picture: $pictures/$name.png"

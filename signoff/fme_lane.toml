@@ -2,9 +2,9 @@ include = "signoff/fme_lane.limits.toml"
 design = "designs/fme_lane.json"
 
 [files]
-synth = "build/fme_lane/synth.v"
-odb = "build/fme_lane/final.odb"
-gds = "build/fme_lane/final.gds"
+synth = "build/flow_fme_lane/results/asap7/fme_lane/base/1_2_yosys.v"
+odb = "build/flow_fme_lane/results/asap7/fme_lane/base/6_final.odb"
+gds = "build/flow_fme_lane/results/asap7/fme_lane/base/6_final.gds"
 
 [[mode]]
 name = "func"

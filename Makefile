@@ -1,0 +1,105 @@
+# Aloft-FME build and checks
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+SIGNOFF_CORES ?= 6
+NUM_CORES ?= 8
+FLOW = $(MAKE) --no-print-directory -f flow/Makefile NUM_CORES=$(NUM_CORES)
+
+LANE_BASE = build/flow_fme_lane/results/asap7/fme_lane/base
+TOP_BASE = build/flow_aloft_fme/results/asap7/aloft_fme/base
+LANE_VIEWS = build/flow_fme_lane/results/asap7/fme_lane/views
+
+.PHONY: ci test function function-lane function-top own latency fourstate
+.PHONY: lane-place lane-check lane-early lane-views top-synth top-early top-place top-check
+.PHONY: lane-stamps top-stamps handoff signoff clean
+
+# Continuous integration
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target function own flow-ci
+
+flow-ci: lane-check lane-early top-early
+
+test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# Function checks by signoff
+function: function-lane function-top
+
+function-lane: test
+	signoff run signoff/fme_lane.toml --only lock,design,bench,mutants \
+	  --out build/signoff/function_fme_lane -j $(SIGNOFF_CORES)
+
+function-top: test
+	signoff run signoff/aloft_fme.toml --only lock,design,bench,mutants \
+	  --out build/signoff/function_aloft_fme -j $(SIGNOFF_CORES)
+
+# Own checks
+own: latency fourstate
+
+latency:
+	tests/latency/run.sh
+
+fourstate:
+	tests/fourstate/run.sh
+
+# Content fingerprints of each stage's inputs
+LANE_RTL = rtl/fme_lane.sv $(wildcard rtl/lane_*.sv) rtl/fme_sram_64x256.sv \
+           rtl/fme_sram_128x64.sv rtl/fme_clock_gate.sv
+TOP_RTL = rtl/aloft_fme.sv $(filter-out rtl/fme_lane.sv rtl/fme_sram_%.sv,$(wildcard rtl/fme_*.sv))
+STAGE = python3 flow/stage_inputs.py
+
+lane-stamps:
+	$(STAGE) $(LANE_BASE)/../stamps/synth.sha \
+	  --inputs $(LANE_RTL) flow/fme_lane/config.mk $(wildcard constraints/fme_lane*.sdc) \
+	  --results $(addprefix $(LANE_BASE)/,1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc)
+	$(STAGE) $(LANE_BASE)/../stamps/floorplan.sha \
+	  --inputs flow/fme_lane/pins.tcl flow/fme_lane/macros.tcl flow/fme_lane/pdn.tcl flow/scan_flops.tcl flow/edge_pins.tcl \
+	  --results $(addprefix $(LANE_BASE)/,2_1_floorplan.odb 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc)
+	$(STAGE) $(LANE_BASE)/../stamps/place.sha \
+	  --inputs flow/supplies.tcl \
+	  --results $(addprefix $(LANE_BASE)/,3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc)
+
+top-stamps:
+	$(STAGE) $(TOP_BASE)/../stamps/synth.sha \
+	  --inputs $(TOP_RTL) flow/aloft_fme/config.mk $(wildcard constraints/aloft_fme*.sdc) \
+	    $(LANE_VIEWS)/fme_lane.lef $(LANE_VIEWS)/fme_lane_slow.lib $(LANE_VIEWS)/fme_lane_fast.lib \
+	  --results $(addprefix $(TOP_BASE)/,1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc)
+	$(STAGE) $(TOP_BASE)/../stamps/floorplan.sha \
+	  --inputs $(wildcard flow/aloft_fme/*.tcl) flow/scan_flops.tcl flow/edge_pins.tcl \
+	  --results $(addprefix $(TOP_BASE)/,2_1_floorplan.odb 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc)
+	$(STAGE) $(TOP_BASE)/../stamps/place.sha \
+	  --inputs flow/supplies.tcl \
+	  --results $(addprefix $(TOP_BASE)/,3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc)
+
+# Lane through placement
+lane-place: lane-stamps
+	$(FLOW) lane-place
+
+lane-check: lane-place
+	$(FLOW) lane-check
+
+lane-early: lane-place
+	signoff run signoff/fme_lane.toml --early $(LANE_BASE)/3_place.odb \
+	  --out build/signoff/early_fme_lane -j $(SIGNOFF_CORES)
+
+lane-views: lane-place
+	$(FLOW) lane-views
+
+# Top through placement
+top-synth: lane-views top-stamps
+	$(FLOW) top-synth
+
+top-early: top-synth
+	signoff run signoff/aloft_fme.toml --early $(TOP_BASE)/1_2_yosys.v \
+	  --out build/signoff/early_aloft_fme -j $(SIGNOFF_CORES)
+
+top-place: top-synth
+	$(FLOW) top-place
+
+top-check: top-place
+	$(FLOW) top-check
+
+clean:
+	rm -rf build/flow_fme_lane build/flow_aloft_fme build/signoff

@@ -1,0 +1,55 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at SS (0.63 V,
+100 C) with 5% OCV, 28 ps setup uncertainty, scan flops and clock gates in,
+on placement parasitics with an ideal clock. Hold is at FF before the clock
+tree. Area is standard cells only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (µm²)
+   * - `lane-place-1 <lane-place-1.rst>`_
+     - ``fme_lane``
+     - before e56f473
+     - detailed placement
+     - -234.4
+     - -6.97
+     - +3.2
+     - not routed
+     - not routed
+     - 63,656
+     - 9,010
+   * - `top-place-1 <top-place-1.rst>`_
+     - ``aloft_fme``
+     - before e56f473
+     - detailed placement
+     - -574.9
+     - -35.87
+     - +2.5
+     - not routed
+     - not routed
+     - 24,479
+     - 3,935
+   * - `lane-place-2 <lane-place-2.rst>`_
+     - ``fme_lane``
+     - 14e7b4e
+     - detailed placement
+     - -126.7
+     - -7.45
+     - +3.4
+     - not routed
+     - not routed
+     - 70,770
+     - 9,752
