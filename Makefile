@@ -61,7 +61,7 @@ lane-stamps:
 	  --inputs flow/supplies.tcl \
 	  --results $(addprefix $(LANE_BASE)/,3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc)
 
-top-stamps:
+top-stamps: lane-views
 	$(STAGE) $(TOP_BASE)/../stamps/synth.sha \
 	  --inputs $(TOP_RTL) flow/aloft_fme/config.mk $(wildcard constraints/aloft_fme*.sdc) \
 	    $(LANE_VIEWS)/fme_lane.lef $(LANE_VIEWS)/fme_lane_slow.lib $(LANE_VIEWS)/fme_lane_fast.lib \
@@ -88,7 +88,7 @@ lane-views: lane-place
 	$(FLOW) lane-views
 
 # Top through placement
-top-synth: lane-views top-stamps
+top-synth: top-stamps
 	$(FLOW) top-synth
 
 top-early: top-synth
