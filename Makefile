@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-SIGNOFF_CORES ?= 6
+SIGNOFF_CORES ?= 4
 NUM_CORES ?= 8
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile NUM_CORES=$(NUM_CORES)
 

@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 # overwrites DONT_USE_CELLS from a design's config, so it is given here.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-orfs = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = cd $(ROOT) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(ROOT)/build/flow_$(1) \
        FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 run = $(call orfs,$(1)) run RUN_SCRIPT=flow/$(2).tcl RUN_LOG_NAME_STEM=$(notdir $(2))
