@@ -411,31 +411,37 @@ module lane_ctrl (
     issue_integer <= load_integer;
   end
 
-  // Read the source two cycles behind the issue, to meet the prediction
-  logic       delay_valid;
-  logic       delay_block_end;
-  logic [3:0] delay_row;
-  logic       delay_right;
+  // Read the source three cycles behind the issue, to meet the prediction
+  logic       delay_valid [2];
+  logic       delay_block_end [2];
+  logic [3:0] delay_row [2];
+  logic       delay_right [2];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      delay_valid <= 1'b0;
-      delay_block_end <= 1'b0;
+      delay_valid[0] <= 1'b0;
+      delay_valid[1] <= 1'b0;
+      delay_block_end[0] <= 1'b0;
+      delay_block_end[1] <= 1'b0;
       source_read_enable <= 1'b0;
       source_release <= 1'b0;
     end else begin
-      delay_valid <= issue_valid;
-      delay_block_end <= issue_block_end;
-      source_read_enable <= delay_valid;
-      source_release <= delay_block_end;
+      delay_valid[0] <= issue_valid;
+      delay_valid[1] <= delay_valid[0];
+      delay_block_end[0] <= issue_block_end;
+      delay_block_end[1] <= delay_block_end[0];
+      source_read_enable <= delay_valid[1];
+      source_release <= delay_block_end[1];
     end
   end
 
   always_ff @(posedge core_clk) begin
-    delay_row <= issue_row;
-    delay_right <= issue_right;
-    source_read_row <= delay_row;
-    source_read_half <= delay_right;
+    delay_row[0] <= issue_row;
+    delay_row[1] <= delay_row[0];
+    delay_right[0] <= issue_right;
+    delay_right[1] <= delay_right[0];
+    source_read_row <= delay_row[1];
+    source_read_half <= delay_right[1];
   end
 
   assign source_claim = block_start;

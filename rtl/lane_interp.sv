@@ -34,44 +34,42 @@ module lane_interp #(
   localparam int COLUMNS = 22;
   localparam int RIGHT_START = 16 - W;
 
-  // Six-tap sums, written as one sum of shifted terms so that each maps to a
-  // carry-save tree and a single carry-propagate adder
-  function automatic logic signed [14:0] tap_narrow(input logic [7:0] p0,
-                                                    input logic [7:0] p1,
-                                                    input logic [7:0] p2,
-                                                    input logic [7:0] p3,
-                                                    input logic [7:0] p4,
-                                                    input logic [7:0] p5);
-    return 15'(p0) + 15'(p5) - 15'(p1) - 15'(p4) - 15'({p1, 2'b00}) - 15'({p4, 2'b00})
-           + 15'({p2, 4'b0000}) + 15'({p3, 4'b0000}) + 15'({p2, 2'b00}) + 15'({p3, 2'b00});
+  // Six-tap filter parts
+  // A filter is taken as outer + 5 inner, with outer = p0 + p5 and
+  // inner = 4 (p2 + p3) - p1 - p4, so that no stage adds more than six terms.
+  // The centre splits its column parts the same way once more.
+  function automatic logic signed [15:0] outer_taps(input logic signed [15:0] p0,
+                                                    input logic signed [15:0] p5);
+    return p0 + p5;
   endfunction
 
-  function automatic logic signed [19:0] tap_wide(input logic signed [14:0] p0,
-                                                  input logic signed [14:0] p1,
-                                                  input logic signed [14:0] p2,
-                                                  input logic signed [14:0] p3,
-                                                  input logic signed [14:0] p4,
-                                                  input logic signed [14:0] p5);
-    return 20'(p0) + 20'(p5) - 20'(p1) - 20'(p4) - (20'(p1) <<< 2) - (20'(p4) <<< 2)
-           + (20'(p2) <<< 4) + (20'(p3) <<< 4) + (20'(p2) <<< 2) + (20'(p3) <<< 2);
+  function automatic logic signed [15:0] inner_taps(input logic signed [15:0] p1,
+                                                    input logic signed [15:0] p2,
+                                                    input logic signed [15:0] p3,
+                                                    input logic signed [15:0] p4);
+    return (p2 <<< 2) + (p3 <<< 2) - p1 - p4;
   endfunction
 
-  // Round, shift and clip to a sample
-  function automatic logic [7:0] clip_half(input logic signed [14:0] sum);
-    logic signed [14:0] rounded;
-    rounded = (sum + 15'sd16) >>> 5;
-    if (rounded < 0) begin
-      return 8'd0;
-    end
-    if (rounded > 255) begin
-      return 8'd255;
-    end
-    return rounded[7:0];
+  // Add the parts of a half sample and round
+  function automatic logic signed [9:0] half_taps(input logic [8:0] outer,
+                                                  input logic signed [11:0] inner);
+    logic [14:0] sum;
+    sum = 15'(outer) + 15'(inner) + (15'(inner) << 2) + 15'd16;
+    return sum[14:5];
   endfunction
 
-  function automatic logic [7:0] clip_centre(input logic signed [19:0] sum);
-    logic signed [19:0] rounded;
-    rounded = (sum + 20'sd512) >>> 10;
+  // Add the parts of the centre sample and round
+  function automatic logic signed [9:0] centre_taps(input logic [9:0] outer,
+                                                    input logic signed [13:0] middle,
+                                                    input logic signed [15:0] inner);
+    logic [19:0] sum;
+    sum = 20'(outer) + 20'(middle) + (20'(middle) << 2) + 20'(inner) + (20'(inner) << 3) + (20'(inner) << 4)
+          + 20'd512;
+    return sum[19:10];
+  endfunction
+
+  // Clip to a sample
+  function automatic logic [7:0] clip_sample(input logic signed [9:0] rounded);
     if (rounded < 0) begin
       return 8'd0;
     end
@@ -178,22 +176,49 @@ module lane_interp #(
     end
   end
 
-  // Filter the columns and one row
+  // Split the column filters and one row filter
   // No position averages b with s, so one horizontal filter row serves both:
   // row Y gives b, and row Y + 1 gives s for vertical quarter 3.
-  logic signed [14:0] vertical_sum [PATCH];
+  logic [8:0]         column_outer [PATCH];
+  logic signed [11:0] column_inner [PATCH];
   logic [7:0]         horizontal_row [PATCH];
-  logic signed [14:0] horizontal_sum [W];
+  logic [8:0]         row_outer [W];
+  logic signed [11:0] row_inner [W];
+  logic [7:0]         integer_sample [W];
+  logic [7:0]         whole_sample [4];
 
   always_comb begin
     for (int k = 0; k < PATCH; k++) begin
-      vertical_sum[k] = tap_narrow(patch_register[0][k], patch_register[1][k], patch_register[2][k],
-                                   patch_register[3][k], patch_register[4][k], patch_register[5][k]);
+      column_outer[k] = 9'(outer_taps(16'(patch_register[0][k]), 16'(patch_register[5][k])));
+      column_inner[k] = 12'(inner_taps(16'(patch_register[1][k]), 16'(patch_register[2][k]),
+                                       16'(patch_register[3][k]), 16'(patch_register[4][k])));
       horizontal_row[k] = patch_lower_row ? patch_register[3][k] : patch_register[2][k];
     end
     for (int i = 0; i < W; i++) begin
-      horizontal_sum[i] = tap_narrow(horizontal_row[i], horizontal_row[i + 1], horizontal_row[i + 2],
-                                     horizontal_row[i + 3], horizontal_row[i + 4], horizontal_row[i + 5]);
+      row_outer[i] = 9'(outer_taps(16'(horizontal_row[i]), 16'(horizontal_row[i + 5])));
+      row_inner[i] = 12'(inner_taps(16'(horizontal_row[i + 1]), 16'(horizontal_row[i + 2]),
+                                    16'(horizontal_row[i + 3]), 16'(horizontal_row[i + 4])));
+    end
+  end
+
+  // Pick the integer operand of the average (G, or H and M for quarter 3)
+  always_comb begin
+    for (int i = 0; i < W; i++) begin
+      integer_sample[i] = patch_register[2][i + 2];
+      if (patch_fx == 2'd3 && patch_fy == 2'd0) begin
+        integer_sample[i] = patch_register[2][i + 3];
+      end
+      if (patch_fx == 2'd0 && patch_fy == 2'd3) begin
+        integer_sample[i] = patch_register[3][i + 2];
+      end
+    end
+  end
+
+  // Keep the integer samples, the left quad in the first half pass (-2, -2)
+  // and the right quad in the second (0, -2)
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      whole_sample[i] = patch_integer_high ? patch_register[3][i + 6] : patch_register[3][i + 3];
     end
   end
 
@@ -203,10 +228,12 @@ module lane_interp #(
   logic               stage0_integer_high;
   logic [1:0]         stage0_fx;
   logic [1:0]         stage0_fy;
-  logic signed [14:0] stage0_vertical [PATCH];
-  logic signed [14:0] stage0_horizontal [W];
-  logic [7:0]         stage0_top [W + 1];
-  logic [7:0]         stage0_bottom [W + 1];
+  logic [8:0]         stage0_column_outer [PATCH];
+  logic signed [11:0] stage0_column_inner [PATCH];
+  logic [8:0]         stage0_row_outer [W];
+  logic signed [11:0] stage0_row_inner [W];
+  logic [7:0]         stage0_integer_sample [W];
+  logic [7:0]         stage0_whole [4];
   logic               stage0_clock;
 
   fme_clock_gate u_stage0_gate (
@@ -231,19 +258,97 @@ module lane_interp #(
     stage0_fx <= patch_fx;
     stage0_fy <= patch_fy;
     for (int k = 0; k < PATCH; k++) begin
-      stage0_vertical[k] <= vertical_sum[k];
+      stage0_column_outer[k] <= column_outer[k];
+      stage0_column_inner[k] <= column_inner[k];
     end
     for (int i = 0; i < W; i++) begin
-      stage0_horizontal[i] <= horizontal_sum[i];
+      stage0_row_outer[i] <= row_outer[i];
+      stage0_row_inner[i] <= row_inner[i];
+      stage0_integer_sample[i] <= integer_sample[i];
     end
-    for (int i = 0; i <= W; i++) begin
-      stage0_top[i] <= patch_register[2][i + 2];
-      stage0_bottom[i] <= patch_register[3][i + 2];
+    for (int i = 0; i < 4; i++) begin
+      stage0_whole[i] <= whole_sample[i];
     end
   end
 
-  // Filter the centre and pick operands
-  logic signed [19:0] centre_sum [W];
+  // Combine the half samples and split the centre
+  // The centre is outer + 5 middle + 25 inner. Outer and inner split the
+  // column outers and the column inners, and middle is the inner split of the
+  // column outers plus the outer split of the column inners.
+  logic signed [9:0]  half_column_sum [W + 1];
+  logic signed [9:0]  half_row_sum [W];
+  logic [9:0]         centre_outer [W];
+  logic signed [13:0] centre_middle [W];
+  logic signed [15:0] centre_inner [W];
+
+  always_comb begin
+    for (int k = 0; k <= W; k++) begin
+      half_column_sum[k] = half_taps(stage0_column_outer[k + 2], stage0_column_inner[k + 2]);
+    end
+    for (int i = 0; i < W; i++) begin
+      half_row_sum[i] = half_taps(stage0_row_outer[i], stage0_row_inner[i]);
+      centre_outer[i] = 10'(outer_taps(16'(stage0_column_outer[i]), 16'(stage0_column_outer[i + 5])));
+      centre_middle[i] = 14'(inner_taps(16'(stage0_column_outer[i + 1]), 16'(stage0_column_outer[i + 2]),
+                                        16'(stage0_column_outer[i + 3]), 16'(stage0_column_outer[i + 4]))
+                             + outer_taps(16'(stage0_column_inner[i]), 16'(stage0_column_inner[i + 5])));
+      centre_inner[i] = inner_taps(16'(stage0_column_inner[i + 1]), 16'(stage0_column_inner[i + 2]),
+                                   16'(stage0_column_inner[i + 3]), 16'(stage0_column_inner[i + 4]));
+    end
+  end
+
+  logic               stage1_valid;
+  logic               stage1_last;
+  logic               stage1_integer;
+  logic               stage1_integer_high;
+  logic [1:0]         stage1_fx;
+  logic [1:0]         stage1_fy;
+  logic signed [9:0]  stage1_half_column [W + 1];
+  logic signed [9:0]  stage1_half_row [W];
+  logic [9:0]         stage1_centre_outer [W];
+  logic signed [13:0] stage1_centre_middle [W];
+  logic signed [15:0] stage1_centre_inner [W];
+  logic [7:0]         stage1_integer_sample [W];
+  logic [7:0]         stage1_whole [4];
+  logic               stage1_clock;
+
+  fme_clock_gate u_stage1_gate (
+    .clock       (core_clk),
+    .enable      (stage0_valid),
+    .test_enable (scan_en),
+    .gated_clock (stage1_clock)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= stage0_valid;
+    end
+  end
+
+  always_ff @(posedge stage1_clock) begin
+    stage1_last <= stage0_last;
+    stage1_integer <= stage0_integer;
+    stage1_integer_high <= stage0_integer_high;
+    stage1_fx <= stage0_fx;
+    stage1_fy <= stage0_fy;
+    for (int k = 0; k <= W; k++) begin
+      stage1_half_column[k] <= half_column_sum[k];
+    end
+    for (int i = 0; i < W; i++) begin
+      stage1_half_row[i] <= half_row_sum[i];
+      stage1_centre_outer[i] <= centre_outer[i];
+      stage1_centre_middle[i] <= centre_middle[i];
+      stage1_centre_inner[i] <= centre_inner[i];
+      stage1_integer_sample[i] <= stage0_integer_sample[i];
+    end
+    for (int i = 0; i < 4; i++) begin
+      stage1_whole[i] <= stage0_whole[i];
+    end
+  end
+
+  // Combine the centre and pick operands
+  logic signed [9:0]  centre_sum [W];
   logic [7:0]         half_column [W + 1];
   logic [7:0]         half_row [W];
   logic [7:0]         operand_a [W];
@@ -253,14 +358,11 @@ module lane_interp #(
 
   always_comb begin
     for (int k = 0; k <= W; k++) begin
-      half_column[k] = clip_half(stage0_vertical[k + 2]);
+      half_column[k] = clip_sample(stage1_half_column[k]);
     end
     for (int i = 0; i < W; i++) begin
-      half_row[i] = clip_half(stage0_horizontal[i]);
-    end
-    for (int i = 0; i < W; i++) begin
-      centre_sum[i] = tap_wide(stage0_vertical[i], stage0_vertical[i + 1], stage0_vertical[i + 2],
-                               stage0_vertical[i + 3], stage0_vertical[i + 4], stage0_vertical[i + 5]);
+      half_row[i] = clip_sample(stage1_half_row[i]);
+      centre_sum[i] = centre_taps(stage1_centre_outer[i], stage1_centre_middle[i], stage1_centre_inner[i]);
     end
   end
 
@@ -269,27 +371,21 @@ module lane_interp #(
     a_is_centre = 1'b0;
     b_is_centre = 1'b0;
     for (int i = 0; i < W; i++) begin
-      operand_a[i] = stage0_top[i];
-      operand_b[i] = stage0_top[i];
-      case ({stage0_fx, stage0_fy})
+      operand_a[i] = stage1_integer_sample[i];
+      operand_b[i] = stage1_integer_sample[i];
+      case ({stage1_fx, stage1_fy})
         4'b01_00: operand_b[i] = half_row[i];
         4'b10_00: begin
           operand_a[i] = half_row[i];
           operand_b[i] = half_row[i];
         end
-        4'b11_00: begin
-          operand_a[i] = stage0_top[i + 1];
-          operand_b[i] = half_row[i];
-        end
+        4'b11_00: operand_b[i] = half_row[i];
         4'b00_01: operand_b[i] = half_column[i];
         4'b00_10: begin
           operand_a[i] = half_column[i];
           operand_b[i] = half_column[i];
         end
-        4'b00_11: begin
-          operand_a[i] = stage0_bottom[i];
-          operand_b[i] = half_column[i];
-        end
+        4'b00_11: operand_b[i] = half_column[i];
         4'b01_01: begin
           operand_a[i] = half_row[i];
           operand_b[i] = half_column[i];
@@ -332,69 +428,17 @@ module lane_interp #(
     end
   end
 
-  logic               stage1_valid;
-  logic               stage1_last;
-  logic               stage1_integer;
-  logic               stage1_a_is_centre;
-  logic               stage1_b_is_centre;
-  logic signed [19:0] stage1_centre [W];
-  logic [7:0]         stage1_a [W];
-  logic [7:0]         stage1_b [W];
-  logic               stage1_integer_high;
-  logic [7:0]         stage1_whole [4];
-  logic               stage1_clock;
-
-  fme_clock_gate u_stage1_gate (
-    .clock       (core_clk),
-    .enable      (stage0_valid),
-    .test_enable (scan_en),
-    .gated_clock (stage1_clock)
-  );
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      stage1_valid <= 1'b0;
-    end else begin
-      stage1_valid <= stage0_valid;
-    end
-  end
-
-  // Keep the integer samples, the left quad in the first half pass (-2, -2)
-  // and the right quad in the second (0, -2)
-  always_ff @(posedge stage1_clock) begin
-    stage1_last <= stage0_last;
-    stage1_integer <= stage0_integer;
-    stage1_integer_high <= stage0_integer_high;
-    stage1_a_is_centre <= a_is_centre;
-    stage1_b_is_centre <= b_is_centre;
-    for (int i = 0; i < W; i++) begin
-      stage1_centre[i] <= centre_sum[i];
-      stage1_a[i] <= operand_a[i];
-      stage1_b[i] <= operand_b[i];
-    end
-    for (int i = 0; i < 4; i++) begin
-      stage1_whole[i] <= stage0_integer_high ? stage0_bottom[i + 4] : stage0_bottom[i + 1];
-    end
-  end
-
-  // Round the centre and average
-  logic [8*W-1:0] average;
-
-  always_comb begin
-    for (int i = 0; i < W; i++) begin
-      logic [7:0] centre;
-      logic [7:0] first;
-      logic [7:0] second;
-      logic [8:0] total;
-      centre = clip_centre(stage1_centre[i]);
-      first = stage1_a_is_centre ? centre : stage1_a[i];
-      second = stage1_b_is_centre ? centre : stage1_b[i];
-      total = 9'(first) + 9'(second) + 9'd1;
-      average[8 * i +: 8] = total[8:1];
-    end
-  end
-
-  logic stage2_clock;
+  logic               stage2_valid;
+  logic               stage2_last;
+  logic               stage2_integer;
+  logic               stage2_integer_high;
+  logic               stage2_a_is_centre;
+  logic               stage2_b_is_centre;
+  logic signed [9:0]  stage2_centre [W];
+  logic [7:0]         stage2_a [W];
+  logic [7:0]         stage2_b [W];
+  logic [7:0]         stage2_whole [4];
+  logic               stage2_clock;
 
   fme_clock_gate u_stage2_gate (
     .clock       (core_clk),
@@ -405,19 +449,69 @@ module lane_interp #(
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      predict_valid <= 1'b0;
+      stage2_valid <= 1'b0;
     end else begin
-      predict_valid <= stage1_valid;
+      stage2_valid <= stage1_valid;
     end
   end
 
   always_ff @(posedge stage2_clock) begin
-    predict_last <= stage1_last;
-    predict_integer <= stage1_integer;
-    predict_integer_high <= stage1_integer_high;
+    stage2_last <= stage1_last;
+    stage2_integer <= stage1_integer;
+    stage2_integer_high <= stage1_integer_high;
+    stage2_a_is_centre <= a_is_centre;
+    stage2_b_is_centre <= b_is_centre;
+    for (int i = 0; i < W; i++) begin
+      stage2_centre[i] <= centre_sum[i];
+      stage2_a[i] <= operand_a[i];
+      stage2_b[i] <= operand_b[i];
+    end
+    for (int i = 0; i < 4; i++) begin
+      stage2_whole[i] <= stage1_whole[i];
+    end
+  end
+
+  // Clip the centre and average
+  logic [8*W-1:0] average;
+
+  always_comb begin
+    for (int i = 0; i < W; i++) begin
+      logic [7:0] centre;
+      logic [7:0] first;
+      logic [7:0] second;
+      logic [8:0] total;
+      centre = clip_sample(stage2_centre[i]);
+      first = stage2_a_is_centre ? centre : stage2_a[i];
+      second = stage2_b_is_centre ? centre : stage2_b[i];
+      total = 9'(first) + 9'(second) + 9'd1;
+      average[8 * i +: 8] = total[8:1];
+    end
+  end
+
+  logic predict_clock;
+
+  fme_clock_gate u_predict_gate (
+    .clock       (core_clk),
+    .enable      (stage2_valid),
+    .test_enable (scan_en),
+    .gated_clock (predict_clock)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      predict_valid <= 1'b0;
+    end else begin
+      predict_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge predict_clock) begin
+    predict_last <= stage2_last;
+    predict_integer <= stage2_integer;
+    predict_integer_high <= stage2_integer_high;
     predict_samples <= average;
     for (int i = 0; i < 4; i++) begin
-      integer_samples[8 * i +: 8] <= stage1_whole[i];
+      integer_samples[8 * i +: 8] <= stage2_whole[i];
     end
   end
 
