@@ -542,16 +542,18 @@ the second.
    * - 6 to 261
      - half passes 1 to 8, 32 cycles each, with the integer SATD in passes 1
        and 2
-   * - 262 to 273
+   * - 262 to 274
      - decision gap: the last segment of the last half pass through the
        interpolator, SATD and cost pipelines, then the decision
-   * - 274 to 529
+   * - 275 to 530
      - quarter passes 9 to 16 around the winner
-   * - 530
+   * - 531
      - the next macroblock's fill starts; this macroblock's result leaves the
-       lane 13 cycles later, overlapped with that fill
+       lane 14 cycles later, overlapped with that fill
 
-The total is 530 cycles between two results of one lane, 10 below the limit.
+The total is 531 cycles between two results of one lane, 9 below the limit.
+The decision gap is 13 cycles, one more than the plan's 12, because the
+interpolator needs five pipeline stages to close at 925.9 ps.
 The sustained run of the bench measures it as ``mb_cycles`` from each lane's
 second result onward. A lane's first interval also holds the decoding of its
 first two windows while the tile port is shared by all eight lanes, and is

@@ -53,3 +53,14 @@ tree. Area is standard cells only.
      - not routed
      - 70,770
      - 9,752
+   * - `lane-place-3 <lane-place-3.rst>`_
+     - ``fme_lane``
+     - 31c949d
+     - detailed placement
+     - +27.2
+     - 0
+     - +3.3
+     - not routed
+     - not routed
+     - 65,671
+     - 9,410

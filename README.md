@@ -11,7 +11,7 @@ level `aloft_fme`, with 48 SRAMs.
 
 ![fme_lane after placement](runs/fme_lane_placed.png)
 
-*`fme_lane` after global and detailed placement (run lane-place-2): window
+*`fme_lane` after global and detailed placement (run lane-place-3): window
 banks in mirrored columns at the west and east ends, source SRAMs north-middle.*
 
 **Status: not signed off.** Both levels are placed; neither is routed. Open
@@ -22,17 +22,17 @@ items stand in `signoff/pending` and `tb/pending`, and the run records in
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| cycles between results of one lane | at most 540 | 530 | bench `+test=sustained` (4c9e791) |
+| cycles between results of one lane | at most 540 | 531 | bench `+test=sustained` (31c949d) |
 | tile latency, west port to decoder | at most 6 cycles | 3 | `tests/latency` (4c9e791) |
 | result latency, lane register to east port | at most 5 cycles | 3 | `tests/latency` (4c9e791) |
-| lane size | about 27,000 cells | 69,446 synthesized | lane-place-2 (14e7b4e) |
+| lane size | about 27,000 cells | 65,671 placed | lane-place-3 (31c949d) |
 | top own size | about 14,000 cells | 18,874 synthesized | top-place-1 (RTL of 17:28) |
-| lane setup at SS, placed | WNS no worse than -46 ps | -126.7 ps, TNS -7.45 ns | lane-place-2 (14e7b4e) |
-| lane hold at FF, placed, ideal clock | met | +3.4 ps | lane-place-2 (14e7b4e) |
+| lane setup at SS, placed | WNS no worse than -46 ps | +27.2 ps, TNS 0 | lane-place-3 (31c949d) |
+| lane hold at FF, placed, ideal clock | met | +3.3 ps | lane-place-3 (31c949d) |
 | top setup at SS, placed | WNS no worse than -46 ps | -574.9 ps | top-place-1 (RTL of 17:28) |
-| lane outline | 1.6:1 at 54% start | 213.5 x 133.1 µm core, 54.2% | lane-place-2 (14e7b4e) |
+| lane outline | 1.6:1 at 54% start | 213.5 x 133.1 µm core, 54.2% | lane-place-1 |
 | top outline | about 3:1, channels at most 12 µm | 942.7 x 324.7 µm, channels 11.9 µm | top-place-1 |
-| SLVT share | at most 35% of cells | lane 22.2%, top 9.7% | lane-place-2, top-place-1 |
+| SLVT share | at most 35% of cells | lane 22.6%, top 9.7% | lane-place-3, top-place-1 |
 | mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | signoff mutants (14e7b4e) |
 | mutants caught, lane | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | signoff mutants (933af07) |
 | skew, IR drop, routing, DRC, LVS | see the specification | not yet run | |
