@@ -33,7 +33,7 @@ items stand in `signoff/pending` and `tb/pending`, and the run records in
 | lane outline | 1.6:1 at 54% start | 213.5 x 133.1 µm core, 54.2% | lane-place-1 |
 | top outline | about 3:1, channels at most 12 µm | 942.7 x 324.7 µm, channels 11.9 µm | top-place-1 |
 | SLVT share | at most 35% of cells | lane 22.6%, top 9.7% | lane-place-3, top-place-1 |
-| mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | signoff mutants (14e7b4e) |
+| mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | signoff mutants in `make ci` (45b40f1) |
 | mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | signoff mutants in `make ci` (45b40f1) |
 | skew, IR drop, routing, DRC, LVS | see the specification | not yet run | |
 
