@@ -401,6 +401,63 @@ if {$design eq "fme_lane"} {
     }
   }
   pass "lanes and channels stand as planned" $since
+
+  # Unit strips
+  # The strips are what the core leaves around the lanes. The centre of every
+  # cell of a unit must lie inside its strip, except buffers and inverters,
+  # which repair puts along the unit's wires.
+  set lanes_left [$core xMax]
+  set lanes_bottom [$core yMax]
+  set lanes_right [$core xMin]
+  for {set index 0} {$index < 8} {incr index} {
+    set lane [$block findInst u_lane$index]
+    if {$lane eq "NULL"} continue
+    set box [$lane getBBox]
+    set lanes_left [expr {min($lanes_left, [$box xMin])}]
+    set lanes_bottom [expr {min($lanes_bottom, [$box yMin])}]
+    set lanes_right [expr {max($lanes_right, [$box xMax])}]
+  }
+  set strips [dict create \
+    west [list [$core xMin] [$core yMin] $lanes_left [$core yMax]] \
+    east [list $lanes_right [$core yMin] [$core xMax] [$core yMax]] \
+    south [list $lanes_left [$core yMin] $lanes_right $lanes_bottom]]
+  set strip_of [dict create]
+  foreach {strip names} {
+    west  {u_west_input u_desc_queue u_tile_distributor u_source_router}
+    east  {u_result_collector}
+    south {u_ahb_slave u_registers u_config_crossing u_status_crossing u_mbist_controller u_test_control}
+  } {
+    foreach name $names {
+      dict set strip_of $name $strip
+    }
+  }
+
+  set since $failures
+  set outside [dict create]
+  set inside 0
+  set repeaters 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set unit [lindex [split $name /] 0]
+    if {![dict exists $strip_of $unit]} continue
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      incr repeaters
+      continue
+    }
+    lassign [dict get $strips [dict get $strip_of $unit]] left bottom right top
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < $left || $y < $bottom || $x > $right || $y > $top} {
+      dict lappend outside $unit $name
+    } else {
+      incr inside
+    }
+  }
+  dict for {unit names} $outside {
+    fail "[llength $names] cells of $unit lie outside the [dict get $strip_of $unit] strip, first [lrange $names 0 2]"
+  }
+  pass "$inside unit cells lie in their strips ($repeaters buffers and inverters not checked)" $since
 }
 
 # Scan flops

@@ -64,3 +64,14 @@ tree. Area is standard cells only.
      - not routed
      - 65,671
      - 9,410
+   * - `top-place-2 <top-place-2.rst>`_
+     - ``aloft_fme``
+     - 4d7956c with strip regions
+     - detailed placement
+     - -688.2
+     - -17.48
+     - +0.9
+     - not routed
+     - not routed
+     - 24,794
+     - 3,935

@@ -45,10 +45,16 @@ export MACRO_PLACEMENT_TCL = flow/aloft_fme/macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export POST_FLOORPLAN_TCL = flow/scan_flops.tcl
+# The strips are found from the placed lanes, so the regions follow macro
+# placement.
+export POST_MACRO_PLACE_TCL = flow/aloft_fme/regions.tcl
 export PDN_TCL = flow/aloft_fme/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
+# The strip regions hold the units through global placement only, because
+# the legalizer would keep every new buffer out of them.
+export POST_GLOBAL_PLACE_TCL = flow/aloft_fme/release_regions.tcl
 export HOLD_SLACK_MARGIN = 10
 export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
 

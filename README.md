@@ -29,7 +29,7 @@ items stand in `signoff/pending` and `tb/pending`, and the run records in
 | top own size | about 14,000 cells | 18,874 synthesized | top-place-1 (RTL of 17:28) |
 | lane setup at SS, placed | WNS no worse than -46 ps | +27.2 ps, TNS 0 | lane-place-3 (31c949d) |
 | lane hold at FF, placed, ideal clock | met | +3.3 ps | lane-place-3 (31c949d) |
-| top setup at SS, placed | WNS no worse than -46 ps | -574.9 ps | top-place-1 (RTL of 17:28) |
+| top setup at SS, placed | WNS no worse than -46 ps | -688.2 ps, TNS -17.48 ns | top-place-2 (lane views of lane-place-1) |
 | lane outline | 1.6:1 at 54% start | 213.5 x 133.1 µm core, 54.2% | lane-place-1 |
 | top outline | about 3:1, channels at most 12 µm | 942.7 x 324.7 µm, channels 11.9 µm | top-place-1 |
 | SLVT share | at most 35% of cells | lane 22.6%, top 9.7% | lane-place-3, top-place-1 |
