@@ -480,13 +480,18 @@ and fail-bit copies.
 Resets
 ------
 
-Both resets are asserted asynchronously and released synchronously to their
-own clock inside the engine.
+Each reset pin passes through a two-stage synchronizer in its own clock
+domain on assertion as well as on release, so every internal reset and every
+port output changes only just after a rising edge of its clock. Hold each
+reset pin low for at least four cycles of its clock, with the clock running.
 
-While ``core_rst_n`` is low, and from the first ``core_clk`` edge at which it
-is low, no west port accepts a transfer and ``e_res_valid`` is low: the
-readies and ``e_res_valid`` fall with the reset pin itself, not at a clock
-edge. A core reset alone
+Call edge A the rising edge of ``core_clk`` at which the core reset
+synchronizer's output first reads low. It is the second or third edge after
+``core_rst_n`` falls. Each west ready and ``e_res_valid`` are low from just
+after edge A until the core is running again, so no transfer completes after
+edge A. A transfer that completes at edge A or before is taken by the input
+registers, which enter reset one cycle after edge A, and is then dropped
+with all other work in flight. A core reset alone
 clears every lane, queue, counter, MBIST state and the core's copy of the
 configuration, and drops every macroblock in flight without a result. The
 registers keep their values and stay readable, with ``STATUS`` [0] high.
@@ -499,14 +504,20 @@ after the reset opens a new batch.
 A fabric reset alone returns every register to its reset value and aborts
 any handshake in flight on the fabric side. A transfer whose request was
 raised before the fabric reset may still be taken by the core, since its
-held word is not reset. The core keeps the
+held word is not reset, and the core then completes it. The core therefore
+holds either the value it had or the one being sent, never a mixture and
+never the reset value. The core keeps the
 configuration that it last received, so traffic in flight is not disturbed,
-and ignores the fabric while the fabric is in reset. The status copies read
-0 until the core sends the next one. Each reset leaves the engine through a
-two-stage synchronizer. After ``fabric_rst_n`` rises, an AHB access whose
-address phase is sampled at the third rising edge of ``fabric_clk`` or later
-is served as usual. Earlier accesses complete with OKAY, reads return 0 and
-writes are ignored.
+and takes no new request while the fabric is in reset. The status copies read
+0 until the core sends the next one.
+
+The AHB-Lite slave samples every address phase, in reset too, while
+``ahb_htrans`` is IDLE as the protocol requires during reset. An access
+whose address phase is sampled while the registers are still in reset,
+including the first rising edge of ``fabric_clk`` after ``fabric_rst_n``
+rises, is held: ``ahb_hreadyout`` stays low in its data phase until the
+registers leave reset, and the access is then performed as usual. No access
+completes while the registers are in reset.
 
 When both resets are asserted together, each behaves as above.
 
