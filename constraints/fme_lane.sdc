@@ -22,10 +22,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Pin budget
-# Each lane pin is one register stage from a top-level register across the channel. The
-# outside half of the period covers that register and the repeated channel wire, and the
-# inside half the run between the pin and the lane's own register.
-set pin_budget [expr {0.5 * $core_period}]
+# Every lane input goes straight into a flop and every output comes straight from one, so
+# the lane keeps 30% of the period and the top has 70% for its register and the repeated
+# wire to the farthest lane.
+set pin_budget [expr {0.7 * $core_period}]
 
 # Tile stream
 set tile_inputs [get_ports {tile_valid tile_last tile_data[*]}]

@@ -773,17 +773,18 @@ Mode decision sits farther from the block than the search stage, which
 abuts it, so the east ports leave more of the cycle outside. These budgets
 hold in ``func`` and ``mbist``.
 
-The lane's port budgets follow from the floorplan. Each lane port is one
-register stage away from a top register across at most 760 µm of channel.
-The top keeps half the period for its register's clock-to-output and the
-repeated wire, and the lane keeps the other half for the path between its pin
-and its own register. The lane's constraints therefore put an input and output
-delay of half the period on every lane port, counted from the mean clock
-arrival at the lane's registers. The top's tree brings each lane clock pin
-early by the lane's insertion delay, so that this arrival lines up with the
-top's registers. Whether 760 µm of repeated M4 or M6 wire fits in the top's
-half is **to be measured** in the first timing of ``aloft_fme`` after
-placement.
+The lane's port budgets follow from the floorplan. A lane row spans about
+900 µm, and the first placement of ``aloft_fme`` (run top-place-2) measured
+563 ps of repeated wire for the 810 µm from the west strip to ``u_lane3``.
+Every lane input therefore goes straight into a flop beside its pin, and
+every lane output comes straight from a flop. The lane keeps 30% of the
+period (277.8 ps, 249.8 ps after uncertainty) for the run between its pin and
+its register, and the top keeps 70% (648.1 ps) for its register's
+clock-to-output and the wire. The lane's constraints put that input and
+output delay on every lane port, counted from the mean clock arrival at the
+lane's registers. The top's tree brings each lane clock pin early by the
+lane's insertion delay, so that this arrival lines up with the top's
+registers.
 
 The only path from a port to a port is from ``core_rst_n`` to the three west
 readies, through the asynchronous output of the core reset synchronizer and

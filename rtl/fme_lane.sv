@@ -32,6 +32,67 @@ module fme_lane (
 
   localparam int INTERP_WIDTH = 8;
 
+  // Register the input pins
+  // Every input is taken into a flop beside its pin, so the top has the whole
+  // cycle to reach a lane across the die. The reset takes the same stage, and
+  // the top's reset stretch allows for it.
+  logic         lane_reset_n;
+  logic         tile_in_valid;
+  logic         tile_in_last;
+  logic [255:0] tile_in_data;
+  logic         feed_in_valid;
+  logic         feed_in_desc;
+  logic [127:0] feed_in_data;
+  logic         res_credit_in;
+  logic         bist_start_in;
+  logic         bist_algorithm_in;
+  logic         tile_in_clock;
+  logic         feed_in_clock;
+
+  always_ff @(posedge core_clk) begin
+    lane_reset_n <= core_rst_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      tile_in_valid <= 1'b0;
+      feed_in_valid <= 1'b0;
+      res_credit_in <= 1'b0;
+      bist_start_in <= 1'b0;
+      bist_algorithm_in <= 1'b0;
+    end else begin
+      tile_in_valid <= tile_valid;
+      feed_in_valid <= feed_valid;
+      res_credit_in <= res_credit;
+      bist_start_in <= bist_start;
+      bist_algorithm_in <= bist_algorithm;
+    end
+  end
+
+  fme_clock_gate u_tile_in_gate (
+    .clock       (core_clk),
+    .enable      (tile_valid),
+    .test_enable (scan_en),
+    .gated_clock (tile_in_clock)
+  );
+
+  always_ff @(posedge tile_in_clock) begin
+    tile_in_last <= tile_last;
+    tile_in_data <= tile_data;
+  end
+
+  fme_clock_gate u_feed_in_gate (
+    .clock       (core_clk),
+    .enable      (feed_valid),
+    .test_enable (scan_en),
+    .gated_clock (feed_in_clock)
+  );
+
+  always_ff @(posedge feed_in_clock) begin
+    feed_in_desc <= feed_desc;
+    feed_in_data <= feed_data;
+  end
+
   // Buffer and decode tiles
   logic         head_valid;
   logic         head_last;
@@ -51,11 +112,11 @@ module fme_lane (
 
   lane_tile_fifo u_tile_fifo (
     .core_clk    (core_clk),
-    .core_rst_n  (core_rst_n),
+    .core_rst_n  (lane_reset_n),
     .scan_en     (scan_en),
-    .tile_valid  (tile_valid),
-    .tile_last   (tile_last),
-    .tile_data   (tile_data),
+    .tile_valid  (tile_in_valid),
+    .tile_last   (tile_in_last),
+    .tile_data   (tile_in_data),
     .tile_credit (fifo_credit),
     .head_valid  (head_valid),
     .head_last   (head_last),
@@ -65,7 +126,7 @@ module fme_lane (
 
   lane_tile_decoder u_tile_decoder (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (lane_reset_n),
     .scan_en       (scan_en),
     .fifo_valid    (head_valid),
     .fifo_last     (head_last),
@@ -98,7 +159,7 @@ module fme_lane (
 
   lane_window_banks u_window_banks (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (lane_reset_n),
     .write_valid       (write_valid),
     .write_window      (write_window),
     .write_row         (write_row),
@@ -138,10 +199,10 @@ module fme_lane (
 
   lane_source_buffer u_source_buffer (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (lane_reset_n),
     .scan_en           (scan_en),
-    .beat_valid        (feed_valid && !feed_desc),
-    .beat_data         (feed_data),
+    .beat_valid        (feed_in_valid && !feed_in_desc),
+    .beat_data         (feed_in_data),
     .source_credit     (source_credit),
     .block_claim       (source_claim),
     .block_ready       (source_ready),
@@ -165,9 +226,9 @@ module fme_lane (
 
   lane_bist u_bist (
     .core_clk                 (core_clk),
-    .core_rst_n               (core_rst_n),
-    .bist_start               (bist_start),
-    .bist_algorithm           (bist_algorithm),
+    .core_rst_n               (lane_reset_n),
+    .bist_start               (bist_start_in),
+    .bist_algorithm           (bist_algorithm_in),
     .bist_done                (lane_bist_done),
     .bist_fail                (bist_fail),
     .bist_select              (bist_select),
@@ -218,10 +279,10 @@ module fme_lane (
 
   lane_ctrl u_ctrl (
     .core_clk            (core_clk),
-    .core_rst_n          (core_rst_n),
+    .core_rst_n          (lane_reset_n),
     .scan_en             (scan_en),
-    .descriptor_valid    (feed_valid && feed_desc),
-    .descriptor_data     (feed_data[71:0]),
+    .descriptor_valid    (feed_in_valid && feed_in_desc),
+    .descriptor_data     (feed_in_data[71:0]),
     .descriptor_credit   (descriptor_credit),
     .window_valid        (window_valid),
     .window_select       (window_select),
@@ -261,7 +322,7 @@ module fme_lane (
     .best_qx             (best_qx),
     .best_qy             (best_qy),
     .result_valid        (result_valid),
-    .res_credit          (res_credit),
+    .res_credit          (res_credit_in),
     .idle                (control_idle)
   );
 
@@ -277,7 +338,7 @@ module fme_lane (
     .INTERP_WIDTH (INTERP_WIDTH)
   ) u_interp (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (lane_reset_n),
     .scan_en         (scan_en),
     .row_load        (row_load),
     .row_load_down   (row_load_down),
@@ -314,7 +375,7 @@ module fme_lane (
     .WIDTH (INTERP_WIDTH)
   ) u_satd (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (lane_reset_n),
     .scan_en         (scan_en),
     .sample_valid    (predict_valid),
     .sample_last     (predict_last),
@@ -328,7 +389,7 @@ module fme_lane (
     .WIDTH (4)
   ) u_integer_satd (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (lane_reset_n),
     .scan_en         (scan_en),
     .sample_valid    (predict_valid && predict_integer),
     .sample_last     (predict_last && predict_integer_high),
@@ -341,7 +402,7 @@ module fme_lane (
   // Cost, select and report
   lane_cost_select u_cost_select (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (lane_reset_n),
     .candidate_valid (candidate_valid),
     .candidate_first (candidate_first),
     .candidate_qx    (candidate_qx),
@@ -372,7 +433,8 @@ module fme_lane (
   assign res_valid = result_valid;
   assign res_data = result_data;
   assign bist_done = lane_bist_done;
-  assign bist_idle = control_idle && source_idle && !head_valid && decoder_idle;
+  assign bist_idle = control_idle && source_idle && !head_valid && decoder_idle
+                     && !tile_in_valid && !feed_in_valid;
 
   // Tie off scan outputs, since chains are stitched after synthesis
   assign scan_out = 8'h00;

@@ -27,13 +27,13 @@ name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]
 
 # Lane pin budgets
-# Each lane pin is one register stage from a top-level register across a
-# channel, so half the period is given to each side of the pin.
+# Every lane pin is registered inside the lane, so 70% of the period is
+# left to the top's register and the wire across the channel.
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.4629]
-output_ns = [0.0, 0.4629]
+input_ns = [0.0, 0.6481]
+output_ns = [0.0, 0.6481]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
