@@ -270,6 +270,7 @@ module aloft_fme_tb;
   int desc_high [0:MAX_BLOCKS-1];
   longint desc_cycle [0:MAX_BLOCKS-1];
   longint result_cycle [0:MAX_BLOCKS-1];
+  logic [7:0] result_lambda [0:MAX_BLOCKS-1];
   longint first_tile_cycle = 0;
   int first_tile_lane = 0;
   bit result_waiting = 1'b0;
@@ -279,14 +280,33 @@ module aloft_fme_tb;
   always @(posedge core_clk)
     last_core_edge = $realtime;
 
+  // Core reset edges
+  // Edge A, after which no transfer completes, is the second or third core_clk
+  // edge after core_rst_n falls. The bench cannot see it, so it takes the third.
+  localparam int EDGE_A_LATEST = 3;
+  int reset_edges = 0;
+  logic [3:0] reset_outputs [1:EDGE_A_LATEST+1];
+  bit ready_seen = 1'b0;
+  longint desc_ready_cycle = 0;
+
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
+    reset_edges <= core_rst_n ? 0 : reset_edges + 1;
+    if (!core_rst_n && reset_edges <= EDGE_A_LATEST)
+      reset_outputs[reset_edges + 1] <= {w_desc_ready, w_src_ready, w_tile_ready, e_res_valid};
+
+    // First edge with w_desc_ready high after a core reset
     if (!core_rst_n) begin
-      if (checks_on && ((w_desc_valid && w_desc_ready) || (w_src_valid && w_src_ready)
-                        || (w_tile_valid && w_tile_ready)))
-        fail("west transfer at a core_clk edge with core_rst_n low");
-      if (checks_on && e_res_valid)
-        fail("e_res_valid high at a core_clk edge with core_rst_n low");
+      ready_seen <= 1'b0;
+    end else if (w_desc_ready && !ready_seen) begin
+      ready_seen <= 1'b1;
+      desc_ready_cycle <= core_cycle;
+    end
+
+    if (!core_rst_n && reset_edges >= EDGE_A_LATEST) begin
+      if (checks_on && (w_desc_ready || w_src_ready || w_tile_ready || e_res_valid))
+        fail($sformatf("edge %0d after core_rst_n fell, past edge A: desc ready %0b, source ready %0b, tile ready %0b, e_res_valid %0b",
+                       reset_edges + 1, w_desc_ready, w_src_ready, w_tile_ready, e_res_valid));
       desc_count <= 0;
       src_count <= 0;
       tile_count <= 0;
@@ -317,8 +337,8 @@ module aloft_fme_tb;
       if (w_tile_valid && !w_tile_ready)
         stall_count <= stall_count + 1;
 
-      // Result hold rule
-      if (checks_on && result_waiting && !(e_res_valid && e_res_data == result_held))
+      // Result hold rule, waived once core_rst_n falls
+      if (checks_on && core_rst_n && result_waiting && !(e_res_valid && e_res_data == result_held))
         fail($sformatf("result %0d dropped or changed before its transfer: held %016h, now valid %0b data %016h",
                        result_count, result_held, e_res_valid, e_res_data));
       result_waiting <= e_res_valid && !e_res_ready;
@@ -348,6 +368,7 @@ module aloft_fme_tb;
     for (int entry = low; entry <= desc_high[index]; entry++) begin
       if (expected_result(entry, index) == word) begin
         lambda_floor = entry;
+        result_lambda[index] = lambda_history[entry];
         results_checked++;
         return;
       end
@@ -359,28 +380,15 @@ module aloft_fme_tb;
                              lambda_history[low])));
   endfunction
 
-  // Reset rules between clock edges
-  always @(negedge core_rst_n) begin
-    #0.001;
-    if (checks_on && !core_rst_n) begin
-      if (w_desc_ready || w_src_ready || w_tile_ready)
-        fail($sformatf("readies not low 1 ps after core_rst_n fell (desc %0b source %0b tile %0b)",
-                       w_desc_ready, w_src_ready, w_tile_ready));
-      if (e_res_valid)
-        fail("e_res_valid not low 1 ps after core_rst_n fell");
+  // West readies and e_res_valid change only at core_clk edges, in reset too
+  realtime output_fail_time = -1.0;
+
+  always @(w_desc_ready or w_src_ready or w_tile_ready or e_res_valid) begin
+    if (checks_on && $realtime != last_core_edge && $realtime != output_fail_time) begin
+      output_fail_time = $realtime;
+      fail($sformatf("west ready or e_res_valid changed between core_clk edges, core_rst_n %0b (desc %0b source %0b tile %0b result %0b)",
+                     core_rst_n, w_desc_ready, w_src_ready, w_tile_ready, e_res_valid));
     end
-  end
-
-  always @(posedge w_desc_ready or posedge w_src_ready or posedge w_tile_ready or posedge e_res_valid) begin
-    if (checks_on && !core_rst_n)
-      fail("ready or e_res_valid rose while core_rst_n is low");
-  end
-
-  // Readies come from registers
-  always @(w_desc_ready or w_src_ready or w_tile_ready) begin
-    if (checks_on && core_rst_n && $realtime != last_core_edge)
-      fail($sformatf("a west ready changed between core_clk edges (desc %0b source %0b tile %0b)",
-                     w_desc_ready, w_src_ready, w_tile_ready));
   end
 
   // Watchdog

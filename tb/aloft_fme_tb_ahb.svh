@@ -23,6 +23,59 @@
     #(FABRIC_DRIVE);
   endtask
 
+  // Fabric reset edges
+  // Through a two-stage synchronizer the registers are in reset from the third or
+  // fourth fabric_clk edge after fabric_rst_n falls until at least the second edge
+  // after it rises. An address phase sampled up to the third edge after the rise
+  // may meet them in reset and be held.
+  localparam int FABRIC_RESET_IN = 4;
+  localparam int FABRIC_RESET_OUT = 2;
+  localparam int HELD_ADDRESS_EDGES = 3;
+  localparam int HELD_WAITS_MAX = 4;
+  int fabric_low_edges = 0;
+  int fabric_high_edges = 0;
+  realtime last_fabric_edge = 0;
+  bit ahb_phase_open = 1'b0;
+  bit ahb_phase_held = 1'b0;
+  logic [31:0] ahb_phase_address = '0;
+
+  always @(posedge fabric_clk)
+    last_fabric_edge = $realtime;
+
+  always @(posedge fabric_clk) begin
+    fabric_low_edges <= fabric_rst_n ? 0 : fabric_low_edges + 1;
+    fabric_high_edges <= fabric_rst_n ? fabric_high_edges + 1 : 0;
+    if (checks_on) begin
+      if (!fabric_rst_n && ahb_htrans != 2'b00)
+        fail($sformatf("bench drove HTRANS %b with fabric_rst_n low", ahb_htrans));
+
+      // No data phase completes while the registers are in reset
+      if (ahb_phase_open && ahb_hreadyout && !fabric_rst_n && fabric_low_edges + 1 >= FABRIC_RESET_IN)
+        fail($sformatf("AHB access to %08h completed at edge %0d after fabric_rst_n fell", ahb_phase_address,
+                       fabric_low_edges + 1));
+      if (ahb_phase_open && ahb_hreadyout && fabric_rst_n && fabric_high_edges + 1 <= FABRIC_RESET_OUT)
+        fail($sformatf("AHB access to %08h completed at edge %0d after fabric_rst_n rose, with the registers in reset",
+                       ahb_phase_address, fabric_high_edges + 1));
+
+      // IDLE gets a zero-wait response
+      if (!ahb_phase_open && !ahb_hreadyout)
+        fail("ahb_hreadyout low with no transfer in its data phase");
+    end
+
+    // Address phase sampled
+    if (ahb_hready) begin
+      ahb_phase_open <= ahb_hsel && ahb_htrans[1];
+      ahb_phase_held <= !fabric_rst_n || fabric_high_edges + 1 <= HELD_ADDRESS_EDGES;
+      ahb_phase_address <= ahb_haddr;
+    end
+  end
+
+  // ahb_hreadyout changes only at fabric_clk edges
+  always @(ahb_hreadyout) begin
+    if (checks_on && $realtime != last_fabric_edge)
+      fail($sformatf("ahb_hreadyout changed to %0b between fabric_clk edges", ahb_hreadyout));
+  end
+
   // Requests to the master process
   localparam int AHB_READ = 0;
   localparam int AHB_WRITE = 1;
@@ -42,18 +95,24 @@
   int ahb_burst_count = 0;
   logic [31:0] ahb_result = '0;
   logic [31:0] ahb_burst_data [0:63];
+  int ahb_held_waits = 0;
 
   // Register model after a completed write
+  // A write that completes just after fabric_rst_n falls is performed before the
+  // registers enter reset, so the core may still receive it.
   function automatic void note_write(logic [31:0] address, logic [31:0] data);
-    if (!fabric_rst_n)
-      return;
     case (address[7:0])
       REG_LAMBDA: begin
-        lambda_register = data[7:0];
-        lambda_written = 1'b1;
         lambda_push(data[7:0]);
+        if (fabric_rst_n) begin
+          lambda_register = data[7:0];
+          lambda_written = 1'b1;
+        end
       end
-      REG_MBIST_CTRL: mbist_algorithm = data[1];
+      REG_MBIST_CTRL: begin
+        if (fabric_rst_n)
+          mbist_algorithm = data[1];
+      end
       default: ;
     endcase
   endfunction
@@ -76,16 +135,25 @@
   endtask
 
   // Wait for the edge that ends the current phase
+  // Only an access that met the registers in reset may see wait states.
   task automatic ahb_phase_end();
     int waits;
+    bit held;
     waits = 0;
+    held = 1'b1;
     fabric_step();
     while (!ahb_ready_sample && waits < 16) begin
       waits++;
+      held &= ahb_phase_held;
       fabric_step();
     end
-    if (waits > 0)
+    if (waits > 0 && !held)
       fail($sformatf("AHB access to %08h saw %0d wait states", ahb_address_request, waits));
+    else if (waits > HELD_WAITS_MAX)
+      fail($sformatf("AHB access to %08h held for %0d wait states after the fabric reset", ahb_address_request,
+                     waits));
+    if (waits > ahb_held_waits)
+      ahb_held_waits = waits;
     if (ahb_resp_sample)
       fail($sformatf("AHB access to %08h got an ERROR response", ahb_address_request));
   endtask
@@ -98,6 +166,11 @@
       wait (ahb_request);
       if (!ahb_now)
         fabric_step();
+
+      // HTRANS stays IDLE through a fabric reset
+      while (!fabric_rst_n)
+        fabric_step();
+      ahb_held_waits = 0;
       high = lambda_high;
       case (ahb_kind)
         AHB_READ: begin
@@ -196,6 +269,12 @@
   // Write then read of the same address with the phases overlapped
   task automatic ahb_write_read(logic [31:0] address, logic [31:0] data, output logic [31:0] read_data);
     ahb_call(AHB_WRITE_READ, address, data, 1'b0);
+    read_data = ahb_result;
+  endtask
+
+  // The same, with the write's address phase starting at once
+  task automatic ahb_write_read_now(logic [31:0] address, logic [31:0] data, output logic [31:0] read_data);
+    ahb_call(AHB_WRITE_READ, address, data, 1'b1);
     read_data = ahb_result;
   endtask
 

@@ -87,6 +87,29 @@
              phase, desc_count, result_count);
   endtask
 
+  // Readies and e_res_valid sampled at the edges after core_rst_n fell
+  function automatic void report_reset_edges(string what);
+    string text;
+    text = "";
+    for (int position = 1; position <= EDGE_A_LATEST + 1; position++)
+      text = {text, $sformatf(" %04b", reset_outputs[position])};
+    $display("[%s] %s: desc, source, tile ready and e_res_valid at edges 1 to %0d after the fall:%s", now(), what,
+             EDGE_A_LATEST + 1, text);
+  endfunction
+
+  // Lambda taken by each run of results
+  function automatic void report_lambdas(string what);
+    int first;
+    first = 0;
+    for (int index = 1; index <= case_blocks; index++) begin
+      if (index == case_blocks || result_lambda[index] != result_lambda[first]) begin
+        $display("[%s] %s: results %0d to %0d costed with lambda %0d", now(), what, first, index - 1,
+                 result_lambda[first]);
+        first = index;
+      end
+    end
+  endfunction
+
   // Check the first tile after a core reset
   task automatic check_first_tile(string what);
     while (tile_count == 0)
@@ -165,6 +188,7 @@
 
       // Registers while the core is in reset
       repeat (6) fabric_step();
+      report_reset_edges(what);
       if (index < 4) begin
         expect_register(REG_STATUS, 32'h1, 32'h1, {what, ", STATUS[0]"});
         expect_register(REG_LAMBDA, 32'hff, lambda_register, {what, ", LAMBDA kept"});
@@ -222,27 +246,38 @@
   endtask
 
   // Fabric reset alone; the core keeps its lambda
-  // The slave leaves reset a few cycles after fabric_rst_n rises, so the first
-  // access follows the first read that returns ID.
-  task automatic fabric_reset_event(string what, bit write_first, logic [7:0] value);
-    logic [31:0] data;
-    #($urandom_range(2499) * 0.001);
+  function automatic void fabric_reset_assert(string what);
     fabric_rst_n = 1'b0;
     lambda_register = LAMBDA_RESET;
     lambda_written = 1'b0;
     mbist_algorithm = 1'b0;
     $display("[%s] %s: fabric reset asserted at descriptor %0d, result %0d", now(), what, desc_count,
              result_count);
+  endfunction
+
+  // An access in the first fabric cycle after the release is held until the
+  // registers leave reset, and then performed
+  task automatic fabric_reset_event(string what, bit write_first, logic [7:0] value);
+    logic [31:0] data;
+    #($urandom_range(2499) * 0.001);
+    fabric_reset_assert(what);
     repeat (5) fabric_step();
     fabric_rst_n = 1'b1;
-    wait_slave(what);
     if (write_first) begin
-      ahb_write_now(REG_LAMBDA, {24'h0, value});
-      expect_register(REG_LAMBDA, 32'hff, value, {what, ", write in the first cycle"});
+      ahb_write_read_now(REG_LAMBDA, {24'h0, value}, data);
+      if (data[7:0] != value)
+        fail($sformatf("%s: LAMBDA written %0d in the first cycle after the fabric reset, then read %0d", what, value,
+                       data[7:0]));
+      else
+        $display("[%s] %s: LAMBDA write in the first cycle held %0d cycles, read back %0d", now(), what,
+                 ahb_held_waits, data[7:0]);
     end else begin
       ahb_read_now(REG_LAMBDA, data);
       if (data[7:0] != LAMBDA_RESET)
         fail($sformatf("%s: LAMBDA read %0d in the first cycle after the fabric reset", what, data[7:0]));
+      else
+        $display("[%s] %s: LAMBDA read in the first cycle held %0d cycles, read %0d", now(), what, ahb_held_waits,
+                 data[7:0]);
     end
 
     // Status copies read 0 until the core sends the next one
@@ -257,6 +292,58 @@
     expect_register(REG_STATUS, 32'h3d, 0, {what, ", 30 cycles on"});
   endtask
 
+  // Fabric reset across a LAMBDA transfer
+  // With 31 in force, 32 is written and the fabric reset falls at a point from the
+  // write's data phase to about 40 ns later. The step is not a multiple of the
+  // fabric period, so the points also walk across the fabric cycle. Two
+  // descriptors follow each reset, and must take 31 or 32.
+  localparam int SWEEP_POINTS = 16;
+  localparam real SWEEP_FIRST = 0.3;
+  localparam real SWEEP_STEP = 2.63;
+
+  task automatic fabric_reset_sweep();
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      string what;
+      real offset;
+      what = $sformatf("sweep point %0d", point);
+      offset = SWEEP_FIRST + SWEEP_STEP * point;
+      write_lambda(31);
+      wait_config({what, ", LAMBDA 31"});
+
+      // Reset timed from the edge that starts the write's data phase
+      fork
+        write_lambda(32);
+        begin
+          wait (ahb_htrans == 2'b10 && ahb_hwrite);
+          @(posedge fabric_clk);
+          #(offset);
+          fabric_reset_assert($sformatf("%s, %0.2f ns into the data phase", what, offset));
+        end
+      join
+      repeat (5) fabric_step();
+      fabric_rst_n = 1'b1;
+      wait_slave(what);
+
+      // Descriptors after the reset
+      descriptor_limit = 2 * point + 2;
+      wait_descriptors(descriptor_limit);
+    end
+  endtask
+
+  // Lambda that each sweep point's descriptors took
+  function automatic void report_sweep();
+    int new_value;
+    new_value = 0;
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      $display("[%s] sweep point %0d at %0.2f ns: descriptors %0d and %0d took lambda %0d and %0d", now(), point,
+               SWEEP_FIRST + SWEEP_STEP * point, 2 * point, 2 * point + 1, result_lambda[2 * point],
+               result_lambda[2 * point + 1]);
+      new_value += result_lambda[2 * point + 1] == 32;
+    end
+    $display("[%s] fabric reset sweep: descriptors after the reset took 32 at %0d of %0d points", now(), new_value,
+             SWEEP_POINTS);
+  endfunction
+
   task automatic test_fabric_reset();
     deadline = 40000;
     load_case("fabric_reset");
@@ -265,23 +352,32 @@
     write_lambda(50);
     write_lambda_pending(23);
     wait_config("initial lambda");
+
+    // Sources run ahead while the sweep lets descriptors in two at a time
+    descriptor_limit = 0;
     start_traffic(0, case_blocks, 1'b0);
+    fabric_reset_sweep();
 
-    // Three writes before the first reset
-    wait_result_count(2);
+    // Fabric reset in traffic, LAMBDA read in the first cycle after it
+    descriptor_limit = 40;
+    wait_result_count(2 * SWEEP_POINTS);
+    report_sweep();
     check_counters("before the fabric reset", 1'b0, 1'b0);
-    fabric_reset_event("fabric reset after three writes", 1'b0, 0);
+    fabric_reset_event("fabric reset in traffic", 1'b0, 0);
 
-    // Two writes before the second, a write in the first cycle after it
+    // Two writes, then a write and a read in the first cycle after a fabric reset
     write_lambda(61);
     write_lambda(97);
     wait_config("two writes");
-    wait_result_count(6);
+    descriptor_limit = 48;
+    wait_descriptors(44);
     fabric_reset_event("fabric reset after two writes", 1'b1, 140);
-    wait_config("write after the fabric reset");
+    wait_config("write in the first cycle after the fabric reset");
+    descriptor_limit = case_blocks;
 
     finish_traffic("fabric_reset");
     quiet_check("fabric_reset", case_blocks);
+    report_lambdas("fabric_reset");
     repeat (40) fabric_step();
     check_counters("fabric_reset end", 1'b1, 1'b0);
   endtask
@@ -299,8 +395,10 @@
   task automatic test_registers();
     logic [31:0] data;
     logic [7:0] read_only [0:7];
+    logic [7:0] later_lambdas [0:2];
     read_only = '{REG_ID, REG_STATUS, REG_ORDER_ERRORS, REG_RESULT_COUNT, REG_TILE_BEATS, REG_TILE_STALLS,
                   REG_MBIST_FAIL0, REG_MBIST_FAIL1};
+    later_lambdas = '{255, 0, 37};
     deadline = 80000;
     load_case("registers");
 
@@ -365,27 +463,43 @@
     repeat (8) fabric_step();
     expect_register(REG_STATUS, 32'h3f, 32'h0, "STATUS with the core running");
 
-    // Traffic with lambda changes and counter reads
+    // Eight descriptors stamped with 20, then 40 written while they wait
     gap_permille = 100;
     sink_mode = SINK_RANDOM;
     sink_permille = 800;
+    write_lambda_pending(20);
+    wait_config("LAMBDA 20");
+    descriptor_limit = 8;
     start_traffic(0, case_blocks, 1'b0);
     wait_descriptors(8);
-    write_lambda_pending(255);
-    wait_config("LAMBDA 255");
+    write_lambda_pending(40);
+    if (desc_count != 8 || result_count >= 8)
+      fail($sformatf("LAMBDA 40 written with %0d descriptors accepted and %0d results out, expected 8 and fewer than 8",
+                     desc_count, result_count));
+    else
+      $display("[%s] registers: LAMBDA 40 written with 8 descriptors queued and %0d results out", now(),
+               result_count);
+
+    // Descriptors after STATUS[1] reads 0 take 40
+    wait_config("LAMBDA 40");
+    descriptor_limit = 24;
     check_counters("mid-traffic", 1'b0, 1'b0);
-    wait_result_count(2);
-    write_lambda_pending(0);
-    wait_config("LAMBDA 0");
-    wait_result_count(8);
-    write_lambda_pending(37);
-    wait_config("LAMBDA 37");
+
+    // Later writes, with eight descriptors let in while each is pending and eight after
+    for (int step = 0; step < 3; step++) begin
+      wait_descriptors(descriptor_limit);
+      write_lambda_pending(later_lambdas[step]);
+      descriptor_limit += 8;
+      wait_config($sformatf("LAMBDA %0d", later_lambdas[step]));
+      descriptor_limit += 8;
+    end
     while (traffic_running > 0) begin
       check_counters("during traffic", 1'b0, 1'b0);
       repeat (100) fabric_step();
     end
     finish_traffic("registers");
     quiet_check("registers", case_blocks);
+    report_lambdas("registers");
 
     // Counters settle to the exact counts
     repeat (40) fabric_step();
@@ -643,8 +757,12 @@
     release_cycle = core_cycle;
     wait_readies("source_ahead");
     wait_descriptors(1);
-    $display("[%s] source_ahead: descriptor 0 accepted %0d core cycles after release", now(),
-             desc_cycle[0] - release_cycle);
+    if (desc_cycle[0] != desc_ready_cycle)
+      fail($sformatf("source_ahead: descriptor 0 accepted %0d cycles after w_desc_ready first rose",
+                     desc_cycle[0] - desc_ready_cycle));
+    $display("[%s] source_ahead: descriptor 0 accepted %0d core cycles after release, at the first edge with w_desc_ready high",
+             now(), desc_cycle[0] - release_cycle);
     finish_traffic("reload");
     quiet_check("reload", case_blocks, 100);
+    report_lambdas("reload");
   endtask

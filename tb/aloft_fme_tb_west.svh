@@ -8,6 +8,7 @@
   int lead_limit = 0;
   int source_head_start = 0;
   int serial_descriptors = 0;
+  int descriptor_limit = MAX_BLOCKS;
 
   // East sink settings
   localparam int SINK_ALWAYS = 0;
@@ -64,6 +65,14 @@
 
       // Opening descriptors one result apart
       while (i < serial_descriptors && result_count < i) begin
+        w_desc_valid = 1'b0;
+        core_step();
+        if (traffic_abort)
+          return;
+      end
+
+      // Descriptors held back from the limit on
+      while (i >= descriptor_limit) begin
         w_desc_valid = 1'b0;
         core_step();
         if (traffic_abort)

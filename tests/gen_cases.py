@@ -210,7 +210,7 @@ def fabric_reset():
     rng = np.random.default_rng(404)
     blocks = [make_block(rng, int(rng.integers(1024))) for _ in range(64)]
     blocks[-1].batch_end = 1
-    return Case("fabric_reset", blocks, lambdas=[4, 11, 50, 23, 61, 97, 140])
+    return Case("fabric_reset", blocks, lambdas=[4, 11, 50, 23, 31, 32, 61, 97, 140])
 
 
 def backpressure():
@@ -224,7 +224,7 @@ def registers():
     rng = np.random.default_rng(606)
     blocks = [make_block(rng, int(rng.integers(1024))) for _ in range(64)]
     blocks[-1].batch_end = 1
-    return Case("registers", blocks, lambdas=[4, 255, 0, 37], orders={5: "reverse", 6: "whole"},
+    return Case("registers", blocks, lambdas=[4, 20, 40, 255, 0, 37], orders={5: "reverse", 6: "whole"},
                 padding_seed=61, extra_tile=True)
 
 
@@ -262,6 +262,15 @@ def short_batch():
     blocks[17].pmv_x, blocks[17].pmv_y = -8192, -8188
     blocks[20].pmv_x, blocks[20].pmv_y = 8191, -8192
     blocks[25].pmv_x, blocks[25].pmv_y = -8192, 8191
+
+    # Column count boundary
+    # A zero vector (a macroblock at x = 160 reads columns 156 to 179) starts its
+    # window at tile sample 12, so it needs three tile columns. ox = 8 is the widest
+    # window on two columns and ox = 9 the narrowest on three.
+    for index, vector in [(5, (0, 0)), (33, (12, 0)), (38, (13, -1))]:
+        tag = blocks[index].tag
+        blocks[index] = make_block(rng, tag, vector=vector, batch_end=blocks[index].batch_end)
+
     reserved = [2, 13, 30]
     return Case("short_batch", blocks, reserved=reserved)
 
@@ -291,16 +300,33 @@ BUILDERS = [sustained, virus, core_reset, fabric_reset, backpressure, registers,
             one_ahead, short_batch, random_traffic, source_ahead]
 
 
+def check_alignments(cases):
+    """Every window alignment (ox, oy) must occur in some case."""
+    seen = set()
+    for case in cases:
+        alignments = {fme.window_geometry(mb.mv_x, mb.mv_y)[:2] for mb in case.blocks}
+        missing_x = sorted(set(range(fme.TILE_WIDTH)) - {ox for ox, _ in alignments})
+        missing_y = sorted(set(range(fme.TILE_HEIGHT)) - {oy for _, oy in alignments})
+        print(f"{case.name}: {len(alignments)} of 64 alignments, ox missing {missing_x or 'none'}, "
+              f"oy missing {missing_y or 'none'}")
+        seen |= alignments
+    missing = sorted({(ox, oy) for ox in range(fme.TILE_WIDTH) for oy in range(fme.TILE_HEIGHT)} - seen)
+    if missing:
+        raise AssertionError(f"no case has the window alignments (ox, oy) {missing}")
+    print("all 64 window alignments (ox, oy) occur")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases to tests/cases")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     args = parser.parse_args()
     CASES.mkdir(parents=True, exist_ok=True)
-    for builder in BUILDERS:
-        case = builder()
+    cases = [builder() for builder in BUILDERS]
+    for case in cases:
         if args.names and case.name not in args.names:
             continue
         case.write()
+    check_alignments(cases)
 
 
 if __name__ == "__main__":
