@@ -21,17 +21,19 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Pin budget
-# Every lane input goes straight into a flop and every output comes straight from one, so
-# the lane keeps 30% of the period and the top has 70% for its register and the repeated
-# wire to the farthest lane.
+# Pin budgets
+# Every lane input goes straight into a flop, so the lane keeps 30% of the period and the
+# top has 70% for its register and the repeated wire to the farthest lane. Every output
+# comes straight from a flop, but the lane keeps 40% for the run to its pin, because the
+# top's relay register sits beside the lane.
 set pin_budget [expr {0.7 * $core_period}]
+set output_budget [expr {0.6 * $core_period}]
 
 # Tile stream
 set tile_inputs [get_ports {tile_valid tile_last tile_data[*]}]
 set_input_delay {*}$outside -max $pin_budget $tile_inputs
 set_input_delay {*}$outside -min 0 $tile_inputs
-set_output_delay {*}$outside -max $pin_budget [get_ports tile_credit]
+set_output_delay {*}$outside -max $output_budget [get_ports tile_credit]
 set_output_delay {*}$outside -min 0 [get_ports tile_credit]
 
 # Feed stream
@@ -39,14 +41,14 @@ set feed_inputs [get_ports {feed_valid feed_desc feed_data[*]}]
 set feed_outputs [get_ports {feed_src_credit feed_desc_credit}]
 set_input_delay {*}$outside -max $pin_budget $feed_inputs
 set_input_delay {*}$outside -min 0 $feed_inputs
-set_output_delay {*}$outside -max $pin_budget $feed_outputs
+set_output_delay {*}$outside -max $output_budget $feed_outputs
 set_output_delay {*}$outside -min 0 $feed_outputs
 
 # Result stream
 set result_outputs [get_ports {res_valid res_data[*]}]
 set_input_delay {*}$outside -max $pin_budget [get_ports res_credit]
 set_input_delay {*}$outside -min 0 [get_ports res_credit]
-set_output_delay {*}$outside -max $pin_budget $result_outputs
+set_output_delay {*}$outside -max $output_budget $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
 # Reset
@@ -58,11 +60,11 @@ set bist_inputs [get_ports {bist_start bist_algorithm}]
 set bist_outputs [get_ports {bist_done bist_fail[*] bist_idle}]
 set_input_delay {*}$outside -max $pin_budget $bist_inputs
 set_input_delay {*}$outside -min 0 $bist_inputs
-set_output_delay {*}$outside -max $pin_budget $bist_outputs
+set_output_delay {*}$outside -max $output_budget $bist_outputs
 set_output_delay {*}$outside -min 0 $bist_outputs
 
 # Scan chains
 set_input_delay {*}$outside -max $pin_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $pin_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -46,8 +46,6 @@ module fme_lane (
   logic         res_credit_in;
   logic         bist_start_in;
   logic         bist_algorithm_in;
-  logic         tile_in_clock;
-  logic         feed_in_clock;
 
   always_ff @(posedge core_clk) begin
     lane_reset_n <= core_rst_n;
@@ -69,28 +67,21 @@ module fme_lane (
     end
   end
 
-  fme_clock_gate u_tile_in_gate (
-    .clock       (core_clk),
-    .enable      (tile_valid),
-    .test_enable (scan_en),
-    .gated_clock (tile_in_clock)
-  );
-
-  always_ff @(posedge tile_in_clock) begin
-    tile_in_last <= tile_last;
-    tile_in_data <= tile_data;
+  // The beat registers load by an enable, not behind a clock gate, because a
+  // gate here would take its enable straight from the pin against a clock
+  // that arrives well ahead of the registers'.
+  always_ff @(posedge core_clk) begin
+    if (tile_valid) begin
+      tile_in_last <= tile_last;
+      tile_in_data <= tile_data;
+    end
   end
 
-  fme_clock_gate u_feed_in_gate (
-    .clock       (core_clk),
-    .enable      (feed_valid),
-    .test_enable (scan_en),
-    .gated_clock (feed_in_clock)
-  );
-
-  always_ff @(posedge feed_in_clock) begin
-    feed_in_desc <= feed_desc;
-    feed_in_data <= feed_data;
+  always_ff @(posedge core_clk) begin
+    if (feed_valid) begin
+      feed_in_desc <= feed_desc;
+      feed_in_data <= feed_data;
+    end
   end
 
   // Buffer and decode tiles
@@ -433,8 +424,15 @@ module fme_lane (
   assign res_valid = result_valid;
   assign res_data = result_data;
   assign bist_done = lane_bist_done;
-  assign bist_idle = control_idle && source_idle && !head_valid && decoder_idle
-                     && !tile_in_valid && !feed_in_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (!lane_reset_n) begin
+      bist_idle <= 1'b0;
+    end else begin
+      bist_idle <= control_idle && source_idle && !head_valid && decoder_idle
+                   && !tile_in_valid && !feed_in_valid;
+    end
+  end
 
   // Tie off scan outputs, since chains are stitched after synthesis
   assign scan_out = 8'h00;

@@ -18,22 +18,28 @@ sdc = ["constraints/fme_lane_mbist.sdc"]
 name = "shift"
 sdc = ["constraints/fme_lane_shift.sdc"]
 
+# SRAMs
+# The run-time Liberty keeps the kit's timing without power tables, so the
+# specification's fixed SRAM power is the whole of it (flow/sram_liberty.py).
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
+lib = { slow = "build/sram_views/fakeram7_64x256.lib", typical = "build/sram_views/fakeram7_64x256.lib", fast = "build/sram_views/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]
+lib = { slow = "build/sram_views/fakeram7_128x64.lib", typical = "build/sram_views/fakeram7_128x64.lib", fast = "build/sram_views/fakeram7_128x64.lib" }
 
 # Lane pin budgets
-# Every lane pin is registered inside the lane, so 70% of the period is
-# left to the top's register and the wire across the channel.
+# Every lane input goes straight into a flop, so 70% of the period is left to
+# the top's register and the wire across the channel. Outputs leave 60%,
+# because the top's relay register sits beside the lane.
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.6481]
-output_ns = [0.0, 0.6481]
+output_ns = [0.0, 0.5556]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -44,3 +50,12 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Scan
+# Chains are stitched after global placement, so the scan pins that the RTL
+# ties off are rewired there.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by flow/scan_chains.tcl after global placement"
