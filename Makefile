@@ -4,6 +4,7 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
 SIGNOFF_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile NUM_CORES=$(NUM_CORES)
 
@@ -13,7 +14,7 @@ LANE_VIEWS = build/flow_fme_lane/results/asap7/fme_lane/views
 
 .PHONY: ci test function function-lane function-top own latency fourstate
 .PHONY: lane-place lane-check lane-early lane-views top-synth top-early top-place top-check
-.PHONY: lane-stamps top-stamps handoff signoff clean
+.PHONY: lane-stamps top-stamps handoff signoff clean sram-views
 
 # Continuous integration
 ci:
@@ -24,14 +25,22 @@ flow-ci: lane-check lane-early top-early
 test:
 	python3 -m pytest -q -p no:cacheprovider model
 
+# SRAM run-time Liberty
+SRAM_VIEWS = build/sram_views/fakeram7_64x256.lib build/sram_views/fakeram7_128x64.lib
+
+sram-views: $(SRAM_VIEWS)
+
+build/sram_views/%.lib: flow/sram_liberty.py
+	python3 flow/sram_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
 # Function checks by signoff
 function: function-lane function-top
 
-function-lane: test
+function-lane: test sram-views
 	signoff run signoff/fme_lane.toml --only lock,design,bench,mutants \
 	  --out build/signoff/function_fme_lane -j $(SIGNOFF_CORES)
 
-function-top: test
+function-top: test sram-views
 	signoff run signoff/aloft_fme.toml --only lock,design,bench,mutants \
 	  --out build/signoff/function_aloft_fme -j $(SIGNOFF_CORES)
 
@@ -58,8 +67,11 @@ lane-stamps:
 	  --inputs flow/fme_lane/pins.tcl flow/fme_lane/macros.tcl flow/fme_lane/pdn.tcl flow/scan_flops.tcl flow/edge_pins.tcl \
 	  --results $(addprefix $(LANE_BASE)/,2_1_floorplan.odb 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc)
 	$(STAGE) $(LANE_BASE)/../stamps/place.sha \
-	  --inputs flow/supplies.tcl \
+	  --inputs flow/supplies.tcl flow/scan_chains.tcl \
 	  --results $(addprefix $(LANE_BASE)/,3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc)
+	$(STAGE) $(LANE_BASE)/../stamps/cts.sha \
+	  --inputs flow/cts_prepare.tcl flow/cts_finish.tcl \
+	  --results $(addprefix $(LANE_BASE)/,4_1_cts.odb 4_cts.odb 4_cts.sdc)
 
 top-stamps: lane-views
 	$(STAGE) $(TOP_BASE)/../stamps/synth.sha \

@@ -18,7 +18,8 @@ MODES = func mbist shift
 LANE_RESULTS = $(ROOT)/build/flow_fme_lane/results/asap7/fme_lane/base
 LANE_VIEWS = $(ROOT)/build/flow_fme_lane/results/asap7/fme_lane/views
 
-.PHONY: lane lane-synth lane-floorplan lane-place lane-views lane-report lane-check lane-picture
+.PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final
+.PHONY: lane-views lane-report lane-check lane-picture
 .PHONY: top top-synth top-floorplan top-place top-report top-check top-picture clean-lane clean-top
 
 # Lane
@@ -33,10 +34,29 @@ lane-floorplan:
 lane-place:
 	$(call orfs,fme_lane) place
 
-lane-views: lane-place
+lane-cts:
+	$(call orfs,fme_lane) cts
+
+lane-grt:
+	$(call orfs,fme_lane) grt
+
+lane-route:
+	$(call orfs,fme_lane) route
+
+lane-final:
+	$(call orfs,fme_lane) finish
+
+# Views of the routed lane, one corner a session
+lane-views: lane-final
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LANE_VIEWS)/fme_lane_fast.lib
 
-$(LANE_VIEWS)/fme_lane_fast.lib: $(LANE_RESULTS)/3_place.odb
+$(LANE_VIEWS)/fme_lane_fast.lib: $(LANE_RESULTS)/6_final.odb
+	$(call run,fme_lane,views) VIEW_CORNER=slow VIEW_SOURCE=6_final
+	$(call run,fme_lane,views) VIEW_CORNER=typical VIEW_SOURCE=6_final
+	$(call run,fme_lane,views) VIEW_CORNER=fast VIEW_SOURCE=6_final
+
+# Views of the lane before its tree, for trial runs of the top
+lane-place-views: lane-place
 	$(call run,fme_lane,views) VIEW_CORNER=slow
 	$(call run,fme_lane,views) VIEW_CORNER=typical
 	$(call run,fme_lane,views) VIEW_CORNER=fast

@@ -482,6 +482,87 @@ if {$plain > 0 || $loose_enable > 0 || $scan == 0} {
   pass "$scan flops are scan flops with their enable connected"
 }
 
+# Scan chains
+# Each scan input must reach its scan output through a chain of scan flops,
+# repair buffers aside, and every scan flop must lie on exactly one chain.
+# A lane pin on the way is followed into that lane's chain of the same pin.
+proc scan_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" && [string match SDFH* $master]} {
+      lappend found [list flop $inst]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
+    } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+      lappend found [list lane $inst $index]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+      lappend found [list port $index]
+    }
+  }
+  return $found
+}
+
+set chain_flops [dict create]
+set chain_failures $failures
+set chain_lengths {}
+set chain 0
+while {[set bterm [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+  set net [$bterm getNet]
+  set length 0
+  set lanes 0
+  set ended 0
+  while {$net ne "NULL"} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      fail "chain $chain: [llength $loads] scan loads on net [$net getName] after $length flops"
+      break
+    }
+    lassign [lindex $loads 0] kind inst index
+    if {$kind eq "port"} {
+      if {$inst != $chain} {
+        fail "chain $chain ends at scan_out\[$inst\]"
+      }
+      set ended 1
+      break
+    } elseif {$kind eq "lane"} {
+      incr lanes
+      set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+    } else {
+      if {[dict exists $chain_flops [$inst getName]]} {
+        fail "chain $chain: [$inst getName] is on two chains"
+        break
+      }
+      dict set chain_flops [$inst getName] $chain
+      incr length
+      set net [[$inst findITerm QN] getNet]
+    }
+  }
+  if {!$ended && $failures == $chain_failures} {
+    fail "chain $chain does not reach scan_out\[$chain\]"
+  }
+  lappend chain_lengths $length
+  incr chain
+}
+if {$chain == 0} {
+  fail "no scan_in ports"
+}
+if {[info exists ::env(SCAN_CHAINS)] && $chain != $::env(SCAN_CHAINS)} {
+  fail "$chain scan chains, the plan has $::env(SCAN_CHAINS)"
+}
+if {[dict size $chain_flops] != $scan} {
+  fail "[dict size $chain_flops] of $scan scan flops lie on a chain"
+}
+pass "$chain scan chains hold every one of $scan scan flops, [tcl::mathfunc::min {*}$chain_lengths] to [tcl::mathfunc::max {*}$chain_lengths] each" $chain_failures
+
 # Placement legality
 if {[catch {check_placement -verbose} message]} {
   fail "check_placement: $message"

@@ -29,7 +29,14 @@ if {$view_source eq "3_place"} {
   clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
 }
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Take the extracted parasitics of a routed lane
+set spef $::env(RESULTS_DIR)/$view_source.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the views
 set views [file dirname $::env(RESULTS_DIR)]/views

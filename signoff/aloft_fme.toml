@@ -64,12 +64,27 @@ load_ff = 5.0
 [[macro]]
 name = "fme_lane"
 lef = "build/flow_fme_lane/results/asap7/fme_lane/views/fme_lane.lef"
+gds = "build/flow_fme_lane/results/asap7/fme_lane/base/6_final.gds"
 lib = { slow = "build/flow_fme_lane/results/asap7/fme_lane/views/fme_lane_slow.lib", typical = "build/flow_fme_lane/results/asap7/fme_lane/views/fme_lane_typical.lib", fast = "build/flow_fme_lane/results/asap7/fme_lane/views/fme_lane_fast.lib" }
 
+# SRAMs
+# The run-time Liberty keeps the kit's timing without power tables, so the
+# specification's fixed SRAM power is the whole of it (flow/sram_liberty.py).
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
+lib = { slow = "build/sram_views/fakeram7_64x256.lib", typical = "build/sram_views/fakeram7_64x256.lib", fast = "build/sram_views/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]
+lib = { slow = "build/sram_views/fakeram7_128x64.lib", typical = "build/sram_views/fakeram7_128x64.lib", fast = "build/sram_views/fakeram7_128x64.lib" }
+
+# Scan
+# The top's own flops join the chains after global placement, ahead of the
+# lane chains that the RTL already strings together.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by flow/scan_chains.tcl after global placement"

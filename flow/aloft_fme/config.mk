@@ -51,13 +51,30 @@ export POST_MACRO_PLACE_TCL = flow/aloft_fme/regions.tcl
 export PDN_TCL = flow/aloft_fme/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.55
 # The strip regions hold the units through global placement only, because
-# the legalizer would keep every new buffer out of them.
-export POST_GLOBAL_PLACE_TCL = flow/aloft_fme/release_regions.tcl
-export HOLD_SLACK_MARGIN = 10
+# the legalizer would keep every new buffer out of them. The chains are
+# stitched at the same point.
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = flow/aloft_fme/global_place_done.tcl
+export SCAN_CHAINS = 33
+export SCAN_FABRIC_CLOCK = fabric_clk
+export SCAN_FIRST_STAGES = *capture* *stage?0?*
 export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
+
+# Clock tree
+# Port budgets follow the tree, so timing is repaired only after the
+# constraints have been read again against it.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/cts_prepare.tcl
+export POST_CTS_TCL = flow/cts_finish.tcl
+export REPAIR_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 8
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Reports
+export SKIP_REPORT_METRICS = 1

@@ -54,9 +54,24 @@ export PDN_TCL = flow/fme_lane/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
-export HOLD_SLACK_MARGIN = 10
+export POST_GLOBAL_PLACE_TCL = flow/scan_chains.tcl
+export SCAN_CHAINS = 8
 export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
+
+# Clock tree
+# Port budgets follow the tree, so timing is repaired only after the
+# constraints have been read again against it.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/cts_prepare.tcl
+export POST_CTS_TCL = flow/cts_finish.tcl
+export REPAIR_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 8
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,4 @@
+# After global placement
+
+source flow/aloft_fme/release_regions.tcl
+source flow/scan_chains.tcl

@@ -1,0 +1,110 @@
+# Clock tree completion
+
+set block [ord::get_db_block]
+
+# Follow a clock buffer back to the net that feeds its tree
+proc tree_root {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Hang each SRAM clock pin on the nearest leaf of the register tree
+# A leaf is a clock buffer whose output drives a register's clock pin. Only
+# leaves of the SRAM's own ungated clock qualify.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves [list $inst $net [tree_root $inst]]
+      break
+    }
+  }
+}
+foreach entry $::macro_clock_pins {
+  lassign $entry name old_net
+  set inst [$block findInst $name]
+  set candidates {}
+  foreach leaf $leaves {
+    if {[lindex $leaf 2] eq $old_net} {
+      lappend candidates $leaf
+    }
+  }
+  if {![llength $candidates]} {
+    error "clock tree: no leaf buffer of $old_net for $name"
+  }
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $candidates {
+    lassign $leaf buffer net
+    lassign [[$buffer findITerm Y] getAvgXY] found bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect [lindex $best 1]
+  puts [format "Clock tree: %s on %s, %.1f um from its buffer" $name [[lindex $best 1] getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# Read the constraints against the built tree
+# Port budgets count from the mean clock arrival at the registers, which the
+# tree has only now fixed.
+set ::clock_tree_built 1
+read_sdc $::env(REPAIR_SDC)
+set_propagated_clock [all_clocks]
+
+# Time the scan shift paths too
+# The functional constraints hold scan_en and test_mode at 0, which would
+# leave every scan input of a flop untimed. Both are lifted for the flow's
+# repair, so that the shift paths get their hold buffers, while sign-off
+# times each mode with its own case analysis.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Count hold misses by kind of endpoint before repair
+estimate_parasitics -placement
+set margin $::env(HOLD_SLACK_MARGIN)
+set misses [dict create]
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $margin] {
+  set pin [get_full_name [get_property $path endpoint]]
+  if {[regexp {/(SI|D|SE)$} $pin -> kind]} {
+  } elseif {[regexp {^[^/]*$} $pin]} {
+    set kind port
+  } else {
+    set kind other
+  }
+  dict incr misses $kind
+}
+dict for {kind count} $misses {
+  puts "Clock tree: $count hold endpoints below the margin at $kind"
+}
+
+# Repair setup and hold, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
