@@ -38,9 +38,12 @@ module fme_config_crossing (
   logic [1:0] apply_count;
 
   // Fabric side: hold the word, raise the request, wait for the acknowledge
+  // The acknowledge synchronizer is not reset, so that after a fabric reset
+  // the next launch waits for the core's true acknowledge to fall instead of
+  // a reset 0, and the held word stays put while the core may still take it.
   fme_sync u_acknowledge_sync (
     .clock    (fabric_clk),
-    .reset_n  (fabric_reset_n),
+    .reset_n  (1'b1),
     .data_in  (request_previous),
     .data_out (acknowledge_sync)
   );
@@ -93,7 +96,10 @@ module fme_config_crossing (
     .data_out (request_sync)
   );
 
-  assign capture = request_sync & ~request_previous & fabric_reset_core_n;
+  // A request that the core has synchronized is taken even if the fabric
+  // reset arrives with it, since the held word is not reset. The fabric
+  // holds the request low through its reset, so no new one can start.
+  assign capture = request_sync & ~request_previous;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin

@@ -23,9 +23,11 @@ module fme_status_crossing #(
   logic request_previous;
 
   // Core side: snapshot whenever the handshake is idle
+  // As in the configuration crossing, the acknowledge synchronizer is not
+  // reset, so that a launch after a core reset waits for the true acknowledge.
   fme_sync u_acknowledge_sync (
     .clock    (core_clk),
-    .reset_n  (core_reset_n),
+    .reset_n  (1'b1),
     .data_in  (request_previous),
     .data_out (acknowledge_sync)
   );
