@@ -11,6 +11,7 @@
     "rtl/fme_registers.sv",
     "rtl/fme_reset_sync.sv",
     "rtl/fme_result_collector.sv",
+    "rtl/fme_result_relay.sv",
     "rtl/fme_skid_buffer.sv",
     "rtl/fme_source_router.sv",
     "rtl/fme_sram_128x64.sv",

@@ -97,6 +97,9 @@ module aloft_fme (
   logic [LANES-1:0]       lane_res_valid;
   logic [LANES-1:0][63:0] lane_res_data;
   logic [LANES-1:0]       lane_res_credit;
+  logic [LANES-1:0]       relay_res_valid;
+  logic [LANES-1:0][63:0] relay_res_data;
+  logic [LANES-1:0]       collector_res_credit;
   logic                   bist_start;
   logic                   bist_algorithm;
   logic [LANES-1:0]       lane_bist_done;
@@ -268,6 +271,19 @@ module aloft_fme (
     .credits_full       (source_credits_full)
   );
 
+  // Result relays, one register each way between a lane and the collector
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_relay
+    fme_result_relay u_relay (
+      .core_clk    (core_clk),
+      .lane_valid  (lane_res_valid[lane]),
+      .lane_data   (lane_res_data[lane]),
+      .lane_credit (lane_res_credit[lane]),
+      .valid       (relay_res_valid[lane]),
+      .data        (relay_res_data[lane]),
+      .credit      (collector_res_credit[lane])
+    );
+  end
+
   // Result collector
   fme_result_collector u_result_collector (
     .core_clk      (core_clk),
@@ -275,9 +291,9 @@ module aloft_fme (
     .reset_async_n (core_reset_async_n),
     .lanes_running (lanes_running),
     .scan_en       (scan_en),
-    .res_valid     (lane_res_valid),
-    .res_data      (lane_res_data),
-    .res_credit    (lane_res_credit),
+    .res_valid     (relay_res_valid),
+    .res_data      (relay_res_data),
+    .res_credit    (collector_res_credit),
     .e_res_valid   (e_res_valid),
     .e_res_ready   (e_res_ready),
     .e_res_data    (e_res_data),
