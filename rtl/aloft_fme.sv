@@ -72,7 +72,7 @@ module aloft_fme (
   logic                   batch_space;
   logic                   tile_accepted;
   logic                   tile_stalled;
-  logic                   west_empty;
+  logic                   west_idle;
 
   // Descriptor queue
   logic                   feed_request;
@@ -112,7 +112,7 @@ module aloft_fme (
   logic                   tile_credits_full;
   logic                   source_credits_full;
   logic                   descriptor_credits_full;
-  logic                   collector_empty;
+  logic                   east_idle;
   logic                   top_empty;
   logic [15:0]            order_errors;
   logic [31:0]            tile_beats;
@@ -146,62 +146,64 @@ module aloft_fme (
 
   // Test control
   fme_test_control u_test_control (
-    .core_clk                (core_clk),
-    .fabric_clk              (fabric_clk),
-    .core_rst_n              (core_rst_n),
-    .fabric_rst_n            (fabric_rst_n),
-    .test_mode               (test_mode),
-    .core_reset_async_n      (core_reset_async_n),
-    .core_reset_n            (core_reset_n),
-    .lane_reset_n            (lane_reset_n),
-    .lanes_running           (lanes_running),
-    .fabric_reset_n          (fabric_reset_n),
-    .core_reset_fabric_n     (core_reset_fabric_n),
-    .fabric_reset_core_n     (fabric_reset_core_n),
-    .tile_credits_full       (tile_credits_full),
-    .source_credits_full     (source_credits_full),
-    .descriptor_credits_full (descriptor_credits_full),
-    .configured              (configured),
-    .mbist_hold              (mbist_hold),
-    .init_done               (init_done),
-    .west_enable             (west_enable)
+    .core_clk            (core_clk),
+    .fabric_clk          (fabric_clk),
+    .core_rst_n          (core_rst_n),
+    .fabric_rst_n        (fabric_rst_n),
+    .test_mode           (test_mode),
+    .core_reset_async_n  (core_reset_async_n),
+    .core_reset_n        (core_reset_n),
+    .lane_reset_n        (lane_reset_n),
+    .lanes_running       (lanes_running),
+    .fabric_reset_n      (fabric_reset_n),
+    .core_reset_fabric_n (core_reset_fabric_n),
+    .fabric_reset_core_n (fabric_reset_core_n),
+    .west_idle           (west_idle),
+    .configured          (configured),
+    .mbist_hold          (mbist_hold),
+    .init_done           (init_done),
+    .west_enable         (west_enable)
   );
 
   // West input registers
   fme_west_input u_west_input (
-    .core_clk            (core_clk),
-    .reset_n             (core_reset_n),
-    .reset_async_n       (core_reset_async_n),
-    .scan_en             (scan_en),
-    .enable              (west_enable),
-    .descriptor_space    (batch_space),
-    .lambda              (core_lambda),
-    .w_tile_valid        (w_tile_valid),
-    .w_tile_ready        (w_tile_ready),
-    .w_tile_data         (w_tile_data),
-    .w_tile_lane         (w_tile_lane),
-    .w_tile_last         (w_tile_last),
-    .w_src_valid         (w_src_valid),
-    .w_src_ready         (w_src_ready),
-    .w_src_data          (w_src_data),
-    .w_desc_valid        (w_desc_valid),
-    .w_desc_ready        (w_desc_ready),
-    .w_desc_data         (w_desc_data),
-    .tile_valid          (tile_valid),
-    .tile_ready          (tile_ready),
-    .tile_data           (tile_data),
-    .tile_lane           (tile_lane),
-    .tile_last           (tile_last),
-    .source_valid        (source_valid),
-    .source_ready        (source_ready),
-    .source_data         (source_data),
-    .descriptor_valid    (descriptor_valid),
-    .descriptor_ready    (descriptor_ready),
-    .descriptor_data     (descriptor_data),
-    .descriptor_accepted (descriptor_accepted),
-    .tile_accepted       (tile_accepted),
-    .tile_stalled        (tile_stalled),
-    .empty               (west_empty)
+    .core_clk                (core_clk),
+    .reset_n                 (core_reset_n),
+    .reset_async_n           (core_reset_async_n),
+    .scan_en                 (scan_en),
+    .enable                  (west_enable),
+    .descriptor_space        (batch_space),
+    .lambda                  (core_lambda),
+    .w_tile_valid            (w_tile_valid),
+    .w_tile_ready            (w_tile_ready),
+    .w_tile_data             (w_tile_data),
+    .w_tile_lane             (w_tile_lane),
+    .w_tile_last             (w_tile_last),
+    .w_src_valid             (w_src_valid),
+    .w_src_ready             (w_src_ready),
+    .w_src_data              (w_src_data),
+    .w_desc_valid            (w_desc_valid),
+    .w_desc_ready            (w_desc_ready),
+    .w_desc_data             (w_desc_data),
+    .tile_valid              (tile_valid),
+    .tile_ready              (tile_ready),
+    .tile_data               (tile_data),
+    .tile_lane               (tile_lane),
+    .tile_last               (tile_last),
+    .source_valid            (source_valid),
+    .source_ready            (source_ready),
+    .source_data             (source_data),
+    .descriptor_valid        (descriptor_valid),
+    .descriptor_ready        (descriptor_ready),
+    .descriptor_data         (descriptor_data),
+    .descriptor_accepted     (descriptor_accepted),
+    .tile_accepted           (tile_accepted),
+    .tile_stalled            (tile_stalled),
+    .queue_empty             (queue_empty),
+    .tile_credits_full       (tile_credits_full),
+    .source_credits_full     (source_credits_full),
+    .descriptor_credits_full (descriptor_credits_full),
+    .idle                    (west_idle)
   );
 
   // Descriptor queue
@@ -298,12 +300,11 @@ module aloft_fme (
     .e_res_ready   (e_res_ready),
     .e_res_data    (e_res_data),
     .result_count  (result_count),
-    .empty         (collector_empty)
+    .idle          (east_idle)
   );
 
   // MBIST controller
-  assign top_empty = west_empty & queue_empty & collector_empty
-                   & tile_credits_full & source_credits_full & descriptor_credits_full;
+  assign top_empty = west_idle & east_idle;
 
   fme_mbist_controller u_mbist_controller (
     .core_clk          (core_clk),

@@ -16,7 +16,7 @@ module fme_result_collector (
   output logic [63:0]      e_res_data,
 
   output logic [31:0]      result_count,
-  output logic             empty
+  output logic             idle
 );
 
   localparam int LANES = 8;
@@ -149,6 +149,13 @@ module fme_result_collector (
     end
   end
 
-  assign empty = (input_valid == '0) & (held == '0) & ~output_valid & (initial_credits == 2'd2);
+  // Strip idle flag, registered for the south strip
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= (input_valid == '0) & (held == '0) & ~output_valid & (initial_credits == 2'd2);
+    end
+  end
 
 endmodule

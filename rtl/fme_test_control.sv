@@ -15,9 +15,7 @@ module fme_test_control (
   output logic core_reset_fabric_n,
   output logic fabric_reset_core_n,
 
-  input  logic tile_credits_full,
-  input  logic source_credits_full,
-  input  logic descriptor_credits_full,
+  input  logic west_idle,
   input  logic configured,
   input  logic mbist_hold,
   output logic init_done,
@@ -84,12 +82,14 @@ module fme_test_control (
   assign lane_reset_n = test_mode ? core_rst_n : lanes_running;
 
   // West port enable
+  // Nothing is taken before the readies first rise, so an idle west strip
+  // means that every lane has returned its initial credits.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       init_done <= 1'b0;
       west_enable <= 1'b0;
     end else begin
-      if (lanes_running && tile_credits_full && source_credits_full && descriptor_credits_full) begin
+      if (west_idle) begin
         init_done <= 1'b1;
       end
       west_enable <= init_done & configured & ~mbist_hold;

@@ -36,7 +36,12 @@ module fme_west_input (
   output logic         descriptor_accepted,
   output logic         tile_accepted,
   output logic         tile_stalled,
-  output logic         empty
+
+  input  logic         queue_empty,
+  input  logic         tile_credits_full,
+  input  logic         source_credits_full,
+  input  logic         descriptor_credits_full,
+  output logic         idle
 );
 
   logic tile_ready_register;
@@ -102,6 +107,14 @@ module fme_west_input (
     end
   end
 
-  assign empty = ~tile_valid & ~source_valid & ~descriptor_valid;
+  // Strip idle flag, registered for the south strip
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= ~tile_valid & ~source_valid & ~descriptor_valid & queue_empty
+            & tile_credits_full & source_credits_full & descriptor_credits_full;
+    end
+  end
 
 endmodule
