@@ -9,6 +9,7 @@
     "rtl/fme_lane.sv",
     "rtl/fme_mbist_controller.sv",
     "rtl/fme_registers.sv",
+    "rtl/fme_reset_copy.sv",
     "rtl/fme_reset_sync.sv",
     "rtl/fme_result_collector.sv",
     "rtl/fme_result_relay.sv",

@@ -46,10 +46,12 @@ module aloft_fme (
   localparam int LANES = 8;
 
   // Resets and enables
-  logic                   core_reset_async_n;
-  logic                   core_reset_n;
+  logic                   core_reset_sync_n;
+  logic                   core_released;
+  logic                   west_reset_n;
+  logic                   east_reset_n;
+  logic                   south_reset_n;
   logic                   lane_reset_n;
-  logic                   lanes_running;
   logic                   fabric_reset_n;
   logic                   core_reset_fabric_n;
   logic                   fabric_reset_core_n;
@@ -144,6 +146,16 @@ module aloft_fme (
   logic                   config_pending;
   logic                   start_acknowledged;
 
+  // Core reset synchronizer
+  // It stands apart from the strips, so that it can be placed between the
+  // west readies and e_res_valid, which it gates directly.
+  fme_reset_sync u_core_reset (
+    .clock       (core_clk),
+    .reset_in_n  (core_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (core_reset_sync_n)
+  );
+
   // Test control
   fme_test_control u_test_control (
     .core_clk            (core_clk),
@@ -151,13 +163,12 @@ module aloft_fme (
     .core_rst_n          (core_rst_n),
     .fabric_rst_n        (fabric_rst_n),
     .test_mode           (test_mode),
-    .core_reset_async_n  (core_reset_async_n),
-    .core_reset_n        (core_reset_n),
-    .lane_reset_n        (lane_reset_n),
-    .lanes_running       (lanes_running),
+    .core_reset_sync_n   (core_reset_sync_n),
+    .core_released       (core_released),
     .fabric_reset_n      (fabric_reset_n),
     .core_reset_fabric_n (core_reset_fabric_n),
     .fabric_reset_core_n (fabric_reset_core_n),
+    .core_reset_n        (south_reset_n),
     .west_idle           (west_idle),
     .configured          (configured),
     .mbist_hold          (mbist_hold),
@@ -165,11 +176,46 @@ module aloft_fme (
     .west_enable         (west_enable)
   );
 
+  // Core reset copies, one for each strip and a pipeline for the lanes
+  // Each strip registers its own copy, so that no reset net runs from one
+  // strip to another within a cycle.
+  fme_reset_copy u_west_reset (
+    .core_clk     (core_clk),
+    .reset_sync_n (core_reset_sync_n),
+    .released     (core_released),
+    .test_mode    (test_mode),
+    .reset_n      (west_reset_n)
+  );
+
+  fme_reset_copy u_east_reset (
+    .core_clk     (core_clk),
+    .reset_sync_n (core_reset_sync_n),
+    .released     (core_released),
+    .test_mode    (test_mode),
+    .reset_n      (east_reset_n)
+  );
+
+  fme_reset_copy u_south_reset (
+    .core_clk     (core_clk),
+    .reset_sync_n (core_reset_sync_n),
+    .released     (core_released),
+    .test_mode    (test_mode),
+    .reset_n      (south_reset_n)
+  );
+
+  fme_reset_copy #(.STAGES(2)) u_lane_reset (
+    .core_clk     (core_clk),
+    .reset_sync_n (core_reset_sync_n),
+    .released     (core_released),
+    .test_mode    (test_mode),
+    .reset_n      (lane_reset_n)
+  );
+
   // West input registers
   fme_west_input u_west_input (
     .core_clk                (core_clk),
-    .reset_n                 (core_reset_n),
-    .reset_async_n           (core_reset_async_n),
+    .reset_n                 (west_reset_n),
+    .reset_sync_n            (core_reset_sync_n),
     .scan_en                 (scan_en),
     .enable                  (west_enable),
     .descriptor_space        (batch_space),
@@ -209,7 +255,7 @@ module aloft_fme (
   // Descriptor queue
   fme_desc_queue u_desc_queue (
     .core_clk            (core_clk),
-    .reset_n             (core_reset_n),
+    .reset_n             (west_reset_n),
     .scan_en             (scan_en),
     .in_valid            (descriptor_valid),
     .in_ready            (descriptor_ready),
@@ -232,7 +278,7 @@ module aloft_fme (
   // Tile distributor
   fme_tile_distributor u_tile_distributor (
     .core_clk         (core_clk),
-    .reset_n          (core_reset_n),
+    .reset_n          (west_reset_n),
     .scan_en          (scan_en),
     .in_valid         (tile_valid),
     .in_ready         (tile_ready),
@@ -257,7 +303,7 @@ module aloft_fme (
   // Source router and feed buses
   fme_source_router u_source_router (
     .core_clk           (core_clk),
-    .reset_n            (core_reset_n),
+    .reset_n            (west_reset_n),
     .scan_en            (scan_en),
     .in_valid           (source_valid),
     .in_ready           (source_ready),
@@ -289,9 +335,8 @@ module aloft_fme (
   // Result collector
   fme_result_collector u_result_collector (
     .core_clk      (core_clk),
-    .reset_n       (core_reset_n),
-    .reset_async_n (core_reset_async_n),
-    .lanes_running (lanes_running),
+    .reset_n       (east_reset_n),
+    .reset_sync_n  (core_reset_sync_n),
     .scan_en       (scan_en),
     .res_valid     (relay_res_valid),
     .res_data      (relay_res_data),
@@ -308,7 +353,7 @@ module aloft_fme (
 
   fme_mbist_controller u_mbist_controller (
     .core_clk          (core_clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (south_reset_n),
     .start_request     (mbist_start),
     .algorithm_request (mbist_algorithm),
     .init_done         (init_done),
@@ -551,7 +596,7 @@ module aloft_fme (
 
   fme_status_crossing #(.WIDTH(164)) u_status_crossing (
     .core_clk            (core_clk),
-    .core_reset_n        (core_reset_n),
+    .core_reset_n        (south_reset_n),
     .scan_en             (scan_en),
     .status              (status),
     .fabric_clk          (fabric_clk),
@@ -573,7 +618,7 @@ module aloft_fme (
     .pending             (config_pending),
     .start_acknowledged  (start_acknowledged),
     .core_clk            (core_clk),
-    .core_reset_n        (core_reset_n),
+    .core_reset_n        (south_reset_n),
     .fabric_reset_core_n (fabric_reset_core_n),
     .core_lambda         (core_lambda),
     .configured          (configured),

@@ -10,13 +10,11 @@ module fme_reset_sync #(
 
   logic [STAGES-1:0] stage;
 
-  // Assert at once, release on the clock
-  always_ff @(posedge clock or negedge reset_in_n) begin
-    if (!reset_in_n) begin
-      stage <= '0;
-    end else begin
-      stage <= {stage[STAGES-2:0], 1'b1};
-    end
+  // Assert and release on the clock
+  // The stages carry no reset of their own, so the pin reaches nothing but
+  // the first stage and every reset behind it changes just after an edge.
+  always_ff @(posedge clock) begin
+    stage <= {stage[STAGES-2:0], reset_in_n};
   end
 
   // Follow the pin in scan test

@@ -3,8 +3,7 @@
 module fme_result_collector (
   input  logic             core_clk,
   input  logic             reset_n,
-  input  logic             reset_async_n,
-  input  logic             lanes_running,
+  input  logic             reset_sync_n,
   input  logic             scan_en,
 
   input  logic [7:0]       res_valid,
@@ -35,6 +34,7 @@ module fme_result_collector (
   logic                   output_free;
   logic                   output_load;
   logic                   output_clock;
+  logic                   lanes_running;
   logic [1:0]             initial_credits;
   logic                   initial_pulse;
   logic                   result_sent;
@@ -92,8 +92,11 @@ module fme_result_collector (
   end
 
   // Rotation select in descriptor order
-  assign e_res_valid = output_valid & reset_async_n;
-  assign output_free = ~e_res_valid | e_res_ready;
+  // The core reset synchronizer gates the valid a cycle before the strip's
+  // reset copy clears the register. Whatever moves in that cycle is cleared
+  // with it, so the collector itself works from the register.
+  assign e_res_valid = output_valid & reset_sync_n;
+  assign output_free = ~output_valid | e_res_ready;
   assign output_load = output_free & held[rotation];
 
   always_ff @(posedge core_clk) begin
@@ -122,6 +125,16 @@ module fme_result_collector (
   end
 
   // Result credits, two to each lane once the lanes leave reset
+  // The lane reset pipeline is one stage longer than the strip's copy, so the
+  // lanes leave reset one cycle after the collector.
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      lanes_running <= 1'b0;
+    end else begin
+      lanes_running <= 1'b1;
+    end
+  end
+
   assign initial_pulse = lanes_running & (initial_credits != 2'd2);
 
   always_ff @(posedge core_clk) begin
@@ -142,7 +155,7 @@ module fme_result_collector (
       result_sent <= 1'b0;
       result_count <= 32'd0;
     end else begin
-      result_sent <= e_res_valid & e_res_ready;
+      result_sent <= output_valid & e_res_ready;
       if (result_sent) begin
         result_count <= result_count + 32'd1;
       end

@@ -7,14 +7,13 @@ module fme_test_control (
   input  logic fabric_rst_n,
   input  logic test_mode,
 
-  output logic core_reset_async_n,
-  output logic core_reset_n,
-  output logic lane_reset_n,
-  output logic lanes_running,
+  input  logic core_reset_sync_n,
+  output logic core_released,
   output logic fabric_reset_n,
   output logic core_reset_fabric_n,
   output logic fabric_reset_core_n,
 
+  input  logic core_reset_n,
   input  logic west_idle,
   input  logic configured,
   input  logic mbist_hold,
@@ -25,17 +24,8 @@ module fme_test_control (
   localparam logic [1:0] STRETCH_CYCLES = 2'd3;
 
   logic [1:0] stretch_count;
-  logic       internal_reset_n;
-  logic       lane_reset_stage;
 
-  // Reset synchronizers, each reset into both domains
-  fme_reset_sync u_core_reset (
-    .clock       (core_clk),
-    .reset_in_n  (core_rst_n),
-    .test_mode   (test_mode),
-    .reset_out_n (core_reset_async_n)
-  );
-
+  // Fabric reset and the cross-domain copies
   fme_reset_sync u_fabric_reset (
     .clock       (fabric_clk),
     .reset_in_n  (fabric_rst_n),
@@ -57,29 +47,21 @@ module fme_test_control (
     .reset_out_n (fabric_reset_core_n)
   );
 
-  // Stretch the internal reset past the lane reset pipeline, so that credits
-  // a lane returns before its own reset arrives land in cleared counters.
+  // Stretch the core reset
+  // The strip copies stay low for at least five cycles, past the lane reset
+  // depth of three, so that a credit a lane returns before its own reset
+  // arrives lands in a counter that is still in reset.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_async_n) begin
+    if (!core_reset_sync_n) begin
       stretch_count <= 2'd0;
-      internal_reset_n <= 1'b0;
+      core_released <= 1'b0;
     end else begin
       if (stretch_count != STRETCH_CYCLES) begin
         stretch_count <= stretch_count + 2'd1;
       end
-      internal_reset_n <= (stretch_count == STRETCH_CYCLES);
+      core_released <= (stretch_count == STRETCH_CYCLES);
     end
   end
-
-  // Lane reset pipeline, two stages
-  always_ff @(posedge core_clk) begin
-    lane_reset_stage <= internal_reset_n;
-    lanes_running <= lane_reset_stage;
-  end
-
-  // Reset pins drive the internal resets directly in scan test
-  assign core_reset_n = test_mode ? core_rst_n : internal_reset_n;
-  assign lane_reset_n = test_mode ? core_rst_n : lanes_running;
 
   // West port enable
   // Nothing is taken before the readies first rise, so an idle west strip

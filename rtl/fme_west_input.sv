@@ -3,7 +3,7 @@
 module fme_west_input (
   input  logic         core_clk,
   input  logic         reset_n,
-  input  logic         reset_async_n,
+  input  logic         reset_sync_n,
   input  logic         scan_en,
   input  logic         enable,
   input  logic         descriptor_space,
@@ -90,11 +90,15 @@ module fme_west_input (
     .out_data  (descriptor_data)
   );
 
-  // Drop every ready with the reset pin itself, ahead of the first clock edge
-  assign w_tile_ready = tile_ready_register & reset_async_n;
-  assign w_src_ready = source_ready_register & reset_async_n;
-  assign w_desc_ready = descriptor_ready_register & reset_async_n;
-  assign descriptor_accepted = w_desc_valid & w_desc_ready;
+  // Gate every ready with the core reset synchronizer
+  // The strip's reset copy follows the synchronizer a cycle later, so the
+  // readies fall one edge ahead of the registers behind them. Whatever those
+  // registers take in that cycle is cleared by the reset, so the port events
+  // below use the ready registers and leave the synchronizer to the pins.
+  assign w_tile_ready = tile_ready_register & reset_sync_n;
+  assign w_src_ready = source_ready_register & reset_sync_n;
+  assign w_desc_ready = descriptor_ready_register & reset_sync_n;
+  assign descriptor_accepted = w_desc_valid & descriptor_ready_register;
 
   // Tile port events for the counters
   always_ff @(posedge core_clk) begin
@@ -102,8 +106,8 @@ module fme_west_input (
       tile_accepted <= 1'b0;
       tile_stalled <= 1'b0;
     end else begin
-      tile_accepted <= w_tile_valid & w_tile_ready;
-      tile_stalled <= w_tile_valid & ~w_tile_ready;
+      tile_accepted <= w_tile_valid & tile_ready_register;
+      tile_stalled <= w_tile_valid & ~tile_ready_register;
     end
   end
 

@@ -33,9 +33,10 @@ set strips [dict create \
 
 # Assign the units
 set units {
-  west  {u_west_input u_desc_queue u_tile_distributor u_source_router}
-  east  {u_result_collector}
-  south {u_ahb_slave u_registers u_config_crossing u_status_crossing u_mbist_controller u_test_control}
+  west  {u_west_reset u_west_input u_desc_queue u_tile_distributor u_source_router}
+  east  {u_east_reset u_result_collector}
+  south {u_south_reset u_ahb_slave u_registers u_config_crossing u_status_crossing u_mbist_controller
+         u_test_control}
 }
 
 # Create one region and group per strip
