@@ -66,10 +66,12 @@ set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_ou
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[32]}]
 
 # Asynchronous resets
-# Both resets are asserted at any time and released through synchronizers in
-# each domain, so they have no clocked budget. A bound of one core period keeps
-# the assertion to the synchronizers and the west readies within a cycle, and
-# in scan test, where the pins drive the internal resets, to every register.
+# Both resets are asserted and released through two-flop synchronizers in each
+# domain, so outside test mode a pin reaches only the first stage of its two
+# synchronizers and has no clocked budget. A bound of one core period keeps the
+# two first stages of a pin within a cycle of each other. In scan test the pins
+# drive the internal resets, and the same bound, which is then a period of the
+# shift clock, covers every register.
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] $core_period
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
