@@ -44,8 +44,9 @@ on inputs and outputs alike, in the ``func`` and ``mbist`` modes.
      - 5 fF
 
 Every west and east port is registered at the pin inside the block, and no
-ready depends combinationally on a valid. The one exception is the reset
-gating of the west readies described under Resets below.
+ready depends combinationally on a valid. The west readies and ``e_res_valid``
+also pass one gate from the core reset synchronizer, which is itself a
+register, as described under Resets below.
 
 Motion search and mode decision
 -------------------------------
@@ -105,14 +106,17 @@ decision's schedule may rely on.
      - 5 ``core_clk`` cycles
 
 Without contention a tile beat reaches the decoder 3 cycles after the port
-accepts it, and a result leaves the east port 3 cycles after the lane has
-registered it, as measured by ``tests/latency/run.sh`` at commit 7d1ab9a.
+accepts it, as measured by ``tests/latency/run.sh`` at commit 7d1ab9a. A
+result leaves the east port 4 cycles after the lane has registered it, as
+measured by the same script at commit bfec321, which added a relay register
+on the way to the east strip.
 
 Resets
 ------
 
-Both resets are asynchronous at the pins and are released inside the block on
-their own clocks, so each clock must run for a reset to end. Their effects
+Both resets are asynchronous at the pins and pass a two-flop synchronizer on
+their own clock inside the block, on assertion as well as on release, so each
+clock must run for a reset to take effect and to end. Their effects
 are given under Resets in ``doc/interface.rst``. A sequence that suits most
 SoCs:
 
@@ -126,10 +130,10 @@ Either reset may also be asserted alone at any time. A core reset drops every
 macroblock in flight without a result, so whatever was in flight must be sent
 again. A fabric reset alone leaves traffic running.
 
-The west readies fall through a combinational path from ``core_rst_n``. Its
-delay is **to be measured** in the ``func`` timing of ``aloft_fme`` and will be
-given in the Liberty view. A reset must reach the pin at least that delay
-before the first clock edge at which your side must see the readies low.
+The west readies and ``e_res_valid`` fall just after the second or third
+rising edge of ``core_clk`` after ``core_rst_n`` falls (edge A in
+``doc/interface.rst``). Your side must treat a transfer made at edge A or
+earlier as made. The block drops it with the rest of the work in flight.
 
 Configuration
 -------------

@@ -732,19 +732,26 @@ pass these stages:
      - lane output register
      - lane
    * - 2
-     - collector input register, after the north channel or south strip
-       crossing
-     - east strip
+     - result relay, halfway along the north channel or south strip
+     - channel
    * - 3
-     - rotation select
+     - collector input register
      - east strip
    * - 4
+     - rotation select
+     - east strip
+   * - 5
      - east output register
      - east strip
 
-The tile path takes 5 cycles against the limit of 6, and the result path 4
-against 5. The bench measures both on an idle engine, and the measured figures
-are **to be measured**.
+The tile path takes 5 cycles against the limit of 6. A result reaches the
+east output register 4 cycles after the lane output register, against the
+limit of 5, because a row of lanes spans up to 898 µm and the result crossing
+gets a relay register. The result credit returns through the same relay, so
+the credit loop takes about 8 cycles against the 531 cycles between two
+results of a lane, and the two collector slots of each lane keep the rate.
+The bench measures both on an idle engine, and the measured figures are
+**to be measured**.
 
 Timing budgets
 --------------
@@ -785,10 +792,11 @@ top's registers. Whether 760 µm of repeated M4 or M6 wire fits in the top's
 half is **to be measured** in the first timing of ``aloft_fme`` after
 placement.
 
-The only path from a port to a port is from ``core_rst_n`` to the three west
-readies, through the asynchronous output of the core reset synchronizer and
-one gate a ready. Its delay is **to be measured** in the ``func`` timing of
-``aloft_fme`` and is given to integration with the Liberty view.
+No path runs from a port to a port. The core reset synchronizer gates the
+three west readies and ``e_res_valid`` through one gate each, so every output
+port is at most one gate behind a register. The synchronizer,
+``u_core_reset``, is left out of the strips, so that it can be placed between
+the west readies and ``e_res_valid``.
 
 The SRAM timing model is typical only, so the flow derates it by 10%, and
 figures that rest on it are estimates. Its clock-to-read-data of 218 ps
@@ -853,10 +861,9 @@ free of overflow.
 Test
 ----
 
-Every flop is on a scan chain except the first stage of each synchronizer and
-the flops of the two reset synchronizers, which are reset asynchronously and
-have no scan equivalent in ASAP7. The flow's ``scan_replace`` fails on ASAP7,
-so an odb script swaps the flops to ``SDFHx1``. A lane has 8 chains. The top has 33. Chains 0 to 31 each pass
+Every flop is on a scan chain except the first stage of each synchronizer.
+The flow's ``scan_replace`` fails on ASAP7, so an odb script swaps the flops
+to ``SDFHx1``. A lane has 8 chains. The top has 33. Chains 0 to 31 each pass
 through two lane chains and a share of the top's core-domain flops, and chain
 32 holds only the fabric-domain flops, so no chain mixes clocks. Chain lengths
 are **to be measured** at scan stitching. The project's chain check and a
@@ -879,23 +886,48 @@ Resets
 The port-visible effect of each reset alone is stated in ``doc/interface.rst``
 (Resets). It is produced as follows.
 
-Each reset pin has its own ``fme_reset_sync``, which asserts asynchronously
-and releases on its own clock. The core reset is stretched to at least the
-lane reset pipeline depth plus two cycles and sent to the lanes as a
-synchronous, pipelined ``core_rst_n``. The stretch makes sure that no credit
-pulse sent before the reset reaches a counter that has already left it. Every
-credit counter resets to zero and then counts the lanes' initial credits.
+Each reset pin passes through an ``fme_reset_sync`` in each clock domain:
+``core_rst_n`` into ``core_clk`` and ``fabric_clk``, and ``fabric_rst_n`` into
+``fabric_clk`` and ``core_clk``. The two flops of a synchronizer have no
+reset of their own, so a pin reaches nothing but a first stage, and every
+reset behind it asserts and releases just after an edge of its clock.
 
-Each west ready is forced low from the asynchronous output of the core reset
-synchronizer. A synchronously reset ready flop would still be 1 at the first
-reset edge, and the sender would count a lost beat as delivered. The readies
-rise again only when every lane has left reset and returned its initial
-credits, and the core holds a full copy of the configuration.
+The core reset synchronizer, ``u_core_reset``, gates the three west readies
+and ``e_res_valid`` through one gate each, so they fall just after edge A.
+Test control stretches the reset, and each strip registers its own copy from
+the synchronizer and the stretch (``u_west_reset``, ``u_east_reset`` and
+``u_south_reset``), so that no reset net crosses from one strip to another
+within a cycle. The strips enter reset one cycle after edge A. The registers
+behind the ports therefore still take a transfer made at edge A, and the
+gate keeps a ready register that is still 1 in that cycle from completing
+another one.
+
+The lanes get the reset through a pipeline of two stages, ``u_lane_reset``,
+and register it again at their pin, so the lane reset is three stages deep
+and a lane enters and leaves reset two cycles after the strips. The strip
+copies stay low for at least five cycles, the lane reset depth plus two, so
+that a credit pulse that a lane sends before its own reset arrives lands in a
+counter that is still in reset. Every credit counter resets to zero and then
+counts the lanes' initial credits. The collector sends each lane its two
+result credits once the lanes have left reset, a cycle after its own copy
+releases. The readies rise again only when every lane has left reset and
+returned its initial credits, and the core holds a full copy of the
+configuration.
 
 The configuration handshake is idle at reset in both domains, and each
 domain's reset is synchronized into the other. While the core is in reset the
 fabric side holds its request low and completes AHB writes at once. Every
-release of the core reset starts one full reload of the configuration. While
-the fabric is in reset the core side ignores the request and keeps the
-configuration that it last received, so a fabric reset alone does not disturb
-traffic in flight.
+release of the core reset starts one full reload of the configuration. A
+fabric reset drops the request, and the core takes no new one while the
+fabric is in reset. A request that the core has already synchronized is
+still taken, because the held word is not reset. The acknowledge
+synchronizer on each side has no reset either, so that after a reset of its
+own side the next launch waits until the other side's true acknowledge has
+fallen. The core keeps the configuration that it last received, so a fabric
+reset alone does not disturb traffic in flight.
+
+The AHB-Lite slave captures every address phase, in reset too, and an access
+captured while the registers are in reset waits in its data phase until they
+leave it. The reset clears the slave's phase flops only once HREADY has been
+low at three edges in a row, longer than such a wait lasts, so they also come
+out 0 from an unknown start.
