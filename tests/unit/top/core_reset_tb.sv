@@ -271,6 +271,12 @@ module core_reset_tb;
     if (dut.tile_valid || dut.source_valid || dut.descriptor_valid)
       fail("an input register still valid two cycles after edge A");
 
+    // Edge A + 3: the lanes' own reset register, three stages in all
+    @(posedge core_clk);
+    #(PROBE);
+    if (dut.u_lane0.lane_reset_n !== 1'b0 || dut.u_lane7.lane_reset_n !== 1'b0)
+      fail("lane logic not in reset three cycles after edge A");
+
     // Release, with the first beats already offered
     desc_count = 0;
     src_count = 0;
