@@ -696,9 +696,10 @@ Latency
 -------
 
 Every crossing runs from a strip to a lane pin, or back, along one channel, so
-none is longer than the 760 µm span of a lane row (4 x 181 + 3 x 12). Each
-crossing gets one register stage. Without contention a tile and a result
-pass these stages:
+none is longer than the span of a lane row, which is 898 µm with the lane at
+215.5 µm. Each crossing gets one register stage, and the result crossing, which
+runs to the east strip from the far end of a row, gets a relay register as
+well. Without contention a tile and a result pass these stages:
 
 .. list-table::
    :header-rows: 1
@@ -746,10 +747,9 @@ pass these stages:
 
 The tile path takes 5 cycles against the limit of 6. A result reaches the
 east output register 4 cycles after the lane output register, against the
-limit of 5, because a row of lanes spans up to 898 µm and the result crossing
-gets a relay register. The result credit returns through the same relay, so
-the credit loop takes about 8 cycles against the 531 cycles between two
-results of a lane, and the two collector slots of each lane keep the rate.
+limit of 5. The result credit returns through the same relay, so the credit
+loop takes about 8 cycles against the 531 cycles between two results of a
+lane, and the two collector slots of each lane keep the rate.
 The bench measures both on an idle engine, and the measured figures are
 **to be measured**.
 
