@@ -105,11 +105,9 @@ decision's schedule may rely on.
      - the east port
      - 5 ``core_clk`` cycles
 
-Without contention a tile beat reaches the decoder 3 cycles after the port
-accepts it, as measured by ``tests/latency/run.sh`` at commit 7d1ab9a. A
-result leaves the east port 4 cycles after the lane has registered it, as
-measured by the same script at commit bfec321, which added a relay register
-on the way to the east strip.
+Without contention a tile beat reaches the decoder 4 cycles after the port
+accepts it, and a result leaves the east port 4 cycles after the lane has
+registered it, as measured by ``tests/latency/run.sh`` at commit c20f437.
 
 Resets
 ------
