@@ -9,8 +9,10 @@
     "rtl/fme_lane.sv",
     "rtl/fme_mbist_controller.sv",
     "rtl/fme_registers.sv",
+    "rtl/fme_reset_copy.sv",
     "rtl/fme_reset_sync.sv",
     "rtl/fme_result_collector.sv",
+    "rtl/fme_result_relay.sv",
     "rtl/fme_skid_buffer.sv",
     "rtl/fme_source_router.sv",
     "rtl/fme_sram_128x64.sv",

@@ -46,10 +46,12 @@ module aloft_fme (
   localparam int LANES = 8;
 
   // Resets and enables
-  logic                   core_reset_async_n;
-  logic                   core_reset_n;
+  logic                   core_reset_sync_n;
+  logic                   core_released;
+  logic                   west_reset_n;
+  logic                   east_reset_n;
+  logic                   south_reset_n;
   logic                   lane_reset_n;
-  logic                   lanes_running;
   logic                   fabric_reset_n;
   logic                   core_reset_fabric_n;
   logic                   fabric_reset_core_n;
@@ -72,7 +74,7 @@ module aloft_fme (
   logic                   batch_space;
   logic                   tile_accepted;
   logic                   tile_stalled;
-  logic                   west_empty;
+  logic                   west_idle;
 
   // Descriptor queue
   logic                   feed_request;
@@ -97,6 +99,9 @@ module aloft_fme (
   logic [LANES-1:0]       lane_res_valid;
   logic [LANES-1:0][63:0] lane_res_data;
   logic [LANES-1:0]       lane_res_credit;
+  logic [LANES-1:0]       relay_res_valid;
+  logic [LANES-1:0][63:0] relay_res_data;
+  logic [LANES-1:0]       collector_res_credit;
   logic                   bist_start;
   logic                   bist_algorithm;
   logic [LANES-1:0]       lane_bist_done;
@@ -109,7 +114,7 @@ module aloft_fme (
   logic                   tile_credits_full;
   logic                   source_credits_full;
   logic                   descriptor_credits_full;
-  logic                   collector_empty;
+  logic                   east_idle;
   logic                   top_empty;
   logic [15:0]            order_errors;
   logic [31:0]            tile_beats;
@@ -141,70 +146,116 @@ module aloft_fme (
   logic                   config_pending;
   logic                   start_acknowledged;
 
+  // Core reset synchronizer
+  // It stands apart from the strips, so that it can be placed between the
+  // west readies and e_res_valid, which it gates directly.
+  fme_reset_sync u_core_reset (
+    .clock       (core_clk),
+    .reset_in_n  (core_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (core_reset_sync_n)
+  );
+
   // Test control
   fme_test_control u_test_control (
-    .core_clk                (core_clk),
-    .fabric_clk              (fabric_clk),
-    .core_rst_n              (core_rst_n),
-    .fabric_rst_n            (fabric_rst_n),
-    .test_mode               (test_mode),
-    .core_reset_async_n      (core_reset_async_n),
-    .core_reset_n            (core_reset_n),
-    .lane_reset_n            (lane_reset_n),
-    .lanes_running           (lanes_running),
-    .fabric_reset_n          (fabric_reset_n),
-    .core_reset_fabric_n     (core_reset_fabric_n),
-    .fabric_reset_core_n     (fabric_reset_core_n),
-    .tile_credits_full       (tile_credits_full),
-    .source_credits_full     (source_credits_full),
-    .descriptor_credits_full (descriptor_credits_full),
-    .configured              (configured),
-    .mbist_hold              (mbist_hold),
-    .init_done               (init_done),
-    .west_enable             (west_enable)
+    .core_clk            (core_clk),
+    .fabric_clk          (fabric_clk),
+    .core_rst_n          (core_rst_n),
+    .fabric_rst_n        (fabric_rst_n),
+    .test_mode           (test_mode),
+    .core_reset_sync_n   (core_reset_sync_n),
+    .core_released       (core_released),
+    .fabric_reset_n      (fabric_reset_n),
+    .core_reset_fabric_n (core_reset_fabric_n),
+    .fabric_reset_core_n (fabric_reset_core_n),
+    .core_reset_n        (south_reset_n),
+    .west_idle           (west_idle),
+    .configured          (configured),
+    .mbist_hold          (mbist_hold),
+    .init_done           (init_done),
+    .west_enable         (west_enable)
+  );
+
+  // Core reset copies, one for each strip and a pipeline for the lanes
+  // Each strip registers its own copy, so that no reset net runs from one
+  // strip to another within a cycle.
+  fme_reset_copy u_west_reset (
+    .core_clk     (core_clk),
+    .reset_sync_n (core_reset_sync_n),
+    .released     (core_released),
+    .test_mode    (test_mode),
+    .reset_n      (west_reset_n)
+  );
+
+  fme_reset_copy u_east_reset (
+    .core_clk     (core_clk),
+    .reset_sync_n (core_reset_sync_n),
+    .released     (core_released),
+    .test_mode    (test_mode),
+    .reset_n      (east_reset_n)
+  );
+
+  fme_reset_copy u_south_reset (
+    .core_clk     (core_clk),
+    .reset_sync_n (core_reset_sync_n),
+    .released     (core_released),
+    .test_mode    (test_mode),
+    .reset_n      (south_reset_n)
+  );
+
+  fme_reset_copy #(.STAGES(2)) u_lane_reset (
+    .core_clk     (core_clk),
+    .reset_sync_n (core_reset_sync_n),
+    .released     (core_released),
+    .test_mode    (test_mode),
+    .reset_n      (lane_reset_n)
   );
 
   // West input registers
   fme_west_input u_west_input (
-    .core_clk            (core_clk),
-    .reset_n             (core_reset_n),
-    .reset_async_n       (core_reset_async_n),
-    .scan_en             (scan_en),
-    .enable              (west_enable),
-    .descriptor_space    (batch_space),
-    .lambda              (core_lambda),
-    .w_tile_valid        (w_tile_valid),
-    .w_tile_ready        (w_tile_ready),
-    .w_tile_data         (w_tile_data),
-    .w_tile_lane         (w_tile_lane),
-    .w_tile_last         (w_tile_last),
-    .w_src_valid         (w_src_valid),
-    .w_src_ready         (w_src_ready),
-    .w_src_data          (w_src_data),
-    .w_desc_valid        (w_desc_valid),
-    .w_desc_ready        (w_desc_ready),
-    .w_desc_data         (w_desc_data),
-    .tile_valid          (tile_valid),
-    .tile_ready          (tile_ready),
-    .tile_data           (tile_data),
-    .tile_lane           (tile_lane),
-    .tile_last           (tile_last),
-    .source_valid        (source_valid),
-    .source_ready        (source_ready),
-    .source_data         (source_data),
-    .descriptor_valid    (descriptor_valid),
-    .descriptor_ready    (descriptor_ready),
-    .descriptor_data     (descriptor_data),
-    .descriptor_accepted (descriptor_accepted),
-    .tile_accepted       (tile_accepted),
-    .tile_stalled        (tile_stalled),
-    .empty               (west_empty)
+    .core_clk                (core_clk),
+    .reset_n                 (west_reset_n),
+    .reset_sync_n            (core_reset_sync_n),
+    .scan_en                 (scan_en),
+    .enable                  (west_enable),
+    .descriptor_space        (batch_space),
+    .lambda                  (core_lambda),
+    .w_tile_valid            (w_tile_valid),
+    .w_tile_ready            (w_tile_ready),
+    .w_tile_data             (w_tile_data),
+    .w_tile_lane             (w_tile_lane),
+    .w_tile_last             (w_tile_last),
+    .w_src_valid             (w_src_valid),
+    .w_src_ready             (w_src_ready),
+    .w_src_data              (w_src_data),
+    .w_desc_valid            (w_desc_valid),
+    .w_desc_ready            (w_desc_ready),
+    .w_desc_data             (w_desc_data),
+    .tile_valid              (tile_valid),
+    .tile_ready              (tile_ready),
+    .tile_data               (tile_data),
+    .tile_lane               (tile_lane),
+    .tile_last               (tile_last),
+    .source_valid            (source_valid),
+    .source_ready            (source_ready),
+    .source_data             (source_data),
+    .descriptor_valid        (descriptor_valid),
+    .descriptor_ready        (descriptor_ready),
+    .descriptor_data         (descriptor_data),
+    .descriptor_accepted     (descriptor_accepted),
+    .tile_accepted           (tile_accepted),
+    .tile_stalled            (tile_stalled),
+    .queue_empty             (queue_empty),
+    .tile_credits_full       (tile_credits_full),
+    .source_credits_full     (source_credits_full),
+    .descriptor_credits_full (descriptor_credits_full),
+    .idle                    (west_idle)
   );
 
   // Descriptor queue
   fme_desc_queue u_desc_queue (
     .core_clk            (core_clk),
-    .reset_n             (core_reset_n),
+    .reset_n             (west_reset_n),
     .scan_en             (scan_en),
     .in_valid            (descriptor_valid),
     .in_ready            (descriptor_ready),
@@ -227,7 +278,7 @@ module aloft_fme (
   // Tile distributor
   fme_tile_distributor u_tile_distributor (
     .core_clk         (core_clk),
-    .reset_n          (core_reset_n),
+    .reset_n          (west_reset_n),
     .scan_en          (scan_en),
     .in_valid         (tile_valid),
     .in_ready         (tile_ready),
@@ -252,7 +303,7 @@ module aloft_fme (
   // Source router and feed buses
   fme_source_router u_source_router (
     .core_clk           (core_clk),
-    .reset_n            (core_reset_n),
+    .reset_n            (west_reset_n),
     .scan_en            (scan_en),
     .in_valid           (source_valid),
     .in_ready           (source_ready),
@@ -268,30 +319,41 @@ module aloft_fme (
     .credits_full       (source_credits_full)
   );
 
+  // Result relays, one register each way between a lane and the collector
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_relay
+    fme_result_relay u_relay (
+      .core_clk    (core_clk),
+      .lane_valid  (lane_res_valid[lane]),
+      .lane_data   (lane_res_data[lane]),
+      .lane_credit (lane_res_credit[lane]),
+      .valid       (relay_res_valid[lane]),
+      .data        (relay_res_data[lane]),
+      .credit      (collector_res_credit[lane])
+    );
+  end
+
   // Result collector
   fme_result_collector u_result_collector (
     .core_clk      (core_clk),
-    .reset_n       (core_reset_n),
-    .reset_async_n (core_reset_async_n),
-    .lanes_running (lanes_running),
+    .reset_n       (east_reset_n),
+    .reset_sync_n  (core_reset_sync_n),
     .scan_en       (scan_en),
-    .res_valid     (lane_res_valid),
-    .res_data      (lane_res_data),
-    .res_credit    (lane_res_credit),
+    .res_valid     (relay_res_valid),
+    .res_data      (relay_res_data),
+    .res_credit    (collector_res_credit),
     .e_res_valid   (e_res_valid),
     .e_res_ready   (e_res_ready),
     .e_res_data    (e_res_data),
     .result_count  (result_count),
-    .empty         (collector_empty)
+    .idle          (east_idle)
   );
 
   // MBIST controller
-  assign top_empty = west_empty & queue_empty & collector_empty
-                   & tile_credits_full & source_credits_full & descriptor_credits_full;
+  assign top_empty = west_idle & east_idle;
 
   fme_mbist_controller u_mbist_controller (
     .core_clk          (core_clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (south_reset_n),
     .start_request     (mbist_start),
     .algorithm_request (mbist_algorithm),
     .init_done         (init_done),
@@ -534,7 +596,7 @@ module aloft_fme (
 
   fme_status_crossing #(.WIDTH(164)) u_status_crossing (
     .core_clk            (core_clk),
-    .core_reset_n        (core_reset_n),
+    .core_reset_n        (south_reset_n),
     .scan_en             (scan_en),
     .status              (status),
     .fabric_clk          (fabric_clk),
@@ -556,7 +618,7 @@ module aloft_fme (
     .pending             (config_pending),
     .start_acknowledged  (start_acknowledged),
     .core_clk            (core_clk),
-    .core_reset_n        (core_reset_n),
+    .core_reset_n        (south_reset_n),
     .fabric_reset_core_n (fabric_reset_core_n),
     .core_lambda         (core_lambda),
     .configured          (configured),
