@@ -149,3 +149,85 @@ cycle, two window rows a cycle against one needed every two cycles, the tile
 and result latencies, with every crossing short enough for one cycle of
 repeated M4 and M6 wire at SS, the split of the IR limit between the levels, and the port,
 uncertainty and layer entries of the limits.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found six more cases.
+Each held for the plan as written. The fix of each is in
+``doc/interface.rst``, and the covering checks are part of the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A macroblock at x = 160 with vector 0 reads reference columns 157 to
+       178, which lie in three tile columns. A lane that joins two tiles into
+       a 32-sample row loses three edge columns, and the plan fixed neither
+       the number nor the order of a window's tiles.
+     - serious
+     - A window's grid has 3 tile columns when ox > 8 and 7 tile rows when
+       oy > 0, sent in raster order. Each tile names its grid column and row,
+       and the decoder crops every row to the window's 24 samples.
+     - ``+test=short_batch`` with directed windows at ox 8, 9 and 12. The
+       case generator fails unless the cases together cover all 64
+       alignments, and every result is compared with the model.
+   * - S2
+     - Lambda was stamped on each descriptor but the lane took it from a
+       separate configuration input, so a write while descriptors were queued
+       costed them with the new value, even between candidates of one
+       macroblock.
+     - serious
+     - The stamped lambda travels in ``feed_data`` [71:64] of the descriptor
+       beat and is stored with the descriptor. The lane has no configuration
+       port.
+     - ``+test=registers``: lambda 20, exactly eight descriptors accepted,
+       then 40 written. The eight are costed with 20 and later ones with 40.
+   * - S3
+     - After a core reset alone the west readies rose before the fabric had
+       reloaded lambda, so the first descriptors took the reset value while
+       the register read back the programmed one.
+     - serious
+     - The west readies stay low until the core has received the full reload
+       that every core reset release starts.
+     - ``+test=source_ahead`` and ``+test=core_reset``: a descriptor offered
+       at the first edge with ``w_desc_ready`` high takes the programmed
+       lambda.
+   * - S4
+     - The west readies fell with the reset pin itself, between clock edges.
+       The search stage could count a beat as sent while the engine was
+       already in reset, and a ready falling inside its setup window could
+       leave its flops disagreeing.
+     - serious
+     - Each reset is synchronized on assertion too. The readies and
+       ``e_res_valid`` fall just after edge A, and the input registers enter
+       reset one cycle later, so every accepted beat lands in logic that is
+       out of reset.
+     - A check in every bench run that no ready, ``e_res_valid`` or
+       ``ahb_hreadyout`` changes except at a rising edge of its clock.
+       ``+test=core_reset`` asserts the reset at several phases with every
+       west valid high.
+   * - S5
+     - A fabric reset during a configuration transfer cleared the held word
+       while the core was loading it, so the core could load the reset value
+       or a mixture of old and new bits.
+     - serious
+     - The held word is not reset and stays stable until the handshake is
+       idle. The core completes a request it has already synchronized.
+     - ``+test=fabric_reset`` sweeps the reset over 16 points of a LAMBDA
+       transfer. Every result is costed with the old or the new value.
+   * - S6
+     - An AHB write in the first cycle after a fabric reset was sampled by
+       address flops still in reset, answered with OKAY and lost.
+     - serious
+     - The slave samples every address phase, in reset too. An access sampled
+       while the registers are in reset is held with ``ahb_hreadyout`` low
+       and performed once they leave reset.
+     - ``+test=fabric_reset`` writes LAMBDA in the first cycle after release
+       and reads it back. Later descriptors take the written value.

@@ -128,7 +128,7 @@ Either reset may also be asserted alone at any time. A core reset drops every
 macroblock in flight without a result, so whatever was in flight must be sent
 again. A fabric reset alone leaves traffic running.
 
-The west readies and ``e_res_valid`` fall just after the second or third
+The west readies and ``e_res_valid`` fall just after the third or fourth
 rising edge of ``core_clk`` after ``core_rst_n`` falls (edge A in
 ``doc/interface.rst``). Your side must treat a transfer made at edge A or
 earlier as made. The block drops it with the rest of the work in flight.

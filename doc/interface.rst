@@ -364,7 +364,8 @@ Registers
 
 The registers are on ``fabric_clk``. The slave decodes ``ahb_haddr[7:0]``
 and ignores ``ahb_haddr[31:8]``, ``ahb_hburst`` and ``ahb_hprot``. Every
-access completes with no wait state and an OKAY response. Only word
+access completes with an OKAY response, and with no wait state unless it
+is held through a fabric reset (see Resets). Only word
 accesses to the listed offsets have an effect, and bits that the table does
 not list read 0 and ignore writes. Other sizes, writes to
 read-only or unmapped offsets (unaligned ones included) are ignored, and
@@ -485,9 +486,9 @@ domain on assertion as well as on release, so every internal reset and every
 port output changes only just after a rising edge of its clock. Hold each
 reset pin low for at least four cycles of its clock, with the clock running.
 
-Call edge A the rising edge of ``core_clk`` at which the core reset
-synchronizer's output first reads low. It is the second or third edge after
-``core_rst_n`` falls. Each west ready and ``e_res_valid`` are low from just
+Call edge A the first rising edge of ``core_clk`` after which the core
+reset, through its synchronizer and one more register, reads low. It is the
+third or fourth edge after ``core_rst_n`` falls. Each west ready and ``e_res_valid`` are low from just
 after edge A until the core is running again, so no transfer completes after
 edge A. A transfer that completes at edge A or before is taken by the input
 registers, which enter reset one cycle after edge A, and is then dropped

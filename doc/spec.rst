@@ -893,15 +893,17 @@ Each reset pin passes through an ``fme_reset_sync`` in each clock domain:
 reset of their own, so a pin reaches nothing but a first stage, and every
 reset behind it asserts and releases just after an edge of its clock.
 
-The core reset synchronizer, ``u_core_reset``, gates the three west readies
-and ``e_res_valid`` through one gate each, so they fall just after edge A.
+The core reset synchronizer, ``u_core_reset``, stands mid-die. The west
+strip and the east strip each register its output once more and gate the
+three west readies and ``e_res_valid`` with that copy, one gate each, so
+they fall just after edge A, the third or fourth edge after the pin falls.
 Test control stretches the reset, and each strip registers its own copy from
 the synchronizer and the stretch (``u_west_reset``, ``u_east_reset`` and
 ``u_south_reset``), so that no reset net crosses from one strip to another
-within a cycle. The strips enter reset one cycle after edge A. The registers
-behind the ports therefore still take a transfer made at edge A, and the
-gate keeps a ready register that is still 1 in that cycle from completing
-another one.
+within a cycle. These copies also fall just after edge A, so the registers
+behind the ports still take a transfer made at edge A and are cleared at
+the next edge, and the gate keeps a ready register that is still 1 in that
+cycle from completing another one.
 
 The lanes get the reset through a pipeline of two stages, ``u_lane_reset``,
 and register it again at their pin, so the lane reset is three stages deep

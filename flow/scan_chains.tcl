@@ -55,29 +55,44 @@ proc output_net {inst pin} {
   return $net
 }
 
-# Free an output port from the constant that synthesis tied to it
+# Free an output port from what drove it before
+# The driver was a tie cell, or at the top a feedthrough with port buffers,
+# and each such cell left without a load is removed.
 proc free_port {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     return
   }
   $bterm disconnect
-  if {[llength [$net getBTerms]] != 0} {
-    return
-  }
-  set ties {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
+  while {[llength [$net getBTerms]] == 0} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        return
+      }
+      lappend drivers [$iterm getInst]
+    }
+    if {[llength $drivers] != 1} {
       return
     }
-    lappend ties [$iterm getInst]
-  }
-  foreach tie $ties {
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
+    set driver [lindex $drivers 0]
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      return
     }
+    if {![string match BUF* $master]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input eq "NULL"} {
+      return
+    }
+    set net $input
   }
-  odb::dbNet_destroy $net
 }
 
 # Stitch one chain from a start net through the flops to an output port
@@ -226,9 +241,18 @@ foreach path [strips $core_flops $fabric_chain $band] {
   set wire [expr {$wire + [path_wire $path]}]
   set net [port_net "scan_in\[$chain\]"]
   set load ""
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getMaster] isBlock} {
-      set load $iterm
+  for {set depth 0} {$depth < 8 && $load eq "" && $net ne ""} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        set load $iterm
+      } elseif {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$load eq ""} {
+      set net $next
     }
   }
   if {$load eq ""} {

@@ -31,6 +31,7 @@ module fme_result_collector (
   logic [LANES-1:0]       take;
   logic [2:0]             rotation;
   logic                   output_valid;
+  logic                   valid_enable;
   logic                   output_free;
   logic                   output_load;
   logic                   output_clock;
@@ -92,10 +93,15 @@ module fme_result_collector (
   end
 
   // Rotation select in descriptor order
-  // The core reset synchronizer gates the valid a cycle before the strip's
-  // reset copy clears the register. Whatever moves in that cycle is cleared
-  // with it, so the collector itself works from the register.
-  assign e_res_valid = output_valid & reset_sync_n;
+  // A copy of the core reset synchronizer, registered in this strip, gates
+  // the valid a cycle before the strip's reset copy clears the register.
+  // Whatever moves in that cycle is cleared with it, so the collector itself
+  // works from the register.
+  always_ff @(posedge core_clk) begin
+    valid_enable <= reset_sync_n;
+  end
+
+  assign e_res_valid = output_valid & valid_enable;
   assign output_free = ~output_valid | e_res_ready;
   assign output_load = output_free & held[rotation];
 

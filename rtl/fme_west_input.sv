@@ -45,6 +45,7 @@ module fme_west_input (
 );
 
   logic tile_ready_register;
+  logic ready_enable;
   logic source_ready_register;
   logic descriptor_ready_register;
 
@@ -90,14 +91,19 @@ module fme_west_input (
     .out_data  (descriptor_data)
   );
 
-  // Gate every ready with the core reset synchronizer
-  // The strip's reset copy follows the synchronizer a cycle later, so the
-  // readies fall one edge ahead of the registers behind them. Whatever those
-  // registers take in that cycle is cleared by the reset, so the port events
-  // below use the ready registers and leave the synchronizer to the pins.
-  assign w_tile_ready = tile_ready_register & reset_sync_n;
-  assign w_src_ready = source_ready_register & reset_sync_n;
-  assign w_desc_ready = descriptor_ready_register & reset_sync_n;
+  // Gate every ready with a copy of the core reset synchronizer
+  // The copy is registered in this strip, because the synchronizer stands
+  // mid-die and the west edge is a cycle's wire away. The strip's reset copy
+  // clears the registers behind the readies a cycle after they fall, so
+  // whatever those registers take at that edge is cleared with them. The
+  // port events below use the ready registers and leave the gate to the pins.
+  always_ff @(posedge core_clk) begin
+    ready_enable <= reset_sync_n;
+  end
+
+  assign w_tile_ready = tile_ready_register & ready_enable;
+  assign w_src_ready = source_ready_register & ready_enable;
+  assign w_desc_ready = descriptor_ready_register & ready_enable;
   assign descriptor_accepted = w_desc_valid & descriptor_ready_register;
 
   // Tile port events for the counters

@@ -281,9 +281,9 @@ module aloft_fme_tb;
     last_core_edge = $realtime;
 
   // Core reset edges
-  // Edge A, after which no transfer completes, is the second or third core_clk
-  // edge after core_rst_n falls. The bench cannot see it, so it takes the third.
-  localparam int EDGE_A_LATEST = 3;
+  // Edge A, after which no transfer completes, is the third or fourth core_clk
+  // edge after core_rst_n falls. The bench cannot see it, so it takes the fourth.
+  localparam int EDGE_A_LATEST = 4;
   int reset_edges = 0;
   logic [3:0] reset_outputs [1:EDGE_A_LATEST+1];
   bit ready_seen = 1'b0;

@@ -228,21 +228,25 @@ module core_reset_tb;
     if (dut.core_reset_sync_n !== 1'b1)
       fail("core reset synchronizer low after one edge");
 
-    // Edge A, the second edge after the fall
+    // Edge 2: the synchronizer falls, the strips' registered copies not yet
+    @(posedge core_clk);
+    #(PROBE);
+    if (dut.core_reset_sync_n !== 1'b0)
+      fail("core reset synchronizer not low just after the second edge");
+
+    // Edge A, the third edge after the fall
     @(posedge core_clk);
     ready_at_a = (w_desc_valid && w_desc_ready) || (w_src_valid && w_src_ready) || (w_tile_valid && w_tile_ready);
     tile_at_a = w_tile_valid && w_tile_ready;
     result_at_a = e_res_valid;
     ports_at_a = {w_desc_valid, w_desc_ready, w_src_valid, w_src_ready, w_tile_valid, w_tile_ready};
     #(PROBE);
-    if (dut.core_reset_sync_n !== 1'b0)
-      fail("core reset synchronizer not low just after the second edge");
     if (w_desc_ready || w_src_ready || w_tile_ready)
       fail("a west ready still high just after edge A");
     if (e_res_valid)
       fail("e_res_valid still high just after edge A");
-    if (dut.west_reset_n !== 1'b1 || dut.east_reset_n !== 1'b1 || dut.south_reset_n !== 1'b1)
-      fail("a strip enters reset at edge A rather than one cycle later");
+    if (dut.lane_reset_n !== 1'b1)
+      fail("lane reset low at edge A, with the strips");
     if (tile_at_a && !dut.tile_valid)
       fail("tile beat taken at edge A did not land in the input register");
     blocked = 1'b1;
@@ -260,8 +264,6 @@ module core_reset_tb;
     #(PROBE);
     if (dut.west_reset_n !== 1'b0 || dut.east_reset_n !== 1'b0 || dut.south_reset_n !== 1'b0)
       fail("a strip copy not low one cycle after edge A");
-    if (dut.lane_reset_n !== 1'b1)
-      fail("lane reset low before the strips");
 
     // Edge A + 2: the lane reset, and the input registers cleared
     @(posedge core_clk);
