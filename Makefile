@@ -14,7 +14,8 @@ LANE_VIEWS = build/flow_fme_lane/results/asap7/fme_lane/views
 
 .PHONY: ci test function function-lane function-top own latency fourstate
 .PHONY: lane-place lane-check lane-early lane-views top-synth top-early top-place top-check
-.PHONY: lane-stamps top-stamps handoff signoff clean sram-views
+.PHONY: lane-stamps top-stamps signoff clean sram-views lane-final top-final
+.PHONY: final-checks scan-lane scan-top slvt power-lane power-top flat
 
 # Continuous integration
 ci:
@@ -112,6 +113,43 @@ top-place: top-synth
 
 top-check: top-place
 	$(FLOW) top-check
+
+# Routed levels
+lane-final: lane-stamps
+	$(FLOW) lane-final
+
+top-final: top-stamps
+	$(FLOW) top-final
+
+# Own checks on the final netlists
+LANE_FINAL = $(LANE_BASE)/6_final.v
+TOP_FINAL = $(TOP_BASE)/6_final.v
+
+final-checks: scan-lane scan-top slvt power-lane power-top flat
+
+scan-lane: lane-final
+	tests/scan/run.sh fme_lane $(LANE_FINAL)
+
+scan-top: top-final
+	tests/scan/run.sh aloft_fme $(TOP_FINAL) $(LANE_FINAL)
+
+slvt: lane-final top-final
+	tests/slvt/run.sh $(LANE_FINAL) $(TOP_FINAL)
+
+power-lane: lane-final
+	tests/power/run.sh fme_lane
+
+power-top: top-final
+	tests/power/run.sh aloft_fme
+
+flat: lane-final top-final
+	tests/flat/run.sh
+
+# Whole sign-off of both levels, then the own checks
+signoff: sram-views lane-final top-final
+	signoff run signoff/fme_lane.toml --out build/signoff/fme_lane -j $(NUM_CORES)
+	signoff run signoff/aloft_fme.toml --out build/signoff/aloft_fme -j $(NUM_CORES)
+	$(MAKE) --no-print-directory final-checks own
 
 clean:
 	rm -rf build/flow_fme_lane build/flow_aloft_fme build/signoff

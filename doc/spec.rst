@@ -784,20 +784,22 @@ The lane's port budgets follow from the floorplan. A lane row spans about
 900 µm, and the first placement of ``aloft_fme`` (run top-place-2) measured
 563 ps of repeated wire for the 810 µm from the west strip to ``u_lane3``.
 Every lane input therefore goes straight into a flop beside its pin, and
-every lane output comes straight from a flop. The lane keeps 30% of the
-period (277.8 ps, 249.8 ps after uncertainty) for the run between its pin and
+every lane output comes straight from a flop. On inputs the lane keeps 30% of
+the period (277.8 ps, 249.8 ps after uncertainty) for the run from its pin to
 its register, and the top keeps 70% (648.1 ps) for its register's
-clock-to-output and the wire. The lane's constraints put that input and
-output delay on every lane port, counted from the mean clock arrival at the
-lane's registers. The top's tree brings each lane clock pin early by the
+clock-to-output and the wire. On outputs the lane keeps 40% (370.4 ps), since
+some of its output flops stand near the SRAMs that they serve, and the top's
+relay register for the results stands beside the lane. The lane's
+constraints put these delays on every lane port, counted from the mean clock
+arrival at the lane's registers. The top's tree brings each lane clock pin early by the
 lane's insertion delay, so that this arrival lines up with the top's
 registers.
 
-No path runs from a port to a port. The core reset synchronizer gates the
-three west readies and ``e_res_valid`` through one gate each, so every output
-port is at most one gate behind a register. The synchronizer,
-``u_core_reset``, is left out of the strips, so that it can be placed between
-the west readies and ``e_res_valid``.
+No path runs from a port to a port. A copy of the core reset synchronizer's
+output, registered in the west strip and in the east strip, gates the three
+west readies and ``e_res_valid`` through one gate each, so every output port
+is at most one gate behind a register. The synchronizer, ``u_core_reset``,
+is left out of the strips, so that it can be placed between the two.
 
 The SRAM timing model is typical only, so the flow derates it by 10%, and
 figures that rest on it are estimates. Its clock-to-read-data of 218 ps

@@ -20,7 +20,8 @@ LANE_VIEWS = $(ROOT)/build/flow_fme_lane/results/asap7/fme_lane/views
 
 .PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final
 .PHONY: lane-views lane-report lane-check lane-picture
-.PHONY: top top-synth top-floorplan top-place top-report top-check top-picture clean-lane clean-top
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-report top-check top-picture
+.PHONY: clean-lane clean-top
 
 # Lane
 lane: lane-check lane-report lane-views
@@ -82,6 +83,19 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(call orfs,aloft_fme) place
+
+top-cts: top-place
+	$(call orfs,aloft_fme) cts
+
+top-route: top-cts
+	$(call orfs,aloft_fme) route
+
+# The bump table for sign-off follows the top's power grid
+top-final: top-route
+	$(call orfs,aloft_fme) finish
+	$(call run,aloft_fme,bumps) BUMPS_TOML=$(ROOT)/build/aloft_fme_bumps.toml
+	cmp -s $(ROOT)/build/aloft_fme_bumps.toml $(ROOT)/signoff/aloft_fme_bumps.toml || \
+	  { echo "signoff/aloft_fme_bumps.toml differs from the grid: copy build/aloft_fme_bumps.toml"; exit 1; }
 
 top-report: top-place
 	$(call run,aloft_fme,report_placed)
