@@ -6,7 +6,8 @@ export TMPDIR ?= /tmp
 SIGNOFF_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-FLOW = $(MAKE) --no-print-directory -f flow/Makefile NUM_CORES=$(NUM_CORES)
+LANE_VIEWS_FROM ?= final
+FLOW = $(MAKE) --no-print-directory -f flow/Makefile NUM_CORES=$(NUM_CORES) LANE_VIEWS_FROM=$(LANE_VIEWS_FROM)
 
 LANE_BASE = build/flow_fme_lane/results/asap7/fme_lane/base
 TOP_BASE = build/flow_aloft_fme/results/asap7/aloft_fme/base
@@ -19,7 +20,7 @@ LANE_VIEWS = build/flow_fme_lane/results/asap7/fme_lane/views
 
 # Continuous integration
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target function own flow-ci
+	$(MAKE) --no-print-directory -j 3 --output-sync=target function own flow-ci LANE_VIEWS_FROM=place
 
 flow-ci: lane-check lane-early top-early
 
@@ -38,11 +39,11 @@ build/sram_views/%.lib: flow/sram_liberty.py
 function: function-lane function-top
 
 function-lane: test sram-views
-	signoff run signoff/fme_lane.toml --only lock,design,bench,mutants \
+	signoff run signoff/fme_lane.toml --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/function_fme_lane -j $(SIGNOFF_CORES)
 
 function-top: test sram-views
-	signoff run signoff/aloft_fme.toml --only lock,design,bench,mutants \
+	signoff run signoff/aloft_fme.toml --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/function_aloft_fme -j $(SIGNOFF_CORES)
 
 # Own checks
@@ -93,7 +94,7 @@ lane-place: lane-stamps
 lane-check: lane-place
 	$(FLOW) lane-check
 
-lane-early: lane-place
+lane-early: lane-place sram-views
 	signoff run signoff/fme_lane.toml --early $(LANE_BASE)/3_place.odb \
 	  --out build/signoff/early_fme_lane -j $(SIGNOFF_CORES)
 
@@ -104,7 +105,7 @@ lane-views: lane-place
 top-synth: top-stamps
 	$(FLOW) top-synth
 
-top-early: top-synth
+top-early: top-synth sram-views
 	signoff run signoff/aloft_fme.toml --early $(TOP_BASE)/1_2_yosys.v \
 	  --out build/signoff/early_aloft_fme -j $(SIGNOFF_CORES)
 

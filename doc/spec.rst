@@ -837,8 +837,11 @@ beside SRAMs that block M1 to M4.
 At the top, M7 vertical straps run over everything and join the lane M6 pins,
 and M8 horizontal and M9 vertical straps carry power only. Supply enters from
 bumps on a 50 µm array over the whole block, VDD and VSS alternating in both
-directions, about 90 sites in all. Each bump is modelled by feed points on the
-M9 straps under a 20 µm pad.
+directions: 19 columns by 7 rows over the 958.0 µm by 329.5 µm die, 67 VDD and
+66 VSS bumps. Each bump is modelled by three feed points, 8 µm apart, on the
+M9 strap of its net under its 20 µm pad. ``flow/bumps.tcl`` places the array
+on the M9 strap pairs and writes the feed points for sign-off
+(``signoff/aloft_fme_bumps.toml``).
 
 The static drop must stay within 3% per rail at 1.25 times the power-virus
 power. Drop is linear in current, so at the virus's own power the limit is

@@ -47,20 +47,21 @@ lane-route:
 lane-final:
 	$(call orfs,fme_lane) finish
 
-# Views of the routed lane, one corner a session
-lane-views: lane-final
+# Lane views, one corner a session
+# The hand-off takes them from the routed lane. With LANE_VIEWS_FROM=place
+# they come from the placed lane and a trial tree, which serves the top's
+# synthesis and placement in CI.
+LANE_VIEWS_FROM ?= final
+VIEW_STAGE_final = 6_final
+VIEW_STAGE_place = 3_place
+
+lane-views: lane-$(LANE_VIEWS_FROM)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LANE_VIEWS)/fme_lane_fast.lib
 
-$(LANE_VIEWS)/fme_lane_fast.lib: $(LANE_RESULTS)/6_final.odb
-	$(call run,fme_lane,views) VIEW_CORNER=slow VIEW_SOURCE=6_final
-	$(call run,fme_lane,views) VIEW_CORNER=typical VIEW_SOURCE=6_final
-	$(call run,fme_lane,views) VIEW_CORNER=fast VIEW_SOURCE=6_final
-
-# Views of the lane before its tree, for trial runs of the top
-lane-place-views: lane-place
-	$(call run,fme_lane,views) VIEW_CORNER=slow
-	$(call run,fme_lane,views) VIEW_CORNER=typical
-	$(call run,fme_lane,views) VIEW_CORNER=fast
+$(LANE_VIEWS)/fme_lane_fast.lib: $(LANE_RESULTS)/$(VIEW_STAGE_$(LANE_VIEWS_FROM)).odb
+	$(call run,fme_lane,views) VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_STAGE_$(LANE_VIEWS_FROM))
+	$(call run,fme_lane,views) VIEW_CORNER=typical VIEW_SOURCE=$(VIEW_STAGE_$(LANE_VIEWS_FROM))
+	$(call run,fme_lane,views) VIEW_CORNER=fast VIEW_SOURCE=$(VIEW_STAGE_$(LANE_VIEWS_FROM))
 
 lane-report: lane-place
 	$(call run,fme_lane,report_placed)

@@ -83,6 +83,12 @@ set_propagated_clock [all_clocks]
 # times each mode with its own case analysis.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# Buffer the scan enable
+# Held constant by the functional constraints, the enable reached every scan
+# flop and clock gate as one unbuffered net, which repair left alone until now.
+estimate_parasitics -placement
+repair_design_helper
+
 # Count hold misses by kind of endpoint before repair
 estimate_parasitics -placement
 set margin $::env(HOLD_SLACK_MARGIN)

@@ -1,4 +1,4 @@
-include = "signoff/aloft_fme.limits.toml"
+include = ["signoff/aloft_fme.limits.toml", "signoff/aloft_fme_bumps.toml"]
 design = "design.json"
 
 [files]

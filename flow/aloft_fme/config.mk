@@ -78,3 +78,4 @@ export MAX_ROUTING_LAYER = M7
 
 # Reports
 export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = flow/aloft_fme/final_layer_rc.tcl
