@@ -63,7 +63,7 @@ STAGE = python3 flow/stage_inputs.py
 
 lane-stamps:
 	$(STAGE) $(LANE_BASE)/../stamps/synth.sha \
-	  --inputs $(LANE_RTL) flow/fme_lane/config.mk $(wildcard constraints/fme_lane*.sdc) \
+	  --inputs $(LANE_RTL) flow/common.mk flow/fme_lane/config.mk $(wildcard constraints/fme_lane*.sdc) \
 	  --results $(addprefix $(LANE_BASE)/,1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc)
 	$(STAGE) $(LANE_BASE)/../stamps/floorplan.sha \
 	  --inputs flow/fme_lane/pins.tcl flow/fme_lane/macros.tcl flow/fme_lane/pdn.tcl flow/scan_flops.tcl flow/edge_pins.tcl \
@@ -77,7 +77,7 @@ lane-stamps:
 
 top-stamps: lane-views
 	$(STAGE) $(TOP_BASE)/../stamps/synth.sha \
-	  --inputs $(TOP_RTL) flow/aloft_fme/config.mk $(wildcard constraints/aloft_fme*.sdc) \
+	  --inputs $(TOP_RTL) flow/common.mk flow/aloft_fme/config.mk $(wildcard constraints/aloft_fme*.sdc) \
 	    $(LANE_VIEWS)/fme_lane.lef $(LANE_VIEWS)/fme_lane_slow.lib $(LANE_VIEWS)/fme_lane_fast.lib \
 	  --results $(addprefix $(TOP_BASE)/,1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc)
 	$(STAGE) $(TOP_BASE)/../stamps/floorplan.sha \

@@ -1,8 +1,9 @@
 # aloft_fme flow settings
 
+include flow/common.mk
+
 export DESIGN_NAME = aloft_fme
 export DESIGN_NICKNAME = aloft_fme
-export PLATFORM = asap7
 
 # Sources
 # The lanes come in as hard macros, and the SRAM wrappers belong to them.
@@ -10,7 +11,6 @@ export RTL_DIR ?= rtl
 export VERILOG_FILES = $(RTL_DIR)/aloft_fme.sv \
                        $(filter-out $(RTL_DIR)/fme_lane.sv $(RTL_DIR)/fme_sram_%.sv,$(wildcard $(RTL_DIR)/fme_*.sv))
 export SDC_FILE = constraints/aloft_fme_func.sdc
-export SYNTH_HDL_FRONTEND = slang
 
 # Lane views
 LANE_VIEWS = build/flow_fme_lane/results/asap7/fme_lane/views
@@ -18,23 +18,8 @@ export ADDITIONAL_LEFS = $(LANE_VIEWS)/fme_lane.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/fme_lane_slow.lib
 
 # Corners
-export CORNER = WC
-export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/fme_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/fme_lane_fast.lib
-
-# Synthesis
-# The SDC gives its period through a variable, which the flow's own parser
-# cannot read, so ABC gets the period here.
-export ABC_CLOCK_PERIOD_IN_PS = 925.9
-export ASAP7_USE_VT = LVT RVT SLVT
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
-
-# The stock adder map and the generic ABC pass inside synth both cost speed
-# at this size.
-export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
 
 # Floorplan
 # The outline follows from the lane abstract, so outline.tcl sets the die and
@@ -61,21 +46,8 @@ export SCAN_FABRIC_CLOCK = fabric_clk
 export SCAN_FIRST_STAGES = *capture* *stage?0?*
 export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
 
-# Clock tree
-# Port budgets follow the tree, so timing is repaired only after the
-# constraints have been read again against it.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = flow/cts_prepare.tcl
-export POST_CTS_TCL = flow/cts_finish.tcl
-export REPAIR_SDC = $(SDC_FILE)
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 8
-
 # Routing
-export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Reports
-export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = flow/aloft_fme/final_layer_rc.tcl
