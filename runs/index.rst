@@ -2,9 +2,11 @@ Runs
 ====
 
 Every run that decided something, newest last. Timing is at SS (0.63 V,
-100 C) with 5% OCV, 28 ps setup uncertainty, scan flops and clock gates in,
-on placement parasitics with an ideal clock. Hold is at FF before the clock
-tree. Area is standard cells only.
+100 C) with 5% OCV, 28 ps setup uncertainty, scan flops and clock gates in.
+Up to detailed placement it is on placement parasitics with an ideal clock,
+and hold is at FF before the clock tree. After the tree the clock is
+propagated, and after routing the parasitics are extracted. Area is
+standard cells only.
 
 .. list-table::
    :header-rows: 1
@@ -75,3 +77,25 @@ tree. Area is standard cells only.
      - not routed
      - 24,794
      - 3,935
+   * - `lane-cts-1 <lane-cts-1.rst>`_
+     - ``fme_lane``
+     - 419a5aa, ``bist_idle`` registered
+     - clock tree, repaired
+     - -28.6
+     - -0.06
+     - +8.0 (propagated)
+     - not routed
+     - not routed
+     - 76,056 (tree A)
+     - not recorded
+   * - `top-cts-1 <top-cts-1.rst>`_
+     - ``aloft_fme``
+     - 50b57ba
+     - detailed placement; clock tree failed
+     - -1,066.4 (-254.3 without scan inputs)
+     - -31.10
+     - -23.4
+     - not routed
+     - not routed
+     - 26,020
+     - 4,158

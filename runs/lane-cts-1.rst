@@ -82,3 +82,21 @@ Read as the spread over all registers, the 93 ps is above the 80 ps allowed
 within a lane. The gated branches arrive latest. The project's skew script
 reports both the skew between the registers of each timing path and this
 spread, on the routed lane.
+
+The project's own checks were first run on the netlist of lane-place-5,
+before its tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``tests/scan/run.sh``
+     - SCAN PASS: 8 chains, 1,320 to 1,321 flops, two random patterns
+   * - ``tests/power/run.sh fme_lane``
+     - virus 51.291 mW, sustained 29.225 mW of standard-cell power at TT
+       on placement parasitics, 1.755 times (SRAMs left out, 10,559 of
+       10,563 register outputs annotated); an estimate, because the clock
+       tree is missing
+   * - ``tests/slvt/run.sh``
+     - 14,374 of 65,950 cells SLVT, 21.8%

@@ -14,28 +14,33 @@ level `aloft_fme`, with 48 SRAMs.
 *`fme_lane` after global and detailed placement (run lane-place-3): window
 banks in mirrored columns at the west and east ends, source SRAMs north-middle.*
 
-**Status: not signed off.** Both levels are placed; neither is routed. Open
-items stand in `signoff/pending` and `tb/pending`, and the run records in
-`runs/` give each figure below with its cause.
+**Status: not signed off.** `fme_lane` is taken through scan stitching, its
+clock tree and routing; `aloft_fme` is placed, and its first clock tree
+failed (run top-cts-1), so the top is not routed. Open items stand in
+`signoff/pending`, and the run records in `runs/` give each figure below
+with its cause.
 
 ## Targets and results
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| cycles between results of one lane | at most 540 | 531 | bench `+test=sustained` (31c949d) |
-| tile latency, west port to decoder | at most 6 cycles | 3 | `tests/latency` (4c9e791) |
-| result latency, lane register to east port | at most 5 cycles | 3 | `tests/latency` (4c9e791) |
-| lane size | about 27,000 cells | 65,671 placed | lane-place-3 (31c949d) |
-| top own size | about 14,000 cells | 18,874 synthesized | top-place-1 (RTL of 17:28) |
-| lane setup at SS, placed | WNS no worse than -46 ps | +27.2 ps, TNS 0 | lane-place-3 (31c949d) |
-| lane hold at FF, placed, ideal clock | met | +3.3 ps | lane-place-3 (31c949d) |
-| top setup at SS, placed | WNS no worse than -46 ps | -688.2 ps, TNS -17.48 ns | top-place-2 (lane views of lane-place-1) |
-| lane outline | 1.6:1 at 54% start | 213.5 x 133.1 µm core, 54.2% | lane-place-1 |
-| top outline | about 3:1, channels at most 12 µm | 942.7 x 324.7 µm, channels 11.9 µm | top-place-1 |
-| SLVT share | at most 35% of cells | lane 22.6%, top 9.7% | lane-place-3, top-place-1 |
-| mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | signoff mutants in `make ci` (45b40f1) |
-| mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | signoff mutants in `make ci` (45b40f1) |
-| skew, IR drop, routing, DRC, LVS | see the specification | not yet run | |
+| cycles between results of one lane | at most 540 | 531 | bench `+test=sustained` (50b57ba) |
+| tile latency, west port to decoder | at most 6 cycles | 4 | `tests/latency` (50b57ba) |
+| result latency, lane register to east port | at most 5 cycles | 4 | `tests/latency` (50b57ba) |
+| lane size | about 27,000 cells | 76,842 after global routing, about 8,000 of them hold buffers | lane-route-1 (a7984dd) |
+| top own size | about 14,000 cells | 26,020 placed | top-cts-1 (50b57ba) |
+| lane setup at SS | met | +8.5 ps at global routing | lane-route-1 (a7984dd) |
+| lane hold at FF | met | +6.5 ps at global routing | lane-route-1 (a7984dd) |
+| top setup at SS, placed | WNS no worse than -46 ps | -254.3 ps without scan inputs, -1,066.4 ps with them | top-cts-1 (50b57ba) |
+| lane outline | 1.6:1 at 54% start | core 217.3 x 135.5 µm, 54.2% | lane-route-1 (a7984dd) |
+| top outline | about 3:1, channels at most 12 µm | 958.0 x 329.5 µm, channels 11.9 µm | top-cts-1 (50b57ba) |
+| lane skew | at most 80 ps | 64.5 ps on timing paths, latency spread 80.9 ps, placement parasitics | `tests/flat` on lane-route-1's clock tree |
+| SLVT share | at most 35% of cells | lane 21.8%, top 11.8%, placed | lane-place-5, top-cts-1 |
+| virus against sustained cell power | at least 1.2 | 1.755 (lane, placed; estimate) | `tests/power` on lane-place-5 (runs/lane-cts-1.rst) |
+| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation; top: 33 stitched, not simulated | `tests/scan` on lane-place-5; top-cts-1 |
+| mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | signoff mutants (ab8a777) |
+| coverage, lines and branches | at least 90% | passes at both levels | signoff coverage (50b57ba) |
+| IR drop, DRC, LVS, top skew | see the specification | not yet run | |
 
 ## Tools
 
@@ -49,10 +54,11 @@ pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's unit tests, `signoff run --only lock,design,bench,mutants` on both levels, the latency and four-state checks, the lane through placement with its floorplan check and `signoff --early`, and the top's synthesis with `signoff --early` |
+| `make ci` | the test command: the model's unit tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the latency and four-state checks, the lane through placement with its floorplan check and `signoff --early`, and the top's synthesis with `signoff --early` |
 | `make test` | the reference model's unit tests |
 | `make lane-place`, `make lane-check` | `fme_lane` through placement, and the floorplan and constraint check |
 | `make top-place`, `make top-check` | `aloft_fme` through placement on the lane's views |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks on the final netlists (`make final-checks`: scan shift, SLVT, power ratio, flat timing and skew) |
 
 Make `build/` a link to a folder outside the checkout before a long run. A
 stage reruns when the content of its inputs changes (`flow/stage_inputs.py`).
