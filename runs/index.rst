@@ -99,3 +99,14 @@ standard cells only.
      - not routed
      - 26,020
      - 4,158
+   * - `lane-route-1 <lane-route-1.rst>`_
+     - ``fme_lane``
+     - a7984dd
+     - global routing, repaired
+     - +8.5
+     - 0
+     - +6.5 (propagated)
+     - 0
+     - not routed
+     - 76,842
+     - not recorded
