@@ -57,3 +57,8 @@ first pass took 28 minutes and left 30,242 violations, and the second had
 22,242 at 30% when it was stopped to free the machine. Detailed routing,
 the final stage, the lane's views and the whole sign-off run of the lane
 are therefore still to come.
+
+The project's own checks on the netlist after global routing, written from
+its database: ``tests/scan/run.sh`` passes (8 chains of 1,320 or 1,321
+flops, two random patterns, with the hold buffers on the scan inputs in),
+and ``tests/slvt/run.sh`` counts 15,106 SLVT cells of 76,832, 19.7%.

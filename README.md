@@ -35,11 +35,12 @@ with its cause.
 | lane outline | 1.6:1 at 54% start | core 217.3 x 135.5 µm, 54.2% | lane-route-1 (a7984dd) |
 | top outline | about 3:1, channels at most 12 µm | 958.0 x 329.5 µm, channels 11.9 µm | top-cts-1 (50b57ba) |
 | lane skew | at most 80 ps | 64.5 ps on timing paths, latency spread 80.9 ps, placement parasitics | `tests/flat` on lane-route-1's clock tree |
-| SLVT share | at most 35% of cells | lane 21.8%, top 11.8%, placed | lane-place-5, top-cts-1 |
+| SLVT share | at most 35% of cells | lane 19.7% after global routing, top 11.8% placed | `tests/slvt` on lane-route-1, top-cts-1 |
 | virus against sustained cell power | at least 1.2 | 1.755 (lane, placed; estimate) | `tests/power` on lane-place-5 (runs/lane-cts-1.rst) |
-| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation; top: 33 stitched, not simulated | `tests/scan` on lane-place-5; top-cts-1 |
-| mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | signoff mutants (ab8a777) |
-| coverage, lines and branches | at least 90% | passes at both levels | signoff coverage (50b57ba) |
+| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation with hold buffers in; top: 33 stitched, not simulated | `tests/scan` on lane-route-1 after global routing; top-cts-1 |
+| mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | signoff mutants in `make ci` (91426d4) |
+| mutants caught, lane | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | signoff mutants in `make ci` (91426d4) |
+| coverage, lines and branches | at least 90% | passes at both levels | signoff coverage in `make ci` (91426d4) |
 | IR drop, DRC, LVS, top skew | see the specification | not yet run | |
 
 ## Tools
