@@ -15,8 +15,9 @@ level `aloft_fme`, with 48 SRAMs.
 banks in mirrored columns at the west and east ends, source SRAMs north-middle.*
 
 **Status: not signed off.** `fme_lane` is taken through scan stitching, its
-clock tree and routing; `aloft_fme` is placed, and its first clock tree
-failed (run top-cts-1), so the top is not routed. Open items stand in
+clock tree and global routing, and its detailed routing is not finished (run
+lane-route-1). `aloft_fme` is placed, and its first clock tree failed (run
+top-cts-1), so the top is not routed. Open items stand in
 `signoff/pending`, and the run records in `runs/` give each figure below
 with its cause.
 
