@@ -488,29 +488,31 @@ reset pin low for at least four cycles of its clock, with the clock running.
 
 Call edge A the first rising edge of ``core_clk`` after which the core
 reset, through its synchronizer and one more register, reads low. It is the
-third or fourth edge after ``core_rst_n`` falls. Each west ready and ``e_res_valid`` are low from just
-after edge A until the core is running again, so no transfer completes after
-edge A. A transfer that completes at edge A or before is taken by the input
-registers, which enter reset one cycle after edge A, and is then dropped
-with all other work in flight. A core reset alone
-clears every lane, queue, counter, MBIST state and the core's copy of the
-configuration, and drops every macroblock in flight without a result. The
-registers keep their values and stay readable, with ``STATUS`` [0] high.
-After ``core_rst_n`` rises, the west readies stay low until every lane has
-left reset and returned its initial credits, and the core has received a
-full copy of the configuration (or the fabric is in reset, in which case the
-core uses the reset values). Descriptor and source numbering restarts at 0, and the first descriptor
-after the reset opens a new batch.
+third or fourth edge after ``core_rst_n`` falls. The west readies and
+``e_res_valid`` are low from just after edge A until the core is running
+again, so no transfer completes after edge A. A transfer that completes at
+edge A or before is taken by the input registers, which enter reset one
+cycle after edge A, and is then dropped with all other work in flight.
+
+A core reset alone clears every lane, queue, counter, MBIST state and the
+core's copy of the configuration, and drops every macroblock in flight
+without a result. The registers keep their values and stay readable, with
+``STATUS`` [0] high. After ``core_rst_n`` rises, the west readies stay low
+until every lane has left reset and returned its initial credits, and the
+core has received a full copy of the configuration (or the fabric is in
+reset, in which case the core uses the reset values). Descriptor and source
+numbering restarts at 0, and the first descriptor after the reset opens a
+new batch.
 
 A fabric reset alone returns every register to its reset value and aborts
 any handshake in flight on the fabric side. A transfer whose request was
 raised before the fabric reset may still be taken by the core, since its
 held word is not reset, and the core then completes it. The core therefore
 holds either the value it had or the one being sent, never a mixture and
-never the reset value. The core keeps the
-configuration that it last received, so traffic in flight is not disturbed,
-and takes no new request while the fabric is in reset. The status copies read
-0 until the core sends the next one.
+never the reset value. The core keeps the configuration that it last
+received, so traffic in flight is not disturbed, and takes no new request
+while the fabric is in reset. The status copies read 0 until the core sends
+the next one.
 
 The AHB-Lite slave samples every address phase, in reset too, while
 ``ahb_htrans`` is IDLE as the protocol requires during reset. An access
