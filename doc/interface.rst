@@ -485,6 +485,10 @@ Each reset pin passes through a two-stage synchronizer in its own clock
 domain on assertion as well as on release, so every internal reset and every
 port output changes only just after a rising edge of its clock. Hold each
 reset pin low for at least four cycles of its clock, with the clock running.
+After power-on the outputs are defined once the resets have acted: the west
+readies and ``e_res_valid`` from just after edge A, and ``ahb_hreadyout``
+from just after the third rising edge of ``fabric_clk`` with
+``fabric_rst_n`` low.
 
 Call edge A the first rising edge of ``core_clk`` after which the core
 reset, through its synchronizer and one more register, reads low. It is the

@@ -13,11 +13,38 @@ module fakeram7_64x256 (
   integer     stuck_bit;
   string      stuck_path;
 
+  // Match the plusarg's path name by name, from the end
+  // A flattened netlist keeps every name but may prefix the ones it joined,
+  // so each name of this instance must end with the one asked for.
+  function automatic bit same_instance(input string wanted, input string here);
+    int i;
+    int j;
+    i = wanted.len() - 1;
+    j = here.len() - 1;
+    while (i >= 0) begin
+      while (j >= 0 && (here[j] == "\\" || here[j] == " "))
+        j--;
+      if (wanted[i] == ".") begin
+        while (j >= 0 && here[j] != ".")
+          j--;
+        if (j < 0)
+          return 1'b0;
+      end else if (j < 0 || here[j] != wanted[i]) begin
+        return 1'b0;
+      end
+      i--;
+      j--;
+    end
+    while (j >= 0 && here[j] != ".")
+      j--;
+    return j < 0;
+  endfunction
+
   // Arm the stuck-at-1 fault on one read bit of this instance (bit 0 unless +sram_stuck_bit)
   initial begin
     stuck_mask = {256{1'b0}};
     stuck_bit = 0;
-    if ($value$plusargs("sram_stuck=%s", stuck_path) && stuck_path == $sformatf("%m")) begin
+    if ($value$plusargs("sram_stuck=%s", stuck_path) && same_instance(stuck_path, $sformatf("%m"))) begin
       void'($value$plusargs("sram_stuck_bit=%d", stuck_bit));
       if (stuck_bit < 0 || stuck_bit > 255) begin
         $display("%m: +sram_stuck_bit=%0d is outside the word", stuck_bit);

@@ -285,6 +285,7 @@ module aloft_fme_tb;
   // edge after core_rst_n falls. The bench cannot see it, so it takes the fourth.
   localparam int EDGE_A_LATEST = 4;
   int reset_edges = 0;
+  bit core_reset_seen = 1'b0;
   logic [3:0] reset_outputs [1:EDGE_A_LATEST+1];
   bit ready_seen = 1'b0;
   longint desc_ready_cycle = 0;
@@ -292,6 +293,7 @@ module aloft_fme_tb;
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
     reset_edges <= core_rst_n ? 0 : reset_edges + 1;
+    core_reset_seen <= core_reset_seen || (!core_rst_n && reset_edges >= EDGE_A_LATEST);
     if (!core_rst_n && reset_edges <= EDGE_A_LATEST)
       reset_outputs[reset_edges + 1] <= {w_desc_ready, w_src_ready, w_tile_ready, e_res_valid};
 
@@ -314,7 +316,8 @@ module aloft_fme_tb;
       stall_count <= 0;
       order_count <= 0;
       result_waiting <= 1'b0;
-    end else begin
+    end else if (core_reset_seen) begin
+      // From power-on the ports are judged only once the reset has acted
       if (w_desc_valid && w_desc_ready) begin
         if (desc_count < MAX_BLOCKS) begin
           desc_low[desc_count] <= lambda_low;

@@ -42,8 +42,12 @@
   always @(posedge fabric_clk)
     last_fabric_edge = $realtime;
 
+  bit fabric_reset_seen = 1'b0;
+  wire fabric_reset_acted = fabric_reset_seen || (!fabric_rst_n && fabric_low_edges + 1 >= FABRIC_RESET_IN);
+
   always @(posedge fabric_clk) begin
     fabric_low_edges <= fabric_rst_n ? 0 : fabric_low_edges + 1;
+    fabric_reset_seen <= fabric_reset_acted;
     fabric_high_edges <= fabric_rst_n ? fabric_high_edges + 1 : 0;
     if (checks_on) begin
       if (!fabric_rst_n && ahb_htrans != 2'b00)
@@ -58,7 +62,8 @@
                        ahb_phase_address, fabric_high_edges + 1));
 
       // IDLE gets a zero-wait response
-      if (!ahb_phase_open && !ahb_hreadyout)
+      // From power-on the slave is judged only once the reset has reached it.
+      if (fabric_reset_acted && !ahb_phase_open && !ahb_hreadyout)
         fail("ahb_hreadyout low with no transfer in its data phase");
     end
 
