@@ -5,6 +5,7 @@
     "rtl/fme_ahb_slave.sv",
     "rtl/fme_clock_gate.sv",
     "rtl/fme_config_crossing.sv",
+    "rtl/fme_credit_counter.sv",
     "rtl/fme_desc_queue.sv",
     "rtl/fme_lane.sv",
     "rtl/fme_mbist_controller.sv",

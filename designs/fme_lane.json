@@ -36,10 +36,13 @@
       "rtl/aloft_fme.sv",
       "rtl/fme_ahb_slave.sv",
       "rtl/fme_config_crossing.sv",
+      "rtl/fme_credit_counter.sv",
       "rtl/fme_desc_queue.sv",
       "rtl/fme_mbist_controller.sv",
       "rtl/fme_registers.sv",
+      "rtl/fme_reset_copy.sv",
       "rtl/fme_result_collector.sv",
+      "rtl/fme_result_relay.sv",
       "rtl/fme_skid_buffer.sv",
       "rtl/fme_source_router.sv",
       "rtl/fme_status_crossing.sv",

@@ -27,7 +27,6 @@ module fme_desc_queue (
 );
 
   localparam int DEPTH = 16;
-  localparam int CREDITS = 4;
   localparam int BATCH = 8;
   localparam int ORDER_DEPTH = 8;
 
@@ -69,9 +68,8 @@ module fme_desc_queue (
   logic [3:0]                  read_pointer;
   logic [4:0]                  count;
   logic [DEPTH-1:0][71:0]      entry_data;
-  logic [7:0]                  credit_return;
-  logic [BATCH-1:0][2:0]       credit;
   logic [BATCH-1:0]            credit_available;
+  logic [BATCH-1:0]            lane_send;
   logic [2:0]                  rank_lane;
   logic                        rank_valid;
   logic [28:0]                 rank_vectors;
@@ -115,28 +113,18 @@ module fme_desc_queue (
   assign empty = (count == 5'd0);
 
   // Descriptor credits
-  always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
-      credit_return <= '0;
-      credits_full <= 1'b0;
-      for (int lane = 0; lane < BATCH; lane++) begin
-        credit[lane] <= 3'd0;
-      end
-    end else begin
-      credit_return <= lane_credit;
-      credits_full <= 1'b1;
-      for (int lane = 0; lane < BATCH; lane++) begin
-        credit[lane] <= credit[lane] + 3'(credit_return[lane]) - 3'(pop && feed_lane == 3'(lane));
-        if (credit[lane] != 3'(CREDITS)) begin
-          credits_full <= 1'b0;
-        end
-      end
-    end
+  for (genvar lane = 0; lane < BATCH; lane++) begin : g_send
+    assign lane_send[lane] = pop & (feed_lane == 3'(lane));
   end
 
-  for (genvar lane = 0; lane < BATCH; lane++) begin : g_credit
-    assign credit_available[lane] = (credit[lane] != 3'd0);
-  end
+  fme_credit_counter #(.CREDITS(4), .WIDTH(3)) u_credits (
+    .core_clk    (core_clk),
+    .reset_n     (reset_n),
+    .lane_credit (lane_credit),
+    .lane_send   (lane_send),
+    .available   (credit_available),
+    .full        (credits_full)
+  );
 
   // Queue pointers
   always_ff @(posedge core_clk) begin

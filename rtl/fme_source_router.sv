@@ -22,11 +22,9 @@ module fme_source_router (
 );
 
   localparam int LANES = 8;
-  localparam int CREDITS = 4;
 
-  logic [7:0]            credit_return;
-  logic [LANES-1:0][2:0] credit;
   logic [LANES-1:0]      credit_available;
+  logic [LANES-1:0]      lane_send;
   logic [2:0]            source_lane;
   logic [3:0]            source_beat;
   logic                  source_request;
@@ -37,28 +35,14 @@ module fme_source_router (
   logic [1:0]            favor_source;
 
   // Source credits
-  always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
-      credit_return <= '0;
-      credits_full <= 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        credit[lane] <= 3'd0;
-      end
-    end else begin
-      credit_return <= lane_credit;
-      credits_full <= 1'b1;
-      for (int lane = 0; lane < LANES; lane++) begin
-        credit[lane] <= credit[lane] + 3'(credit_return[lane]) - 3'(in_ready && source_lane == 3'(lane));
-        if (credit[lane] != 3'(CREDITS)) begin
-          credits_full <= 1'b0;
-        end
-      end
-    end
-  end
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_credit
-    assign credit_available[lane] = (credit[lane] != 3'd0);
-  end
+  fme_credit_counter #(.CREDITS(4), .WIDTH(3)) u_credits (
+    .core_clk    (core_clk),
+    .reset_n     (reset_n),
+    .lane_credit (lane_credit),
+    .lane_send   (lane_send),
+    .available   (credit_available),
+    .full        (credits_full)
+  );
 
   // Source block position, 16 beats a block
   always_ff @(posedge core_clk) begin
@@ -118,5 +102,10 @@ module fme_source_router (
 
   assign in_ready = |source_wins;
   assign descriptor_grant = |descriptor_wins;
+
+  // Decode the beat's lane for its credit
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_send
+    assign lane_send[lane] = in_ready & (source_lane == 3'(lane));
+  end
 
 endmodule

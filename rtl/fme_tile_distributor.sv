@@ -30,11 +30,9 @@ module fme_tile_distributor (
 );
 
   localparam int LANES = 8;
-  localparam int CREDITS = 8;
 
-  logic [7:0]            credit_return;
-  logic [LANES-1:0][3:0] credit;
   logic [LANES-1:0]      credit_available;
+  logic [LANES-1:0]      lane_send;
   logic                  first_beat;
   logic                  tile_start;
   logic [2:0]            start_lane;
@@ -42,40 +40,28 @@ module fme_tile_distributor (
   logic                  bus_clock;
 
   // Tile credits
-  always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
-      credit_return <= '0;
-      credits_full <= 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        credit[lane] <= 4'd0;
-      end
-    end else begin
-      credit_return <= lane_credit;
-      credits_full <= 1'b1;
-      for (int lane = 0; lane < LANES; lane++) begin
-        credit[lane] <= credit[lane] + 4'(credit_return[lane]) - 4'(in_ready && in_lane == 3'(lane));
-        if (credit[lane] != 4'(CREDITS)) begin
-          credits_full <= 1'b0;
-        end
-      end
-    end
-  end
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_credit
-    assign credit_available[lane] = (credit[lane] != 4'd0);
-  end
+  fme_credit_counter #(.CREDITS(8), .WIDTH(4)) u_credits (
+    .core_clk    (core_clk),
+    .reset_n     (reset_n),
+    .lane_credit (lane_credit),
+    .lane_send   (lane_send),
+    .available   (credit_available),
+    .full        (credits_full)
+  );
 
   // Forward a beat when its lane has room
   assign in_ready = in_valid & credit_available[in_lane];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_send
+    assign lane_send[lane] = in_ready & (in_lane == 3'(lane));
+  end
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       tile_valid <= '0;
       tile_last <= 1'b0;
     end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        tile_valid[lane] <= in_ready && in_lane == 3'(lane);
-      end
+      tile_valid <= lane_send;
       tile_last <= in_last;
     end
   end
