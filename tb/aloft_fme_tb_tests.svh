@@ -680,6 +680,82 @@
     quiet_check("mbist", case_blocks);
   endtask
 
+  // Core resets at the end of a macroblock
+  // Lane 0 refines macroblock 0, a batch of one, and each core reset falls one
+  // cycle later in the stretch in which the lane closes the macroblock, about
+  // 20 cycles before its result would leave. A core reset clears every lane,
+  // so an MBIST start written during the reset must then be taken.
+  localparam int BLOCK_END_EARLIEST = 26;
+  localparam int BLOCK_END_LATEST = 16;
+
+  // Core reset with the west ports quiet
+  task automatic core_reset_pulse(string what);
+    core_rst_n = 1'b0;
+    repeat (8) core_step();
+    core_rst_n = 1'b1;
+    lambda_core_release();
+    wait_readies(what);
+  endtask
+
+  // Send macroblock 0 alone and return the cycle after its last tile beat
+  task automatic send_first_block(output longint last_tile);
+    start_traffic(0, 1, 1'b0);
+    while (tile_count < tile_beats_before(1))
+      core_step();
+    last_tile = core_cycle;
+  endtask
+
+  // Start written while the core was in reset, on an idle engine
+  task automatic expect_mbist_taken(string what);
+    logic [31:0] status;
+    for (int i = 0; i < 40; i++) begin
+      ahb_read(REG_STATUS, status);
+      if (status[5]) begin
+        fail($sformatf("%s: MBIST start refused after the core reset (STATUS %08h)", what, status));
+        return;
+      end
+      if (status[2] || status[3]) begin
+        $display("[%s] %s: MBIST start taken at read %0d", now(), what, i);
+        return;
+      end
+    end
+    fail($sformatf("%s: MBIST did not start after the core reset (STATUS %08h)", what, status));
+  endtask
+
+  task automatic block_end_resets();
+    longint last_tile;
+    longint result_delay;
+    core_reset_pulse("macroblock 0 alone");
+    send_first_block(last_tile);
+    finish_traffic("macroblock 0 alone");
+    result_delay = result_cycle[0] - last_tile;
+    $display("[%s] result 0 out %0d core cycles after its last tile beat", now(), result_delay);
+
+    for (int lead = BLOCK_END_EARLIEST; lead >= BLOCK_END_LATEST; lead--) begin
+      string what;
+      what = $sformatf("core reset %0d cycles before result 0", lead);
+      core_reset_pulse(what);
+      send_first_block(last_tile);
+      while (core_cycle < last_tile + result_delay - lead)
+        core_step();
+
+      // Solid-pattern start, the shorter run, written in reset
+      core_rst_n = 1'b0;
+      abort_traffic();
+      w_desc_valid = 1'b0;
+      w_src_valid = 1'b0;
+      w_tile_valid = 1'b0;
+      ahb_write(REG_MBIST_CTRL, 32'h3);
+      repeat (2) fabric_step();
+      core_rst_n = 1'b1;
+      lambda_core_release();
+      expect_mbist_taken(what);
+    end
+
+    // Stop the last run
+    core_reset_pulse("after the resets at the end of a macroblock");
+  endtask
+
   task automatic test_one_ahead();
     deadline = 80000;
     load_case("one_ahead");
@@ -688,6 +764,7 @@
     start_traffic(0, case_blocks, 1'b1);
     finish_traffic("one_ahead");
     quiet_check("one_ahead", case_blocks);
+    block_end_resets();
   endtask
 
   task automatic test_short_batch();
