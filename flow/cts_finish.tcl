@@ -69,6 +69,11 @@ foreach entry $::macro_clock_pins {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# Put the scan chains in order of the clock leaves
+if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
+  source flow/scan_reorder.tcl
+}
+
 # Read the constraints against the built tree
 # Port budgets count from the mean clock arrival at the registers, which the
 # tree has only now fixed.
@@ -109,7 +114,30 @@ dict for {kind count} $misses {
 }
 
 # Repair setup and hold, then legalize
-repair_timing_helper
+# Where SCAN_SETUP_REPAIR is 0, setup is repaired with scan_en and test_mode
+# held at 0, as sign-off times the functional mode, and only hold repair sees
+# the paths that the two enables select.
+if {[info exists ::env(SCAN_SETUP_REPAIR)] && !$::env(SCAN_SETUP_REPAIR)} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing_helper -setup
+  unset_case_analysis [get_ports {scan_en test_mode}]
+
+  # Repair hold with the kit's hold buffers where the level allows them
+  set hold_args {}
+  if {[info exists ::env(HOLD_BUFFER_CELLS)]} {
+    unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+  }
+  if {[info exists ::env(HOLD_MAX_BUFFER_PERCENT)]} {
+    lappend hold_args -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+  }
+  repair_timing_helper -hold {*}$hold_args
+  if {[info exists ::env(HOLD_BUFFER_CELLS)]} {
+    set_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+  }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -46,6 +46,18 @@ export SCAN_FABRIC_CLOCK = fabric_clk
 export SCAN_FIRST_STAGES = *capture* *stage?0?*
 export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
 
+# Clock tree
+# The top builds the core clock's trunk itself before the tree builder runs.
+# Setup repair sees the functional mode only, and the chains are reordered by
+# clock leaf once the tree stands. The strips' registers hang on branches
+# whose arrivals differ by up to 100 ps, so hold repair may use the kit's hold
+# buffers and more than the default share of new buffers.
+export PRE_CTS_TCL = flow/aloft_fme/cts_prepare.tcl
+export SCAN_SETUP_REPAIR = 0
+export SCAN_REORDER = 1
+export HOLD_BUFFER_CELLS = HB*
+export HOLD_MAX_BUFFER_PERCENT = 60
+
 # Routing
 export MAX_ROUTING_LAYER = M7
 
