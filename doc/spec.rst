@@ -815,8 +815,12 @@ Clock trees
 
 Each lane has its own balanced tree, with skew of at most 80 ps. At the top,
 ``core_clk`` enters at the middle of the south edge, rises in the channel
-between the second and third lane columns (x = 399 to 411 µm) to the centre
-channel, and branches there to the eight lane clock pins and to the strips.
+between the second and third lane columns (x = 475.6 to 487.5 µm) to the
+centre channel, and branches there to the eight lane clock pins and to the
+strips. The trunk is three BUFx12 placed by the flow about 58 µm apart, the
+last one in the centre channel, and the tree builder starts from it. Once
+the tree is built, each run of chained scan flops is put in order of its
+clock leaves, so that neighbours on a chain share a leaf where they can.
 The top's tree allows for each lane's insertion delay, taken from the lane
 timing model, so that every top and lane register is clocked within 100 ps.
 Clock buffers are spread out and never clustered beside the interpolators. The
@@ -871,9 +875,12 @@ Every flop is on a scan chain except the first stage of each synchronizer.
 The flow's ``scan_replace`` fails on ASAP7, so an odb script swaps the flops
 to ``SDFHx1``. A lane has 8 chains. The top has 33. Chains 0 to 31 each pass
 through two lane chains and a share of the top's core-domain flops, and chain
-32 holds only the fabric-domain flops, so no chain mixes clocks. Chain lengths
-are **to be measured** at scan stitching. The project's chain check and a
-scan shift simulation through every chain on the final netlist cover them.
+32 holds only the fabric-domain flops, so no chain mixes clocks. A lane's
+chains hold 1,320 or 1,321 flops each (lane-route-1). At the top, the 5,964
+core-domain flops are shared out over chains 0 to 31, 186 or 187 each ahead
+of the lane chains, and chain 32 holds the 210 fabric-domain flops
+(top-cts-1). The project's chain check and a scan shift simulation through
+every chain on the final netlist cover them.
 
 With ``test_mode`` high the internal resets follow the reset pins and bypass
 the synchronizers, so scan controls every reset.

@@ -1,0 +1,92 @@
+Verification
+============
+
+The top-level testbench (``tb/``) drives Aloft-FME at its ports from the
+cases in ``tests/cases`` and checks every result against the reference
+model's, bit for bit, in order. It is written from ``interface.rst`` and this
+specification, not from the RTL. The lane is tested where it stands: its
+sign-off configuration runs the same bench with the lanes as the design
+under test.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``sustained``
+     - throughput; prints ``FIGURE mb_cycles``, the longest interval between
+       two results of one lane
+   * - ``virus``
+     - the power workload: all eight lanes busy with incompressible tiles at
+       the full input rate
+   * - ``core_reset``, ``fabric_reset``
+     - each reset alone in mid-traffic, asserted at several phases of the
+       cycle, with an access in the first cycle after it ends
+   * - ``backpressure``
+     - full east backpressure
+   * - ``registers``
+     - every register, and lambda written in mid-traffic
+   * - ``mbist``, ``mbist_fault``
+     - both algorithms on all 48 SRAMs, and one stuck read bit found in
+       exactly its SRAM
+   * - ``one_ahead``, ``source_ahead``
+     - a search stage one block ahead, and descriptors taken at once after a
+       core reset; core resets around a lane's block end, each followed by
+       an MBIST start that must be taken
+   * - ``short_batch``, ``random``
+     - short batches at every window alignment, and random traffic
+
+Checks that hold in every run: results in order and equal to the model's,
+readies, ``e_res_valid`` and ``ahb_hreadyout`` changing only just after a
+rising edge of their clock, no transfer after edge A of a core reset, and
+the AHB-Lite rules. The tile and result latencies are measured by a bench
+of their own, ``tests/latency``.
+
+Gate-level runs start from random and all-ones states. From power-on the
+bench judges a port only once its reset has acted, as ``interface.rst``
+states under Resets. The SRAM models find the SRAM named by
+``+sram_stuck`` in a flattened netlist too, where the names inside the lane
+may carry a prefix.
+
+Mutants
+-------
+
+Sign-off draws one-bit mutants of the RTL and requires the bench to catch
+26 of 30 over all modules and 14 of 20 in control logic. The figures and
+the runs that gave them are in the README. The survivors of the last draw
+were each followed to the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - finding
+   * - ``lane_ctrl.sv`` line 424, ``delay_block_end`` reset lost
+     - caught now: after a core reset in the cycle of a block end, lane 0
+       held a source slot and refused the next MBIST start (``one_ahead``)
+   * - ``lane_source_buffer.sv`` line 190, ``idle`` without the FIFO count
+     - shows only at the lane's ``bist_idle`` pin, for one cycle, while the
+       MBIST controller needs eight idle cycles in a row; a lane-level bench
+       would catch it
+   * - ``lane_tile_decoder.sv`` line 367, ``last_word`` row 0 or 2
+     - only slows the decoder (about 2 cycles a constant tile); rows 1 and 3
+       are caught by ``short_batch``
+   * - ``lane_ctrl.sv`` line 467, ``idle`` with the mode held idle
+     - equivalent: a lane that is not idle always holds a block in flight
+   * - ``lane_cost_select.sv`` lines 87 and 88, ``code_integer``
+     - equivalent: the integer cost register is read only when it holds
+       the integer vector's length
+   * - ``lane_ctrl.sv`` line 151, ``fill_start`` for ``window_oy``
+     - equivalent: the register is read only while the window is valid,
+       when it cannot change
+   * - ``lane_satd.sv`` line 58, integer SATD ``row_valid`` reset
+     - equivalent: the extra load is overwritten before it is read
+   * - ``fme_sram_64x256.sv`` line 22, BIST address bit 5 (lane 3, bank 2)
+     - equivalent: every functional access moves by 32 words together
+
+The equivalent cases were followed by reasoning and by probes over all
+twelve runs, which never saw a difference at a port. They are not proved
+formally.
