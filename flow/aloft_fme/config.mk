@@ -16,6 +16,7 @@ export SDC_FILE = constraints/aloft_fme_func.sdc
 LANE_VIEWS = build/flow_fme_lane/results/asap7/fme_lane/views
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/fme_lane.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/fme_lane_slow.lib
+export ADDITIONAL_GDS = build/flow_fme_lane/results/asap7/fme_lane/base/6_final.gds
 
 # Corners
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/fme_lane_slow.lib
