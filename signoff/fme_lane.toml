@@ -59,3 +59,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by flow/scan_chains.tcl after global placement"
+
+# Known structure
+[[allow]]
+what = "constant_output"
+names = ["res_data[50]", "res_data[51]", "res_data[52]", "res_data[53]"]
+reason = "bits 53:50 of the result word are reserved and always 0 (interface, Result word)"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's reset is a synchronous copy that the top's synchronizers already bypass in test mode, and its clock gates open on scan_en, so the lane reads no test_mode; the pin is kept as the lane's port list in the specification gives it"
