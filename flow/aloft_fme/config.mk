@@ -62,7 +62,6 @@ export HOLD_MAX_BUFFER_PERCENT = 60
 # Routing
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/aloft_fme/global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Reports
 export PRE_FINAL_REPORT_TCL = flow/aloft_fme/final_layer_rc.tcl
