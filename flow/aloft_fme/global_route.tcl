@@ -4,5 +4,5 @@
 # The top routes every bus between lanes through channels of 12 µm and
 # strips of 20 to 30 µm, where the stock reduction of 0.25 left 151 global
 # cells over capacity after 30 rounds. With 0.15 the overflow cleared after
-# 19 rounds (top-route-1).
+# 21 rounds (top-route-1).
 set_global_routing_layer_adjustment M2-M7 0.15
