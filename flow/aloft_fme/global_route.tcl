@@ -6,3 +6,10 @@
 # cells over capacity after 30 rounds. With 0.15 the overflow cleared after
 # 21 rounds (top-route-1).
 set_global_routing_layer_adjustment M2-M7 0.15
+
+# Limit the repair after global routing
+# The top's setup misses at this point come from its clock tree (top-cts-2),
+# and repairing every one of its 2,562 endpoints on global-routing
+# parasitics ran for over 15 minutes without moving the worst slack. Only
+# the worst 5% are repaired here.
+set ::env(TNS_END_PERCENT) 5
