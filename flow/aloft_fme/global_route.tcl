@@ -13,3 +13,13 @@ set_global_routing_layer_adjustment M2-M7 0.15
 # parasitics ran for over 15 minutes without moving the worst slack. Only
 # the worst 5% are repaired here.
 set ::env(TNS_END_PERCENT) 5
+
+# Repair setup only after global routing
+# Hold at the top waits for a clock tree that balances it against the lanes
+# (top-cts-2). With this tree the relays miss hold by up to 210 ps, and
+# repairing them on global-routing parasitics ran for 20 minutes with
+# buffers alone.
+rename repair_timing_helper repair_timing_setup_and_hold
+proc repair_timing_helper {args} {
+  repair_timing_setup_and_hold -setup {*}$args
+}

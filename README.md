@@ -9,40 +9,43 @@ best quarter-sample vector and its cost east to mode decision. It is built in
 the ASAP7 PDK at 1.08 GHz as eight hardened lanes, `fme_lane`, under the top
 level `aloft_fme`, with 48 SRAMs.
 
-![fme_lane after placement](runs/fme_lane_placed.png)
+![fme_lane routed](runs/fme_lane_routed.png)
 
-*`fme_lane` after global and detailed placement (run lane-place-3): window
-banks in mirrored columns at the west and east ends, source SRAMs north-middle.*
+*`fme_lane` after detailed routing (run lane-final-1): window banks in
+mirrored columns at the west and east ends, source SRAMs north-middle,
+signal and clock wires on M2 to M6.*
 
-**Status: not signed off.** `fme_lane` is taken through scan stitching, its
-clock tree and global routing, and its detailed routing is not finished (run
-lane-route-1). `aloft_fme` is placed, and its first clock tree failed (run
-top-cts-1), so the top is not routed. Open items stand in
-`signoff/pending`, and the run records in `runs/` give each figure below
-with its cause.
+**Status: not signed off.** `fme_lane` is routed to GDS with no routing
+violation, and its whole sign-off run fails on a setup miss of 22 ps at SS
+and on slew at the SRAM read outputs (run lane-final-1). `aloft_fme` has its
+first clock tree and routing pass (run top-route-1); its clock tree does not
+yet balance the top against the lanes, so setup and hold are far from met.
+Open items stand in `signoff/pending`, and the run records in `runs/` give
+each figure below with its cause.
 
 ## Targets and results
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| cycles between results of one lane | at most 540 | 531 | bench `+test=sustained` (50b57ba) |
+| cycles between results of one lane | at most 540 | 531 | bench `+test=sustained` (14fc408) |
 | tile latency, west port to decoder | at most 6 cycles | 4 | `tests/latency` (50b57ba) |
 | result latency, lane register to east port | at most 5 cycles | 4 | `tests/latency` (50b57ba) |
-| lane size | about 27,000 cells | 76,842 after global routing, about 8,000 of them hold buffers | lane-route-1 (a7984dd) |
-| top own size | about 14,000 cells | 26,020 placed | top-cts-1 (50b57ba) |
-| lane setup at SS | met | +8.5 ps at global routing | lane-route-1 (a7984dd) |
-| lane hold at FF | met | +6.5 ps at global routing | lane-route-1 (a7984dd) |
-| top setup at SS, placed | WNS no worse than -46 ps | -254.3 ps without scan inputs, -1,066.4 ps with them | top-cts-1 (50b57ba) |
-| lane outline | 1.6:1 at 54% start | core 217.3 x 135.5 µm, 54.2% | lane-route-1 (a7984dd) |
-| top outline | about 3:1, channels at most 12 µm | 958.0 x 329.5 µm, channels 11.9 µm | top-cts-1 (50b57ba) |
-| lane skew | at most 80 ps | 64.5 ps on timing paths, latency spread 80.9 ps, placement parasitics | `tests/flat` on lane-route-1's clock tree |
-| SLVT share | at most 35% of cells | lane 19.7% after global routing, top 11.8% placed | `tests/slvt` on lane-route-1, top-cts-1 |
+| lane size | about 27,000 cells | 76,848 routed, about 10,500 of them repair and hold buffers | lane-final-1 (a7984dd) |
+| top own size | about 14,000 cells | TOP_CELLS | top-route-1 (TOP_COMMIT) |
+| lane setup at SS, routed | met | -22.3 ps, 14 endpoints (`read_window_q` to the row buffer) | signoff on lane-final-1 |
+| lane hold at FF, routed | met | +1.0 ps | `tests/flat --lane` on lane-final-1 |
+| top setup at SS | met | TOP_SETUP | top-route-1 |
+| lane outline | 1.6:1 at 54% start | core 217.3 x 135.5 µm, 54.2% | lane-final-1 (a7984dd) |
+| top outline | about 3:1, channels at most 12 µm | 958.0 x 329.5 µm, channels 11.9 µm | top-route-1 |
+| lane skew | at most 80 ps | 56.2 ps on timing paths, latency spread 79.9 ps, routed | `tests/flat --lane` on lane-final-1 |
+| SLVT share | at most 35% of cells | lane 19.7% routed (15,106 of 76,832) | `tests/slvt` |
 | virus against sustained cell power | at least 1.2 | 1.755 (lane, placed; estimate) | `tests/power` on lane-place-5 (runs/lane-cts-1.rst) |
-| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation with hold buffers in; top: 33 stitched, not simulated | `tests/scan` on lane-route-1 after global routing; top-cts-1 |
+| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist; top: 33 stitched, reordered by clock leaf | `tests/scan` on lane-final-1; top-route-1 |
 | mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | signoff mutants in `make ci` (91426d4) |
 | mutants caught, lane | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | signoff mutants in `make ci` (91426d4) |
 | coverage, lines and branches | at least 90% | passes at both levels | signoff coverage in `make ci` (91426d4) |
-| IR drop, DRC, LVS, top skew | see the specification | not yet run | |
+| IR drop | at most 3% per rail at 1.25 times virus power | LANE_IR | signoff on lane-final-1 |
+| DRC, LVS | no error beyond a stock block's | LANE_DRC | signoff on lane-final-1 |
 
 ## Tools
 
