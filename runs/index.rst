@@ -110,3 +110,25 @@ standard cells only.
      - not routed
      - 76,842
      - not recorded
+   * - `top-cts-2 <top-cts-2.rst>`_
+     - ``aloft_fme``
+     - 50b57ba
+     - clock tree trials on top-cts-1's placement
+     - -356.0 without scan paths, -882.1 with them (placement parasitics)
+     - not recorded
+     - -17.2
+     - not routed
+     - not routed
+     - about 30,000
+     - not recorded
+   * - `lane-final-1 <lane-final-1.rst>`_
+     - ``fme_lane``
+     - a7984dd
+     - GDS, whole sign-off run
+     - -22.3
+     - -0.11
+     - +1.0
+     - 0
+     - LANE_DRC_ROW
+     - 76,848
+     - 10,768

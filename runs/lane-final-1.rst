@@ -1,5 +1,5 @@
-lane-final-1: the lane routed to GDS and signed off whole
-=========================================================
+lane-final-1: the lane routed to GDS, and its whole sign-off run
+================================================================
 
 ``fme_lane`` at a7984dd, continued from the global routing of lane-route-1
 (flow 64cacc6; the flow's later changes leave the lane's settings as they

@@ -44,7 +44,7 @@ each figure below with its cause.
 | mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | signoff mutants in `make ci` (91426d4) |
 | mutants caught, lane | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | signoff mutants in `make ci` (91426d4) |
 | coverage, lines and branches | at least 90% | passes at both levels | signoff coverage in `make ci` (91426d4) |
-| IR drop | at most 3% per rail at 1.25 times virus power | LANE_IR | signoff on lane-final-1 |
+| IR drop | at most 3% per rail at 1.25 times virus power | lane 0.30% on VDD, 0.21% on VSS, against its share of 0.6% (47.7 mW analysed; estimate, typical-only SRAM views) | signoff on lane-final-1 |
 | DRC, LVS | no error beyond a stock block's | LANE_DRC | signoff on lane-final-1 |
 
 ## Tools
