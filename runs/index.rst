@@ -129,6 +129,6 @@ standard cells only.
      - -0.11
      - +1.0
      - 0
-     - LANE_DRC_ROW
+     - 0 routing; DRC and LVS pass
      - 76,848
      - 10,768

@@ -64,3 +64,48 @@ to every row-buffer bit::
 
 ``tests/scan/run.sh`` on the final netlist: SCAN PASS, 8 chains of 1,320 to
 1,321 flops.
+
+Sign-off
+--------
+
+``signoff run signoff/fme_lane.toml`` (whole, 2 cores, 2 h 18 min) gave
+SIGNOFF FAIL with 23 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, structure, design, grid, crossings, equiv, placement,
+       macros, parasitics, corners, routing, power, bench, ir, coverage,
+       sdc, constrained, exceptions, clocks, drc, lvs, mutants
+     - pass (DRC on 62 of 308 windows, 35,325 markers in 14 rules that stock
+       blocks break too; LVS by tracing metal to the cells' pins, since the
+       kit has no deck; IR 0.30% on VDD and 0.21% on VSS at 47.7 mW)
+   * - slack
+     - setup -22.3 ps at SS in func and mbist, 14 endpoints, all from
+       ``read_window_q``; hold +1.0 ps
+   * - electrical
+     - slew up to 0.386 ns against 0.32 on 227 pins fed by the window banks'
+       read data; ``scan_out[2]`` to ``scan_out[7]`` leave their chains'
+       last flops without a port buffer
+   * - rtl
+     - 526 of 9,800 registers' next states differ from the RTL in the
+       random runs: ``u_interp.patch_register`` rows 1 and 2, the stage-0
+       registers fed from them and ``u_satd.row_register[1]``; the window
+       SRAMs' ``ce_in`` are unmatched. Equivalence with the synthesized
+       netlist passes, and the bench passes on both netlists from every
+       start. The cause is not yet found.
+   * - gatesim
+     - every run passes on the synthesized and the final netlist from three
+       random starts and from all ones; the check failed only on a pending
+       row left from before, now removed
+   * - record
+     - no run with ``--record`` yet
+
+``tests/power/run.sh fme_lane`` on the routed lane: virus 62.9 mW and
+sustained 40.6 mW of cell power, a ratio of 1.550 (at least 1.2).
+``tests/slvt/run.sh``: 15,106 of 76,832 cells SLVT, 19.7%.
+
+The picture ``runs/fme_lane_routed.png`` is drawn by ``flow/picture.tcl``
+with ``PICTURE_STAGE=6_final`` and reduced to 1,200 pixels.
