@@ -132,3 +132,14 @@ standard cells only.
      - 0 routing; DRC and LVS pass
      - 76,848
      - 10,768
+   * - `top-route-1 <top-route-1.rst>`_
+     - ``aloft_fme``
+     - 14fc408
+     - global routing, setup repaired; detailed routing not finished
+     - -453.3 without scan paths, -795.2 with them (placement parasitics)
+     - not recorded
+     - -162.4
+     - 0
+     - not routed
+     - 33,273
+     - not recorded
