@@ -104,7 +104,31 @@ proc stitch {start flops port} {
   }
   set bterm [[ord::get_db_block] findBTerm $port]
   free_port $bterm
-  $bterm connect $net
+  $bterm connect [port_buffer $bterm $net]
+}
+
+# Drive an output port through a buffer of its own beside the pin
+# The chain's last flop may also feed logic, and sign-off wants every output
+# port behind a buffer (run lane-final-1 left scan_out[2] to [7] without).
+proc port_buffer {bterm net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    error "scan chains: no BUFx2_ASAP7_75t_L for the port buffers"
+  }
+  regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ name
+  set inst [odb::dbInst_create $block $master "scan_port_buffer_$name"]
+  set port_net [odb::dbNet_create $block "scan_port_$name"]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $port_net
+  # Put it on the pin, inside the core; detailed placement legalizes it
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $port_net
 }
 
 proc port_net {port} {

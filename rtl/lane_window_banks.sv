@@ -27,7 +27,15 @@ module lane_window_banks (
 );
 
   logic [255:0] bank_data [4];
-  logic         read_window_q;
+
+  // The read window selects 512 bits of bank data, more than one register
+  // can drive within the period (setup -22.3 ps at SS in run lane-final-1).
+  // Each of eight copies selects a 32-bit slice of both read words; keep
+  // stops synthesis from merging them.
+  localparam int SELECT_COPIES = 8;
+  localparam int SLICE = 256 / SELECT_COPIES;
+
+  (* keep *) logic [SELECT_COPIES-1:0] read_window_q;
 
   // Banks 0/1 hold window A, banks 2/3 window B, even rows first
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -70,14 +78,16 @@ module lane_window_banks (
   // Read data of the window last read
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      read_window_q <= 1'b0;
+      read_window_q <= '0;
     end else if (read_enable) begin
-      read_window_q <= read_window;
+      read_window_q <= {SELECT_COPIES{read_window}};
     end
   end
 
-  assign read_data_even = read_window_q ? bank_data[2] : bank_data[0];
-  assign read_data_odd = read_window_q ? bank_data[3] : bank_data[1];
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
+    assign read_data_even[c*SLICE +: SLICE] = read_window_q[c] ? bank_data[2][c*SLICE +: SLICE] : bank_data[0][c*SLICE +: SLICE];
+    assign read_data_odd[c*SLICE +: SLICE] = read_window_q[c] ? bank_data[3][c*SLICE +: SLICE] : bank_data[1][c*SLICE +: SLICE];
+  end
 
   assign bank_read_data0 = bank_data[0];
   assign bank_read_data1 = bank_data[1];

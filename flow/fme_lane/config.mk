@@ -42,6 +42,10 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/scan_chains.tcl
 export SCAN_CHAINS = 8
 export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
+# Placement parasitics read the window banks' read data nets short: routed,
+# their slew reached 0.386 ns against the limit of 0.32 (run lane-final-1).
+# Repair therefore aims 20% under each limit.
+export SLEW_MARGIN = 20
 
 # Routing
 export MAX_ROUTING_LAYER = M6
