@@ -34,6 +34,14 @@ module lane_interp #(
   localparam int COLUMNS = 22;
   localparam int RIGHT_START = 16 - W;
 
+  // Register arrays are packed, so that every tool names their flops alike
+  // (unpacked arrays become memories, whose words synthesis may widen and
+  // rename). Signed elements keep their sign through these named types.
+  typedef logic signed [9:0]  half_t;
+  typedef logic signed [11:0] inner_t;
+  typedef logic signed [13:0] middle_t;
+  typedef logic signed [15:0] taps_t;
+
   // Six-tap filter parts
   // A filter is taken as outer + 5 inner, with outer = p0 + p5 and
   // inner = 4 (p2 + p3) - p1 - p4, so that no stage adds more than six terms.
@@ -80,7 +88,7 @@ module lane_interp #(
   endfunction
 
   // Align and hold window columns 1 to 22
-  logic [7:0]   rows [ROWS][COLUMNS];
+  logic [ROWS-1:0][COLUMNS-1:0][7:0] rows;
   logic [255:0] load_word;
   logic [255:0] load_aligned;
   logic [7:0]   load_row [COLUMNS];
@@ -144,7 +152,7 @@ module lane_interp #(
   logic       patch_lower_row;
   logic [1:0] patch_fx;
   logic [1:0] patch_fy;
-  logic [7:0] patch_register [ROWS][PATCH];
+  logic [ROWS-1:0][PATCH-1:0][7:0] patch_register;
   logic       patch_clock;
 
   fme_clock_gate u_patch_gate (
@@ -228,12 +236,12 @@ module lane_interp #(
   logic               stage0_integer_high;
   logic [1:0]         stage0_fx;
   logic [1:0]         stage0_fy;
-  logic [8:0]         stage0_column_outer [PATCH];
-  logic signed [11:0] stage0_column_inner [PATCH];
-  logic [8:0]         stage0_row_outer [W];
-  logic signed [11:0] stage0_row_inner [W];
-  logic [7:0]         stage0_integer_sample [W];
-  logic [7:0]         stage0_whole [4];
+  logic [PATCH-1:0][8:0] stage0_column_outer;
+  inner_t [PATCH-1:0]  stage0_column_inner;
+  logic [W-1:0][8:0]   stage0_row_outer;
+  inner_t [W-1:0]      stage0_row_inner;
+  logic [W-1:0][7:0]   stage0_integer_sample;
+  logic [3:0][7:0]     stage0_whole;
   logic               stage0_clock;
 
   fme_clock_gate u_stage0_gate (
@@ -302,13 +310,13 @@ module lane_interp #(
   logic               stage1_integer_high;
   logic [1:0]         stage1_fx;
   logic [1:0]         stage1_fy;
-  logic signed [9:0]  stage1_half_column [W + 1];
-  logic signed [9:0]  stage1_half_row [W];
-  logic [9:0]         stage1_centre_outer [W];
-  logic signed [13:0] stage1_centre_middle [W];
-  logic signed [15:0] stage1_centre_inner [W];
-  logic [7:0]         stage1_integer_sample [W];
-  logic [7:0]         stage1_whole [4];
+  half_t [W:0]         stage1_half_column;
+  half_t [W-1:0]       stage1_half_row;
+  logic [W-1:0][9:0]   stage1_centre_outer;
+  middle_t [W-1:0]     stage1_centre_middle;
+  taps_t [W-1:0]       stage1_centre_inner;
+  logic [W-1:0][7:0]   stage1_integer_sample;
+  logic [3:0][7:0]     stage1_whole;
   logic               stage1_clock;
 
   fme_clock_gate u_stage1_gate (
@@ -434,10 +442,10 @@ module lane_interp #(
   logic               stage2_integer_high;
   logic               stage2_a_is_centre;
   logic               stage2_b_is_centre;
-  logic signed [9:0]  stage2_centre [W];
-  logic [7:0]         stage2_a [W];
-  logic [7:0]         stage2_b [W];
-  logic [7:0]         stage2_whole [4];
+  half_t [W-1:0]       stage2_centre;
+  logic [W-1:0][7:0]   stage2_a;
+  logic [W-1:0][7:0]   stage2_b;
+  logic [3:0][7:0]     stage2_whole;
   logic               stage2_clock;
 
   fme_clock_gate u_stage2_gate (

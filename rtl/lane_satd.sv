@@ -15,6 +15,11 @@ module lane_satd #(
   output logic [17:0]        satd
 );
 
+  // Register arrays are packed, so that every tool names their flops alike
+  // (unpacked arrays become memories, whose words synthesis may widen and
+  // rename). Signed elements keep their sign through this named type.
+  typedef logic signed [10:0] residual_t;
+
   function automatic logic [10:0] magnitude(input logic signed [11:0] value);
     return value < 0 ? 11'(-value) : 11'(value);
   endfunction
@@ -44,7 +49,7 @@ module lane_satd #(
   logic               row_valid;
   logic               row_last;
   logic [1:0]         row_phase;
-  logic signed [10:0] row_register [WIDTH];
+  residual_t [WIDTH-1:0] row_register;
   logic               row_clock;
 
   fme_clock_gate u_row_gate (
@@ -77,9 +82,9 @@ module lane_satd #(
   // The last butterfly is not formed: for any x and y, |x + y| + |x - y| is
   // 2 max(|x|, |y|). Each column keeps the magnitudes of the row 0/1 sum and
   // difference, and row 3 replaces them with the maxima against rows 2/3.
-  logic signed [10:0] held_row [WIDTH];
-  logic [10:0]        sum_magnitude [WIDTH];
-  logic [10:0]        difference_magnitude [WIDTH];
+  residual_t [WIDTH-1:0] held_row;
+  logic [WIDTH-1:0][10:0] sum_magnitude;
+  logic [WIDTH-1:0][10:0] difference_magnitude;
   logic               magnitude_valid;
   logic               magnitude_second;
   logic               magnitude_last;
@@ -125,8 +130,8 @@ module lane_satd #(
   end
 
   // Keep the peaks of rows 0/1 against rows 2/3
-  logic [10:0] sum_peak [WIDTH];
-  logic [10:0] difference_peak [WIDTH];
+  logic [WIDTH-1:0][10:0] sum_peak;
+  logic [WIDTH-1:0][10:0] difference_peak;
   logic        peak_valid;
   logic        peak_last;
   logic        peak_clock;
@@ -164,7 +169,7 @@ module lane_satd #(
   localparam int GROUP = WIDTH / 4;
 
   logic [13:0] peak_sum [4];
-  logic [13:0] group_sum [4];
+  logic [3:0][13:0] group_sum;
   logic        group_valid;
   logic        group_last;
   logic        group_clock;
