@@ -408,6 +408,10 @@ the window's base address plus *wy* >> 1.
 Window A is banks 0 and 1 and window B is banks 2 and 3. Macroblock *k* of a
 lane uses window *k* mod 2, so the decoder fills one pair while the
 interpolator reads the other. A pair gives one even and one odd row a cycle.
+The window read last selects the pair's read data for the interpolator's row
+buffer, 512 bits in all. One register could not drive that many selects in
+the period at SS (setup -22.3 ps in run lane-final-1), so eight copies of it
+each select a 32-bit slice of both rows.
 
 Source buffer
 ~~~~~~~~~~~~~

@@ -50,9 +50,13 @@ lane-final:
 # Lane views, one corner a session
 # The hand-off takes them from the routed lane. With LANE_VIEWS_FROM=place
 # they come from the placed lane and a trial tree, which serves the top's
-# synthesis and placement in CI.
+# synthesis and placement in CI; with LANE_VIEWS_FROM=cts, from the lane's
+# clock tree stage, which lets the top go to routing while the lane routes.
+# The abstract is the same from every stage: the lane's power grid already
+# occupies M1 to M6, so each is blocked whole.
 LANE_VIEWS_FROM ?= final
 VIEW_STAGE_final = 6_final
+VIEW_STAGE_cts = 4_cts
 VIEW_STAGE_place = 3_place
 
 lane-views: lane-$(LANE_VIEWS_FROM)
