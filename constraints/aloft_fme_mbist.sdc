@@ -13,4 +13,16 @@ create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# Scan data inputs
+# With scan_en held at 0, every scan flop's SE pin is 0 and its SI input is
+# never captured. The kit's SDFH gives the SI setup check no condition on SE,
+# so the check would still be made at the functional period, on chain hops
+# that carry hold buffers for shift. SI setup is timed in the shift mode at
+# the shift clock; SI hold stays timed here too. A netlist from before scan
+# insertion has no SI pin, and then no exception.
+set scan_data_inputs [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_data_inputs] > 0} {
+  set_false_path -setup -to $scan_data_inputs
+}
+
 source constraints/aloft_fme.sdc

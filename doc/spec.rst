@@ -822,11 +822,18 @@ Each lane has its own balanced tree, with skew of at most 80 ps. At the top,
 between the second and third lane columns (x = 475.6 to 487.5 µm) to the
 centre channel, and branches there to the eight lane clock pins and to the
 strips. The trunk is three BUFx12 placed by the flow about 58 µm apart, the
-last one in the centre channel, and the tree builder starts from it. Once
-the tree is built, each run of chained scan flops is put in order of its
-clock leaves, so that neighbours on a chain share a leaf where they can.
-The top's tree allows for each lane's insertion delay, taken from the lane
-timing model, so that every top and lane register is clocked within 100 ps.
+last one in the centre channel, and the tree builder starts from it with the
+top's registers and clock gates only. The lane clock pins are held off the
+builder's net, because with them on it the builder made a separate macro
+tree for the lanes and put the top's clock gates on it, over long wires
+(run top-cts-3). Once the register tree stands, each lane pin gets a tap of
+its own: a chain of buffers spread along the centre channel from the end of
+the trunk to the pin, long enough that the pin's arrival plus the lane's
+mean insertion delay, taken from the lane's slow timing view, equals the
+mean arrival of the top's registers. Each run of chained scan flops is then
+put in order of its clock leaves, so that neighbours on a chain share a leaf
+where they can. The aim is that every top and lane register is clocked
+within 100 ps.
 Clock buffers are spread out and never clustered beside the interpolators. The
 project's own flat timing script measures skew across the hierarchy, because
 sign-off's skew figure counts the registers of one level only. ``fabric_clk``

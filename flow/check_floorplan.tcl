@@ -462,25 +462,59 @@ if {$design eq "fme_lane"} {
 }
 
 # Scan flops
-# Every plain flop must be a scan flop at placement, with its enable driven.
+# Every plain flop must be a scan flop at placement, with its enable driven
+# from the scan_en port through buffers only. The functional and memory test
+# modes hold scan_en at 0 and so leave SI setup untimed; this is what makes
+# that exception hold.
+set scan_enable_port [expr {[info exists ::env(CHECK_SCAN_ENABLE_PORT)] ? $::env(CHECK_SCAN_ENABLE_PORT) : "scan_en"}]
+proc driven_from_port {net port} {
+  for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
 set plain 0
 set scan 0
 set loose_enable 0
+set enable_nets [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFFHQN* $master] || [string match DFFHQx* $master]} {
     incr plain
   } elseif {[string match SDFH* $master]} {
     incr scan
-    if {[[$inst findITerm SE] getNet] eq "NULL"} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL"} {
+      incr loose_enable
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $enable_nets $name]} {
+      dict set enable_nets $name [driven_from_port $net $scan_enable_port]
+    }
+    if {![dict get $enable_nets $name]} {
       incr loose_enable
     }
   }
 }
 if {$plain > 0 || $loose_enable > 0 || $scan == 0} {
-  fail "$plain plain flops left, $loose_enable scan flops with no enable"
+  fail "$plain plain flops left, $loose_enable scan flops whose enable is not driven from $scan_enable_port"
 } else {
-  pass "$scan flops are scan flops with their enable connected"
+  pass "$scan flops are scan flops with their enable driven from $scan_enable_port"
 }
 
 # Scan chains

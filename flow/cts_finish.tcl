@@ -69,6 +69,11 @@ foreach entry $::macro_clock_pins {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# Level-specific clock work once the tree stands (the top's lane taps)
+if {[info exists ::env(POST_TREE_TCL)] && $::env(POST_TREE_TCL) ne ""} {
+  source $::env(POST_TREE_TCL)
+}
+
 # Put the scan chains in order of the clock leaves
 if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
   source flow/scan_reorder.tcl

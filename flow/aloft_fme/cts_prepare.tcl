@@ -57,3 +57,19 @@ foreach buffer $trunk_buffers {
   puts [format "Clock trunk: %s at (%.1f, %.1f)" [$buffer getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 puts "Clock trunk: [llength $sinks] core_clk sinks on [$feed getName]"
+
+# Hold the lane clock pins off the tree builder's net
+# lane_taps.tcl gives each its own tap once the register tree stands.
+set ::lane_clock_source [$feed getName]
+set ::lane_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fme_lane"} {
+    set iterm [$inst findITerm core_clk]
+    if {[$iterm getNet] ne $feed} {
+      error "clock trunk: [$inst getName] is not on the trunk's net"
+    }
+    $iterm disconnect
+    lappend ::lane_clock_pins [$inst getName]
+  }
+}
+puts "Clock trunk: [llength $::lane_clock_pins] lane clock pins held off the tree"

@@ -1,0 +1,160 @@
+# Lane clock taps
+#
+# The lane clock pins are held off the tree builder's net (cts_prepare.tcl).
+# With them on it, the builder made a macro tree for the lanes and put the
+# top's clock gates on it, with long wires that repair later buffered, so
+# that gated registers were clocked up to 300 ps after the others (run
+# top-cts-3). Each lane pin now gets a tap of its own: a chain of buffers
+# spread along the centre channel from the end of the clock trunk to the
+# pin. The chain is lengthened until the lane's registers, at the pin's
+# arrival plus the lane's mean insertion delay from its slow timing view,
+# are clocked at the mean arrival of the top's own registers.
+
+set block [ord::get_db_block]
+set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set tap_step 60.0
+set tap_tolerance 12.0
+
+# Mean insertion delay of a lane from its slow view
+proc lane_insertion {} {
+  set lib_file ""
+  foreach file $::env(SLOW_LIB_FILES) {
+    if {[string match *fme_lane_slow.lib $file]} {
+      set lib_file $file
+    }
+  }
+  if {$lib_file eq ""} {
+    error "lane taps: no slow view of fme_lane among SLOW_LIB_FILES"
+  }
+  set stream [open $lib_file]
+  set text [read $stream]
+  close $stream
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "lane taps: no $type rise value in $lib_file"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Mean clock arrival of the top's own registers, in ps
+proc top_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins -rise_clock [get_clocks core_clk]] {
+    set inst [$pin instance]
+    if {[get_property $inst is_memory]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "lane taps: no timed register on core_clk"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Build a chain of count buffers from the source net to the lane pin,
+# spread evenly between the source driver and the pin
+proc build_tap {lane iterm source count} {
+  global block tap_master
+  set driver ""
+  foreach it [$source getITerms] {
+    if {[$it isOutputSignal]} {
+      set driver $it
+    }
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  lassign [$iterm getAvgXY] found x1 y1
+  set chain {}
+  set net $source
+  for {set i 1} {$i <= $count} {incr i} {
+    # Run along the channel first, then to the pin's row
+    set fraction [expr {double($i) / ($count + 1)}]
+    set x [expr {int($x0 + ($x1 - $x0) * $fraction)}]
+    set y [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+    set buffer [odb::dbInst_create $block $tap_master "clock_tap_${lane}_$i"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "clock_tap_${lane}_net_$i"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend chain $buffer
+  }
+  $iterm connect $net
+  return $chain
+}
+
+proc remove_tap {iterm chain} {
+  $iterm disconnect
+  foreach buffer $chain {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+set insertion [lane_insertion]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set target [expr {[top_register_mean] - $insertion}]
+puts [format "Lane taps: top registers' mean %.1f ps, lane insertion %.1f ps, pin target %.1f ps" \
+  [expr {$target + $insertion}] $insertion $target]
+
+set source [$block findNet $::lane_clock_source]
+if {$source eq "NULL"} {
+  error "lane taps: no net $::lane_clock_source"
+}
+set source_pin ""
+foreach it [$source getITerms] {
+  if {[$it isOutputSignal]} {
+    set source_pin $it
+  }
+}
+lassign [$source_pin getAvgXY] found x0 y0
+set source_arrival [get_property [get_pins "[[$source_pin getInst] getName]/[[$source_pin getMTerm] getName]"] arrival_max_rise]
+
+# Start with a buffer every tap_step, then scale the count by the delay
+# still missing, a few rounds at most
+set taps {}
+foreach lane_name $::lane_clock_pins {
+  set iterm [[$block findInst $lane_name] findITerm core_clk]
+  lassign [$iterm getAvgXY] found x y
+  set distance [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]
+  set count [expr {max(1, int(ceil($distance / $tap_step)))}]
+  set chain [build_tap $lane_name $iterm $source $count]
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $lane_name/core_clk] arrival_max_rise]
+    if {abs($arrival - $target) <= $tap_tolerance} {
+      break
+    }
+    set stage [expr {($arrival - $source_arrival) / $count}]
+    set next [expr {max(1, int(round($count * ($target - $source_arrival) / ($arrival - $source_arrival))))}]
+    if {$next == $count} {
+      set next [expr {$arrival < $target ? $count + 1 : max(1, $count - 1)}]
+    }
+    remove_tap $iterm $chain
+    set count $next
+    set chain [build_tap $lane_name $iterm $source $count]
+  }
+  dict set taps $lane_name $count
+}
+
+# Report against the registers' mean once every tap is in
+estimate_parasitics -placement
+set mean [top_register_mean]
+dict for {lane_name count} $taps {
+  set arrival [get_property [get_pins $lane_name/core_clk] arrival_max_rise]
+  puts [format "Lane taps: %s on %d buffers, pin at %.1f ps, registers at %.1f ps against the top's mean %.1f" \
+    $lane_name $count $arrival [expr {$arrival + $insertion}] $mean]
+}
