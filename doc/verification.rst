@@ -45,6 +45,10 @@ rising edge of their clock, no transfer after edge A of a core reset, and
 the AHB-Lite rules. The tile and result latencies are measured by a bench
 of their own, ``tests/latency``.
 
+The SRAM models take two injected faults: ``+sram_stuck`` holds one read
+bit of the SRAM it names at 1, and ``+sram_stuck0`` one read bit of another
+at 0, so that a march writing a single value misses one of them.
+
 Gate-level runs start from random and all-ones states. From power-on the
 bench judges a port only once its reset has acted, as ``interface.rst``
 states under Resets. The SRAM models find the SRAM named by
@@ -86,7 +90,27 @@ were each followed to the ports:
      - equivalent: the extra load is overwritten before it is read
    * - ``fme_sram_64x256.sv`` line 22, BIST address bit 5 (lane 3, bank 2)
      - equivalent: every functional access moves by 32 words together
+   * - ``fme_credit_counter.sv`` line 44, bit 0 of the source router's
+       lane 6 count inverted in ``available``
+     - not yet caught: lane 6 then reads as having credit at a count of 0
+       and none at 1. No run drains one lane's source credits to 0 while
+       the west port still offers that lane's beats, which a run with the
+       source port ahead and one lane's results held would do
+   * - ``lane_bist.sv`` line 93, ``operation_value`` stuck at 0
+     - caught now: the march then wrote and expected zeros only, which still
+       found the stuck-at-1 bit of ``mbist_fault``. That run now also holds
+       a bit stuck at 0 in a second SRAM (``+sram_stuck0``, lane 2's source
+       bank 1) and expects both fail bits; with the mutant planted by hand,
+       MBIST_FAIL0 read 00000000 against 00020000
+   * - ``fme_source_router.sv`` line 73, ``favor_source`` held in reset
+     - not caught: under contention in a row the descriptor then always
+       wins, and the source beat waits one cycle more. Results and their
+       order are unchanged, and the delay stays inside the credit loop's
+       slack, so no port shows it; only a check of the arbitration's
+       alternation would
 
 The equivalent cases were followed by reasoning and by probes over all
 twelve runs, which never saw a difference at a port. They are not proved
-formally.
+formally. The survivors marked not caught are weaknesses of the bench, from
+the draws at a216b71 (top) and bf0c8c2 (lane), and stay listed until a run
+catches them.

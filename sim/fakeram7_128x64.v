@@ -10,6 +10,9 @@ module fakeram7_128x64 (
 
   reg [63:0]  mem [0:127];
   reg [63:0]  stuck_mask;
+  reg [63:0]  stuck0_mask;
+  integer     stuck0_bit;
+  string      stuck0_path;
   integer     stuck_bit;
   string      stuck_path;
 
@@ -55,12 +58,27 @@ module fakeram7_128x64 (
     end
   end
 
+  // Arm the stuck-at-0 fault on one read bit of this instance (bit 0 unless +sram_stuck0_bit)
+  initial begin
+    stuck0_mask = {64{1'b0}};
+    stuck0_bit = 0;
+    if ($value$plusargs("sram_stuck0=%s", stuck0_path) && same_instance(stuck0_path, $sformatf("%m"))) begin
+      void'($value$plusargs("sram_stuck0_bit=%d", stuck0_bit));
+      if (stuck0_bit < 0 || stuck0_bit > 63) begin
+        $display("%m: +sram_stuck0_bit=%0d is outside the word", stuck0_bit);
+        $finish;
+      end
+      stuck0_mask[stuck0_bit] = 1'b1;
+      $display("%m: read bit %0d stuck at 0", stuck0_bit);
+    end
+  end
+
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end else begin
-        rd_out <= mem[addr_in] | stuck_mask;
+        rd_out <= (mem[addr_in] | stuck_mask) & ~stuck0_mask;
       end
     end
   end

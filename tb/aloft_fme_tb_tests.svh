@@ -527,6 +527,7 @@
   endfunction
 
   int stuck_sram = -1;
+  int stuck0_sram = -1;
 
   // One MBIST run on an idle engine, or on one leaving reset with the start already written
   task automatic run_mbist(bit algorithm, string what, bit fault, bit written = 1'b0);
@@ -536,7 +537,11 @@
     longint last_running;
     bit started;
     logic [47:0] fail_bits;
-    fail_bits = fault ? 48'h1 << stuck_sram : 48'h0;
+    fail_bits = 48'h0;
+    if (fault)
+      fail_bits[stuck_sram] = 1'b1;
+    if (fault && stuck0_sram >= 0)
+      fail_bits[stuck0_sram] = 1'b1;
     if (!written)
       ahb_write(REG_MBIST_CTRL, {30'h0, algorithm, 1'b1});
     start = fabric_cycle;
@@ -614,6 +619,7 @@
 
   task automatic test_mbist(bit fault);
     string stuck;
+    string stuck0;
     longint start_cycle;
     deadline = 100000;
     load_case("mbist");
@@ -628,6 +634,20 @@
         $finish;
       end
       $display("[%s] fault in SRAM %0d", now(), stuck_sram);
+    end
+    // A second SRAM may hold a bit stuck at 0, so that a march that writes
+    // only one value misses one of the two faults
+    if ($value$plusargs("sram_stuck0=%s", stuck0)) begin
+      if (!fault) begin
+        $display("BENCH FAIL: +sram_stuck0 must be given with test mbist_fault only");
+        $finish;
+      end
+      stuck0_sram = sram_number(stuck0);
+      if (stuck0_sram < 0 || stuck0_sram == stuck_sram) begin
+        $display("BENCH FAIL: +sram_stuck0=%s names no other SRAM of the engine", stuck0);
+        $finish;
+      end
+      $display("[%s] bit stuck at 0 in SRAM %0d", now(), stuck0_sram);
     end
 
     // A start written while the core is in reset runs after the release
