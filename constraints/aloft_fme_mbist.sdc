@@ -18,9 +18,11 @@ set_case_analysis 0 [get_ports test_mode]
 # never captured. The kit's SDFH gives the SI setup check no condition on SE,
 # so the check would still be made at the functional period, on chain hops
 # that carry hold buffers for shift. SI setup is timed in the shift mode at
-# the shift clock; SI hold stays timed here too. A netlist from before scan
-# insertion has no SI pin, and then no exception.
-set scan_data_inputs [get_pins -quiet -hierarchical */SI]
+# the shift clock; SI hold stays timed here too. A hardened lane's scan
+# inputs lead only to its chains' first SI pins, so they count as SI pins
+# too. A netlist from before scan insertion has no SI pin, and then no
+# exception.
+set scan_data_inputs [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet {u_lane*/scan_in[*]}]]
 if {[llength $scan_data_inputs] > 0} {
   set_false_path -setup -to $scan_data_inputs
 }

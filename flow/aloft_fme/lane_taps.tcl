@@ -10,8 +10,9 @@
 # arrival plus the lane's mean insertion delay from its slow timing view,
 # are clocked at the mean arrival of the top's own registers.
 
+# ORFS sources this inside a procedure, so the procedures below find the
+# block and the buffer for themselves.
 set block [ord::get_db_block]
-set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set tap_step 60.0
 set tap_tolerance 12.0
 
@@ -65,7 +66,8 @@ proc top_register_mean {} {
 # Build a chain of count buffers from the source net to the lane pin,
 # spread evenly between the source driver and the pin
 proc build_tap {lane iterm source count} {
-  global block tap_master
+  set block [ord::get_db_block]
+  set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   set driver ""
   foreach it [$source getITerms] {
     if {[$it isOutputSignal]} {
