@@ -88,7 +88,8 @@ module lane_interp #(
   endfunction
 
   // Align and hold window columns 1 to 22
-  logic [ROWS-1:0][COLUMNS-1:0][7:0] rows;
+  // Row r, column c is rows[(r * COLUMNS + c) * 8 +: 8]
+  logic [ROWS*COLUMNS*8-1:0] rows;
   logic [255:0] load_word;
   logic [255:0] load_aligned;
   logic [7:0]   load_row [COLUMNS];
@@ -114,14 +115,14 @@ module lane_interp #(
   always_ff @(posedge row_clock) begin
     for (int c = 0; c < COLUMNS; c++) begin
       if (row_load_down) begin
-        rows[0][c] <= load_row[c];
+        rows[(0 * COLUMNS + c) * 8 +: 8] <= load_row[c];
         for (int r = 1; r < ROWS; r++) begin
-          rows[r][c] <= rows[r - 1][c];
+          rows[(r * COLUMNS + c) * 8 +: 8] <= rows[((r - 1) * COLUMNS + c) * 8 +: 8];
         end
       end else begin
-        rows[ROWS - 1][c] <= load_row[c];
+        rows[((ROWS - 1) * COLUMNS + c) * 8 +: 8] <= load_row[c];
         for (int r = 0; r < ROWS - 1; r++) begin
-          rows[r][c] <= rows[r + 1][c];
+          rows[(r * COLUMNS + c) * 8 +: 8] <= rows[((r + 1) * COLUMNS + c) * 8 +: 8];
         end
       end
     end
@@ -135,8 +136,8 @@ module lane_interp #(
       for (int k = 0; k < PATCH; k++) begin
         logic [7:0] left_sample;
         logic [7:0] right_sample;
-        left_sample = issue_qx[2] ? rows[r][k] : rows[r][k + 1];
-        right_sample = issue_qx[2] ? rows[r][RIGHT_START + k] : rows[r][RIGHT_START + k + 1];
+        left_sample = issue_qx[2] ? rows[(r * COLUMNS + k) * 8 +: 8] : rows[(r * COLUMNS + (k + 1)) * 8 +: 8];
+        right_sample = issue_qx[2] ? rows[(r * COLUMNS + (RIGHT_START + k)) * 8 +: 8] : rows[(r * COLUMNS + (RIGHT_START + k + 1)) * 8 +: 8];
         patch[r][k] = issue_right ? right_sample : left_sample;
       end
     end
@@ -152,7 +153,8 @@ module lane_interp #(
   logic       patch_lower_row;
   logic [1:0] patch_fx;
   logic [1:0] patch_fy;
-  logic [ROWS-1:0][PATCH-1:0][7:0] patch_register;
+  // Row r, sample k is patch_register[(r * PATCH + k) * 8 +: 8]
+  logic [ROWS*PATCH*8-1:0] patch_register;
   logic       patch_clock;
 
   fme_clock_gate u_patch_gate (
@@ -179,7 +181,7 @@ module lane_interp #(
     patch_fy <= issue_qy[1:0];
     for (int r = 0; r < ROWS; r++) begin
       for (int k = 0; k < PATCH; k++) begin
-        patch_register[r][k] <= patch[r][k];
+        patch_register[(r * PATCH + k) * 8 +: 8] <= patch[r][k];
       end
     end
   end
@@ -197,10 +199,10 @@ module lane_interp #(
 
   always_comb begin
     for (int k = 0; k < PATCH; k++) begin
-      column_outer[k] = 9'(outer_taps(16'(patch_register[0][k]), 16'(patch_register[5][k])));
-      column_inner[k] = 12'(inner_taps(16'(patch_register[1][k]), 16'(patch_register[2][k]),
-                                       16'(patch_register[3][k]), 16'(patch_register[4][k])));
-      horizontal_row[k] = patch_lower_row ? patch_register[3][k] : patch_register[2][k];
+      column_outer[k] = 9'(outer_taps(16'(patch_register[(0 * PATCH + k) * 8 +: 8]), 16'(patch_register[(5 * PATCH + k) * 8 +: 8])));
+      column_inner[k] = 12'(inner_taps(16'(patch_register[(1 * PATCH + k) * 8 +: 8]), 16'(patch_register[(2 * PATCH + k) * 8 +: 8]),
+                                       16'(patch_register[(3 * PATCH + k) * 8 +: 8]), 16'(patch_register[(4 * PATCH + k) * 8 +: 8])));
+      horizontal_row[k] = patch_lower_row ? patch_register[(3 * PATCH + k) * 8 +: 8] : patch_register[(2 * PATCH + k) * 8 +: 8];
     end
     for (int i = 0; i < W; i++) begin
       row_outer[i] = 9'(outer_taps(16'(horizontal_row[i]), 16'(horizontal_row[i + 5])));
@@ -212,12 +214,12 @@ module lane_interp #(
   // Pick the integer operand of the average (G, or H and M for quarter 3)
   always_comb begin
     for (int i = 0; i < W; i++) begin
-      integer_sample[i] = patch_register[2][i + 2];
+      integer_sample[i] = patch_register[(2 * PATCH + (i + 2)) * 8 +: 8];
       if (patch_fx == 2'd3 && patch_fy == 2'd0) begin
-        integer_sample[i] = patch_register[2][i + 3];
+        integer_sample[i] = patch_register[(2 * PATCH + (i + 3)) * 8 +: 8];
       end
       if (patch_fx == 2'd0 && patch_fy == 2'd3) begin
-        integer_sample[i] = patch_register[3][i + 2];
+        integer_sample[i] = patch_register[(3 * PATCH + (i + 2)) * 8 +: 8];
       end
     end
   end
@@ -226,7 +228,7 @@ module lane_interp #(
   // and the right quad in the second (0, -2)
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      whole_sample[i] = patch_integer_high ? patch_register[3][i + 6] : patch_register[3][i + 3];
+      whole_sample[i] = patch_integer_high ? patch_register[(3 * PATCH + (i + 6)) * 8 +: 8] : patch_register[(3 * PATCH + (i + 3)) * 8 +: 8];
     end
   end
 
