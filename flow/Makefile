@@ -18,7 +18,7 @@ MODES = func mbist shift
 LANE_RESULTS = $(ROOT)/build/flow_fme_lane/results/asap7/fme_lane/base
 LANE_VIEWS = $(ROOT)/build/flow_fme_lane/results/asap7/fme_lane/views
 
-.PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final
+.PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-eco lane-final
 .PHONY: lane-views lane-report lane-check lane-picture
 .PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-report top-check top-picture
 .PHONY: clean-lane clean-top
@@ -43,6 +43,11 @@ lane-grt:
 
 lane-route:
 	$(call orfs,fme_lane) route
+
+# Routed ECO: the last slew, setup and hold repair on extracted parasitics,
+# saved as 5_4_eco.odb in place of 5_route.odb (flow/eco.tcl)
+lane-eco: lane-route
+	$(call run,fme_lane,eco)
 
 lane-final:
 	$(call orfs,fme_lane) finish

@@ -33,6 +33,12 @@ proc eco_report {label} {
 
 eco_extract 5_3_route_pre_eco
 eco_report "before"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_check_types -max_slew -max_capacitance -violators
+if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
+  puts "ECO: report only, nothing changed"
+  return
+}
 
 # Remember every instance's master and place
 set before [dict create]

@@ -91,3 +91,38 @@ leave SI setup untimed (``set_false_path -setup`` to every SI pin), and
 SE is driven from ``scan_en`` through buffers only. That check fails when
 it is pointed at another port (``CHECK_SCAN_ENABLE_PORT=test_mode``: 6,174
 scan flops not driven from it). SI setup is timed in the shift mode.
+
+The clock tree stage with lane taps
+-----------------------------------
+
+The flow at bf0c8c2 (lane taps, SI setup exception) ran the top's clock
+tree stage in full on the same placement, at 2 threads in 25 min. The
+taps took 18 to 21 BUFx8 each and put the lane pins at 694 to 706 ps
+against a target of 693.1 ps. After repair, setup was -279.3 ps (against
+-872.5 ps for the tree of top-route-1) and hold -35.7 ps (against -48.9
+ps), with 3,996 hold buffers and 32,783 placed cells of the top's own.
+
+The worst setup paths are now the long crossings between the west strip
+and the far lanes, not the tree::
+
+    -340.2  u_desc_queue/u_credits/credit_return[7]/D   lane 7's credit, across the die
+    -269.1  u_lane7/feed_data[118]                      source router to lane 7
+    -230.6  u_source_router/u_credits/credit_return[3]/D
+
+The register arrivals in the saved database were wider than in the trial
+that ran the tree builder alone: the result collector's gated registers
+reached 1,288 to 1,430 ps, against at most 1,038 ps for any gated register
+in the trial. The collector's lane 1 gate sat behind eight long-wire
+buffers (about 700 ps) on the builder's second tree, the one it makes for
+clock gates beside the register tree. Holding every clock net out of the
+repair that buffers ``scan_en`` after the tree changed nothing (the same
+arrivals and slacks to 0.1 ps; that repair touched 87 nets, none of them
+clock nets), so those buffers come from the builder's own long-wire repair
+or from the legalization after it (a cell moved up to 66.9 um there). The
+cause is not yet pinned down.
+
+Global routing of this database stopped after its repair of slew and
+length (GRT-0232, congestion too high) on a repair net running upright at
+x = 135.7 um over lane 0, the x of lane 0's clock pin; the first pass had
+routed with no overflow. The top was therefore not taken to detailed
+routing in this pass.
