@@ -88,6 +88,9 @@ were each followed to the ports:
        when it cannot change
    * - ``lane_satd.sv`` line 58, integer SATD ``row_valid`` reset
      - equivalent: the extra load is overwritten before it is read
+   * - ``lane_satd.sv`` line 217, bit 10 of the ``satd`` reset value
+     - equivalent: ``satd`` is read only while ``satd_valid`` is high, and
+       the reset clears ``satd_valid``, so the reset value is never seen
    * - ``fme_sram_64x256.sv`` line 22, BIST address bit 5 (lane 3, bank 2)
      - equivalent: every functional access moves by 32 words together
    * - ``fme_credit_counter.sv`` line 44, bit 0 of the source router's
@@ -112,5 +115,5 @@ were each followed to the ports:
 The equivalent cases were followed by reasoning and by probes over all
 twelve runs, which never saw a difference at a port. They are not proved
 formally. The survivors marked not caught are weaknesses of the bench, from
-the draws at a216b71 (top) and bf0c8c2 (lane), and stay listed until a run
+the draws at a216b71 (top) and bf0c8c2 and 22a90ff (lane), and stay listed until a run
 catches them.

@@ -143,3 +143,25 @@ standard cells only.
      - not routed
      - 33,273
      - not recorded
+   * - `top-cts-3 <top-cts-3.rst>`_
+     - ``aloft_fme``
+     - 14fc408 (flow bf0c8c2)
+     - clock tree stage with lane taps; global routing stopped (GRT-0232)
+     - -279.3 (placement parasitics)
+     - -95.3
+     - -35.7
+     - stopped
+     - not routed
+     - 32,783
+     - not recorded
+   * - `lane-final-2 <lane-final-2.rst>`_
+     - ``fme_lane``
+     - fd8cb72
+     - GDS, whole sign-off run
+     - -9.1
+     - -0.03
+     - +3.7
+     - 0
+     - 0 routing
+     - 76,838
+     - 10,728

@@ -11,19 +11,24 @@ level `aloft_fme`, with 48 SRAMs.
 
 ![fme_lane routed](runs/fme_lane_routed.png)
 
-*`fme_lane` after detailed routing (run lane-final-1): window banks in
+*`fme_lane` after detailed routing (run lane-final-2): window banks in
 mirrored columns at the west and east ends, source SRAMs north-middle,
 signal and clock wires on M2 to M6.*
 
-**Status: not signed off.** `fme_lane` is routed to GDS with no routing
-violation, and its whole sign-off run passes 23 checks and fails on a setup
-miss of 22 ps at SS, on slew at the SRAM read outputs and on the register
-comparison with the RTL in the interpolator (run lane-final-1). `aloft_fme` has its
-first clock tree and global routing (run top-route-1), and its detailed
-routing is not finished. Its clock tree does not yet balance the top
-against the lanes, so setup and hold are far from met.
-Open items stand in `signoff/pending`, and the run records in `runs/` give
-each figure below with its cause.
+**Status: not signed off.** `fme_lane` was built again from synthesis
+with the RTL and flow changes that its first whole sign-off run called for,
+and is routed to GDS with no routing violation (run lane-final-2). Its
+whole sign-off run on that layout misses only setup, by 9.1 ps at SS on six
+enables fed by the `tile_valid` pin; the read-window select, slew and
+register-comparison misses of lane-final-1 are gone. `aloft_fme` has a new
+clock structure through its clock tree stage (run top-cts-3): each lane
+clock pin has its own tap, timed so that the lanes' registers meet the
+top's, and setup after the tree stage improved from -872.5 to -279.3 ps on
+placement parasitics. Its worst paths are now the crossings between the
+west strip and the far lanes, and its global routing stopped on
+congestion after repair, so the top is not routed in this pass. Open
+items stand in `signoff/pending`, and the run records in `runs/` give each
+figure below with its cause.
 
 ## Targets and results
 
@@ -32,19 +37,19 @@ each figure below with its cause.
 | cycles between results of one lane | at most 540 | 531 | bench `+test=sustained` (14fc408) |
 | tile latency, west port to decoder | at most 6 cycles | 4 | `tests/latency` (50b57ba) |
 | result latency, lane register to east port | at most 5 cycles | 4 | `tests/latency` (50b57ba) |
-| lane size | about 27,000 cells | 76,848 routed, about 10,500 of them repair and hold buffers | lane-final-1 (a7984dd) |
-| top own size | about 14,000 cells | 33,273 after global routing, 4,040 of them HB hold buffers | top-route-1 (14fc408) |
-| lane setup at SS, routed | met | -22.3 ps, 14 endpoints (`read_window_q` to the row buffer) | signoff on lane-final-1 |
-| lane hold at FF, routed | met | +1.0 ps | `tests/flat --lane` on lane-final-1 |
-| top setup at SS, hold at FF | met | setup -453.3 ps without scan paths (1,757 endpoints), -795.2 ps with them; hold -162.4 ps; after global routing, placement parasitics | top-route-1 (14fc408) |
-| lane outline | 1.6:1 at 54% start | core 217.3 x 135.5 µm, 54.2% | lane-final-1 (a7984dd) |
-| top outline | about 3:1, channels at most 12 µm | 958.0 x 329.5 µm, channels 11.9 µm | top-route-1 |
-| lane skew | at most 80 ps | 56.2 ps on timing paths, latency spread 79.9 ps, routed | `tests/flat --lane` on lane-final-1 |
-| SLVT share | at most 35% of cells | lane 19.7% routed (15,106 of 76,832) | `tests/slvt` |
-| virus against sustained cell power | at least 1.2 | 1.550 (lane, routed: 62.9 against 40.6 mW) | `tests/power` on lane-final-1 |
-| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist; top: 33 stitched, reordered by clock leaf | `tests/scan` on lane-final-1; top-route-1 |
-| mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | signoff mutants in `make ci` (91426d4) |
-| mutants caught, lane | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | signoff mutants in `make ci` (91426d4) |
+| lane size | about 27,000 cells | 76,838 routed, 10,799 of them repair and hold buffers | lane-final-2 (fd8cb72) |
+| top own size | about 14,000 cells | 32,783 placed after the clock tree stage, 3,996 of them hold buffers | top-cts-3 (bf0c8c2) |
+| lane setup at SS, routed | met | -9.1 ps, 6 endpoints (`tile_valid` to the `tile_in_data` enables) | signoff on lane-final-2 |
+| lane hold at FF, routed | met | +3.7 ps | `tests/flat --lane` on lane-final-2 |
+| top setup at SS, hold at FF | met | setup -279.3 ps, hold -35.7 ps, after the clock tree stage on placement parasitics (worst paths: crossings between the west strip and lanes 3 and 7) | top-cts-3 (bf0c8c2) |
+| lane outline | 1.6:1 at 54% start | core 217.3 x 135.5 µm, 54.2% | lane-final-2 (fd8cb72) |
+| top outline | about 3:1, channels at most 12 µm | 958.0 x 329.5 µm, channels 11.9 µm | top-cts-3 |
+| lane skew | at most 80 ps | 59.5 ps on timing paths, latency spread 74.1 ps, routed | `tests/flat --lane` on lane-final-2 |
+| SLVT share | at most 35% of cells | lane 21.0% routed (16,100 of 76,828) | `tests/slvt` on lane-final-2 |
+| virus against sustained cell power | at least 1.2 | 1.578 (lane, routed: 65.6 against 41.6 mW) | `tests/power` on lane-final-2 |
+| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist; top: 33 stitched, reordered by clock leaf | `tests/scan` on lane-final-2; top-cts-3 |
+| mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | signoff mutants in `make ci` (a216b71) |
+| mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff mutants in `make ci` (22a90ff) |
 | coverage, lines and branches | at least 90% | passes at both levels | signoff coverage in `make ci` (91426d4) |
 | IR drop | at most 3% per rail at 1.25 times virus power | lane 0.30% on VDD, 0.21% on VSS, against its share of 0.6% (47.7 mW analysed; estimate, typical-only SRAM views) | signoff on lane-final-1 |
 | DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 35,325 markers in 14 rules that stock blocks break too), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck) | signoff on lane-final-1 |
