@@ -50,9 +50,9 @@ figure below with its cause.
 | scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist; top: 33 stitched, reordered by clock leaf | `tests/scan` on lane-final-2; top-cts-3 |
 | mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | signoff mutants in `make ci` (a216b71) |
 | mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff mutants in `make ci` (22a90ff) |
-| coverage, lines and branches | at least 90% | passes at both levels | signoff coverage in `make ci` (91426d4) |
-| IR drop | at most 3% per rail at 1.25 times virus power | lane 0.30% on VDD, 0.21% on VSS, against its share of 0.6% (47.7 mW analysed; estimate, typical-only SRAM views) | signoff on lane-final-1 |
-| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 35,325 markers in 14 rules that stock blocks break too), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck) | signoff on lane-final-1 |
+| coverage, lines and branches | at least 90% | passes at both levels (lane: lines 100%, branches 99.4%) | signoff coverage in `make ci` (22a90ff), signoff on lane-final-2 |
+| IR drop | at most 3% per rail at 1.25 times virus power | lane 0.24% (1.70 mV) against its share of 0.6% (47.7 mW analysed; estimate, typical-only SRAM views) | signoff on lane-final-2 |
+| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 34,974 markers in 15 rules that stock blocks break too), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck) | signoff on lane-final-2 |
 
 ## Tools
 
