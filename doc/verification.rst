@@ -86,7 +86,7 @@ were each followed to the ports:
    * - ``lane_ctrl.sv`` line 151, ``fill_start`` for ``window_oy``
      - equivalent: the register is read only while the window is valid,
        when it cannot change
-   * - ``lane_satd.sv`` line 58, integer SATD ``row_valid`` reset
+   * - ``lane_satd.sv`` line 63, integer SATD ``row_valid`` reset
      - equivalent: the extra load is overwritten before it is read
    * - ``lane_satd.sv`` line 217, bit 10 of the ``satd`` reset value
      - equivalent: ``satd`` is read only while ``satd_valid`` is high, and

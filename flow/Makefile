@@ -45,11 +45,14 @@ lane-route:
 	$(call orfs,fme_lane) route
 
 # Routed ECO: the last slew, setup and hold repair on extracted parasitics,
-# saved as 5_4_eco.odb in place of 5_route.odb (flow/eco.tcl)
+# saved as 5_4_eco.odb in place of 5_route.odb (flow/eco.tcl). It runs once
+# for each detailed routing.
 lane-eco: lane-route
-	$(call run,fme_lane,eco)
+	if [ ! $(LANE_RESULTS)/5_4_eco.odb -nt $(LANE_RESULTS)/5_2_route.odb ]; then \
+	  $(call run,fme_lane,eco); \
+	fi
 
-lane-final:
+lane-final: lane-eco
 	$(call orfs,fme_lane) finish
 
 # Lane views, one corner a session

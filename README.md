@@ -48,7 +48,7 @@ figure below with its cause.
 | SLVT share | at most 35% of cells | lane 21.0% routed (16,100 of 76,828) | `tests/slvt` on lane-final-2 |
 | virus against sustained cell power | at least 1.2 | 1.578 (lane, routed: 65.6 against 41.6 mW) | `tests/power` on lane-final-2 |
 | scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist; top: 33 stitched, reordered by clock leaf | `tests/scan` on lane-final-2; top-cts-3 |
-| mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | signoff mutants in `make ci` (a216b71) |
+| mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | signoff mutants in `make ci` (22a90ff) |
 | mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff mutants in `make ci` (22a90ff) |
 | coverage, lines and branches | at least 90% | passes at both levels (lane: lines 100%, branches 99.4%) | signoff coverage in `make ci` (22a90ff), signoff on lane-final-2 |
 | IR drop | at most 3% per rail at 1.25 times virus power | lane 0.24% (1.70 mV) against its share of 0.6% (47.7 mW analysed; estimate, typical-only SRAM views) | signoff on lane-final-2 |
