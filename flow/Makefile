@@ -44,12 +44,12 @@ lane-grt:
 lane-route:
 	$(call orfs,fme_lane) route
 
-# Routed ECO: the last slew, setup and hold repair on extracted parasitics,
-# saved as 5_4_eco.odb in place of 5_route.odb (flow/eco.tcl). It runs once
-# for each detailed routing.
+# Routed ECO on extracted parasitics, saved as 5_4_eco.odb in place of
+# 5_route.odb (flow/eco.tcl). It runs once for each detailed routing, with
+# threshold swaps only, which need no new routing.
 lane-eco: lane-route
 	if [ ! $(LANE_RESULTS)/5_4_eco.odb -nt $(LANE_RESULTS)/5_2_route.odb ]; then \
-	  $(call run,fme_lane,eco); \
+	  $(call run,fme_lane,eco) ECO_MODE=vt; \
 	fi
 
 lane-final: lane-eco

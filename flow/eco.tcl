@@ -1,11 +1,14 @@
-# Routed ECO: the last slew, setup and hold repair, on extracted parasitics
+# Routed ECO on extracted parasitics
 #
-# Reads the routed database (5_route.odb), extracts it, repairs what the
-# placement and global-route estimates left (slew first, then setup, then
-# hold), legalizes only the new and resized cells, and reroutes only the nets
-# whose pins changed or moved. The result is saved as 5_4_eco.odb and takes
-# the place of 5_route.odb, which is kept as 5_3_route_pre_eco.odb, so the
-# final stage runs on it unchanged.
+# Reads the routed database (5_route.odb) and extracts it. With ECO_MODE=vt,
+# the flow's choice, it swaps cells on the failing setup paths to a faster
+# threshold flavour, which changes no wire. Without it, it repairs slew,
+# setup and hold, legalizes the new and resized cells and reroutes the nets
+# whose pins changed or moved; on the routed lane that detailed routing was
+# stopped at 975,225 violations in its first pass (lane-final-2). With
+# ECO_REPORT_ONLY=1 it only reports. The
+# result is saved as 5_4_eco.odb and takes the place of 5_route.odb, which is
+# kept as 5_3_route_pre_eco.odb, so the final stage runs on it unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -33,17 +36,98 @@ proc eco_report {label} {
 
 eco_extract 5_3_route_pre_eco
 eco_report "before"
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
-report_check_types -max_slew -max_capacitance -violators
-if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
-  puts "ECO: report only, nothing changed"
-  return
-}
 
 # Remember every instance's master and place
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_check_types -max_slew -max_capacitance -violators
+if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
+  puts "ECO: report only, nothing changed"
+  exit
+}
+
+# Threshold swaps only
+# The kit's LVT, RVT and SLVT flavours of a cell share one layout but for
+# the implant, so swapping them leaves every wire as it is and needs no new
+# routing. Detailed routing on a fully routed lane, which the full repair
+# below needs, had reached 975,225 violations at 30% of its first pass.
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "vt"} {
+  set before_count [llength [$block getInsts]]
+  # The resizer's threshold-only sequence crashed here (signal 11), so the
+  # cells on each failing path are swapped one flavour faster by hand,
+  # RVT to LVT to SLVT, until the paths meet the margin. Flops and clock
+  # gates keep their flavour.
+  set margin [expr {$::env(SETUP_SLACK_MARGIN) / 1000.0}]
+  set faster {_R _L _L _SL}
+  for {set round 1} {$round <= 8} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                 -slack_max [expr {$margin * 1000.0}]]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set changed 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set cell [$pin instance]
+        set master_name [get_property $cell ref_name]
+        if {[string match SDF* $master_name] || [string match ICG* $master_name] || [string match DFF* $master_name]} {
+          continue
+        }
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master_name -> base flavour]} {
+          continue
+        }
+        set next [expr {$flavour eq "R" ? "L" : "SL"}]
+        set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
+        if {$master eq "NULL"} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] getName] ne $master_name} {
+          continue
+        }
+        $inst swapMaster $master
+        incr changed
+      }
+    }
+    puts [format "ECO: round %d, %d paths below the margin, %d cells made faster, setup WNS %.1f ps" \
+      $round [llength $paths] $changed [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    if {$changed == 0} {
+      break
+    }
+  }
+  if {[llength [$block getInsts]] != $before_count} {
+    error "ECO: threshold swaps added or removed cells"
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set old_master [lindex [dict get $before $name] 0]
+    set master [$inst getMaster]
+    if {[$master getName] eq $old_master} {
+      continue
+    }
+    regsub {_ASAP7_75t_(L|R|SL)$} $old_master {} old_base
+    regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} new_base
+    set old [[ord::get_db] findMaster $old_master]
+    if {$old_base ne $new_base || [$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+      error "ECO: $name went from $old_master to [$master getName], not a threshold swap"
+    }
+    incr swapped
+  }
+  puts "ECO: $swapped threshold swaps, no cell moved or added"
+  eco_report "after"
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_3_route_pre_eco.odb
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
+  puts "ECO: 5_4_eco.odb written and in place of 5_route.odb"
+  exit
 }
 
 remove_fillers

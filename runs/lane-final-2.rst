@@ -113,3 +113,44 @@ removed after the run. Figures of the run (``runs/signoff.csv``):
    * - rtl
      - every register matched; 424 of 32,995 compare points rest on random
        cycles rather than proof
+
+Routed ECO
+----------
+
+The six endpoints that missed were repaired on the routed database by
+``flow/eco.tcl``, after the whole run above. A first attempt with the
+resizer's full repair (10 slew buffers, 4 resized and 1 cloned gate for
+setup, 161 hold buffers to reach the 8 ps margin, 374 nets to route again)
+was stopped: detailed routing on the fully routed lane had 975,225
+violations at 30% of its first pass. The resizer's threshold-only move
+then crashed (signal 11). The stage that stands swaps the cells on each
+failing path one threshold flavour faster by hand (RVT to LVT to SLVT),
+which changes no wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - paths below the 10 ps margin
+     - cells swapped
+     - setup WNS at SS (ps)
+   * - before
+     - 23
+     -
+     - -9.7 (TNS -29.3)
+   * - 1
+     - 23
+     - 39
+     - -2.3
+   * - 2
+     - 12
+     - 16
+     - +1.9
+   * - 3
+     - 5
+     - 0 (every cell on them already SLVT)
+     - +1.9
+
+45 cells changed flavour (some twice), none moved or was added, and hold
+stayed at +3.7 ps. These slacks are the flow's own, on its extraction;
+sign-off read 0.6 ps less pessimistically before the ECO.
