@@ -44,12 +44,13 @@ lane-grt:
 lane-route:
 	$(call orfs,fme_lane) route
 
-# Routed ECO on extracted parasitics, saved as 5_4_eco.odb in place of
-# 5_route.odb (flow/eco.tcl). It runs once for each detailed routing, with
-# threshold swaps only, which need no new routing.
+# Routed ECO: threshold swaps found on extracted parasitics (flow/eco.tcl),
+# then applied to the routed database as read (flow/eco_apply.tcl), saved as
+# 5_4_eco.odb in place of 5_route.odb. It runs once for each detailed
+# routing, and needs no new routing.
 lane-eco: lane-route
 	if [ ! $(LANE_RESULTS)/5_4_eco.odb -nt $(LANE_RESULTS)/5_2_route.odb ]; then \
-	  $(call run,fme_lane,eco) ECO_MODE=vt; \
+	  $(call run,fme_lane,eco) ECO_MODE=vt && $(call run,fme_lane,eco_apply); \
 	fi
 
 lane-final: lane-eco

@@ -1,14 +1,14 @@
 # Routed ECO on extracted parasitics
 #
 # Reads the routed database (5_route.odb) and extracts it. With ECO_MODE=vt,
-# the flow's choice, it swaps cells on the failing setup paths to a faster
-# threshold flavour, which changes no wire. Without it, it repairs slew,
+# the flow's choice, it finds the cells on the failing setup paths to swap to
+# a faster threshold flavour, which changes no wire, and writes them to
+# 5_4_eco_swaps.tcl for flow/eco_apply.tcl. Without it, it repairs slew,
 # setup and hold, legalizes the new and resized cells and reroutes the nets
 # whose pins changed or moved; on the routed lane that detailed routing was
 # stopped at 975,225 violations in its first pass (lane-final-2). With
-# ECO_REPORT_ONLY=1 it only reports. The
-# result is saved as 5_4_eco.odb and takes the place of 5_route.odb, which is
-# kept as 5_3_route_pre_eco.odb, so the final stage runs on it unchanged.
+# ECO_REPORT_ONLY=1 it only reports. The full repair saves its result as
+# 5_4_eco.odb in place of 5_route.odb, kept as 5_3_route_pre_eco.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -123,10 +123,26 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "vt"} {
   }
   puts "ECO: $swapped threshold swaps, no cell moved or added"
   eco_report "after"
-  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_3_route_pre_eco.odb
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
-  puts "ECO: 5_4_eco.odb written and in place of 5_route.odb"
+
+  # Apply the swaps to the routed database as read, not to this session's:
+  # extraction re-encodes the wires, and a database written after it lost 9
+  # tiny M2 jogs on the way to the GDS (lane-final-2).
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set old_master [lindex [dict get $before [$inst getName]] 0]
+    if {[[$inst getMaster] getName] ne $old_master} {
+      lappend swaps [list [$inst getName] [[$inst getMaster] getName]]
+    }
+  }
+  set stream [open $::env(RESULTS_DIR)/5_4_eco_swaps.tcl w]
+  puts $stream "# Threshold swaps of the routed ECO, written by flow/eco.tcl"
+  puts $stream "set eco_swaps \{"
+  foreach swap $swaps {
+    puts $stream "  [list $swap]"
+  }
+  puts $stream "\}"
+  close $stream
+  puts "ECO: [llength $swaps] swaps written to 5_4_eco_swaps.tcl"
   exit
 }
 

@@ -154,3 +154,14 @@ which changes no wire:
 45 cells changed flavour (some twice), none moved or was added, and hold
 stayed at +3.7 ps. These slacks are the flow's own, on its extraction;
 sign-off read 0.6 ps less pessimistically before the ECO.
+
+The first database written by that session failed sign-off's layout
+checks although slack and electrical passed (run of 06342ac, 12 cores):
+9 M2 jogs of 3 nm were missing from the GDS (lvs and drc ``gds/wires``),
+and the deck found 252 M2.S.6, 1,690 M3.S.6, 18,772 V1.M2.EN.2 and 13
+V1.S.3 markers that no stock block has. Extraction in that session had
+re-encoded the wires; net7816, for one, went from ``M2 ( 104877 35595 0 )
+( 104880 * )`` to a path that ends ``VIA23 ( 104880 * ) ( 104877 * 0 )``.
+The stage now writes the swaps to ``5_4_eco_swaps.tcl``, and
+``flow/eco_apply.tcl`` applies them to the routed database as read, with
+no extraction, before the final stage.
