@@ -165,3 +165,17 @@ re-encoded the wires; net7816, for one, went from ``M2 ( 104877 35595 0 )
 The stage now writes the swaps to ``5_4_eco_swaps.tcl``, and
 ``flow/eco_apply.tcl`` applies them to the routed database as read, with
 no extraction, before the final stage.
+
+Sign-off after the ECO
+----------------------
+
+The swaps applied to the routed database as read (the flow's
+``lane-eco`` stage, 57c81ea), then the final stage and the GDS, in a build
+folder of their own. ``signoff run`` on that layout, with the project's
+configuration pointed at it (8 cores): lock, placement, design, size,
+grid, structure, equiv, crossings, lvs, bench, electrical, parasitics,
+slack (54 of 54 items), corners, macros, coverage, exceptions,
+constrained, clocks and sdc pass. The project's own checks on it:
+``tests/flat/run.sh --lane`` PASS (setup +2.4 ps at SS, hold +3.7 ps at
+FF, skew 59.5 ps, latency spread 74.1 ps), ``tests/scan/run.sh`` PASS,
+SLVT 21.0% (16,113 of 76,828).
