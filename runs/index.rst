@@ -165,3 +165,14 @@ standard cells only.
      - 0 routing
      - 76,838
      - 10,728
+   * - `lane-final-2 <lane-final-2.rst>`_, after the ECO
+     - ``fme_lane``
+     - fd8cb72 (flow 57c81ea)
+     - GDS after 45 threshold swaps, whole sign-off run: SIGNOFF PASS
+     - +2.4
+     - 0
+     - +3.7
+     - 0
+     - 0 routing; DRC and LVS pass
+     - 76,838
+     - 10,728

@@ -175,7 +175,12 @@ folder of their own. ``signoff run`` on that layout, with the project's
 configuration pointed at it (8 cores): lock, placement, design, size,
 grid, structure, equiv, crossings, lvs, bench, electrical, parasitics,
 slack (54 of 54 items), corners, macros, coverage, exceptions,
-constrained, clocks and sdc pass. The project's own checks on it:
+constrained, clocks, sdc, routing, power, gatesim, rtl, ir, drc, mutants
+and record pass too, and the run ends::
+
+    SIGNOFF PASS fme_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+(2,269 s). The project's own checks on it:
 ``tests/flat/run.sh --lane`` PASS (setup +2.4 ps at SS, hold +3.7 ps at
 FF, skew 59.5 ps, latency spread 74.1 ps), ``tests/scan/run.sh`` PASS,
 SLVT 21.0% (16,113 of 76,828).

@@ -15,20 +15,19 @@ level `aloft_fme`, with 48 SRAMs.
 mirrored columns at the west and east ends, source SRAMs north-middle,
 signal and clock wires on M2 to M6.*
 
-**Status: not signed off.** `fme_lane` was built again from synthesis
-with the RTL and flow changes that its first whole sign-off run called for,
-and is routed to GDS with no routing violation (run lane-final-2). Its
-whole sign-off run on that layout misses only setup, by 9.1 ps at SS on six
-enables fed by the `tile_valid` pin; the read-window select, slew and
-register-comparison misses of lane-final-1 are gone. `aloft_fme` has a new
-clock structure through its clock tree stage (run top-cts-3): each lane
-clock pin has its own tap, timed so that the lanes' registers meet the
-top's, and setup after the tree stage improved from -872.5 to -279.3 ps on
-placement parasitics. Its worst paths are now the crossings between the
-west strip and the far lanes, and its global routing stopped on
-congestion after repair, so the top is not routed in this pass. Open
-items stand in `signoff/pending`, and the run records in `runs/` give each
-figure below with its cause.
+**Status: `fme_lane` signed off, `aloft_fme` not.** `fme_lane` was built
+again from synthesis with the RTL and flow changes that its first whole
+sign-off run called for, routed with no violation, and repaired on the
+routed database by 45 threshold swaps that move no wire. Its whole
+sign-off run on that layout ends SIGNOFF PASS, 28 checks passed (run
+lane-final-2). `aloft_fme` has a new clock structure through its clock
+tree stage (run top-cts-3): each lane clock pin has its own tap, timed so
+that the lanes' registers meet the top's, and setup after the tree stage
+improved from -872.5 to -279.3 ps on placement parasitics. Its worst paths
+are now the crossings between the west strip and the far lanes, and its
+global routing stopped on congestion after repair, so the top is not
+routed in this pass. Open items stand in `signoff/pending`, and the run
+records in `runs/` give each figure below with its cause.
 
 ## Targets and results
 
@@ -39,8 +38,8 @@ figure below with its cause.
 | result latency, lane register to east port | at most 5 cycles | 4 | `tests/latency` (50b57ba) |
 | lane size | about 27,000 cells | 76,838 routed, 10,799 of them repair and hold buffers | lane-final-2 (fd8cb72) |
 | top own size | about 14,000 cells | 32,783 placed after the clock tree stage, 3,996 of them hold buffers | top-cts-3 (bf0c8c2) |
-| lane setup at SS, routed | met | -9.1 ps, 6 endpoints (`tile_valid` to the `tile_in_data` enables) | signoff on lane-final-2 |
-| lane hold at FF, routed | met | +3.7 ps | `tests/flat --lane` on lane-final-2 |
+| lane setup at SS, routed | met | +2.4 ps after a routed ECO of 45 threshold swaps (-9.1 ps before it) | signoff PASS and `tests/flat --lane` on lane-final-2 (ECO 57c81ea) |
+| lane hold at FF, routed | met | +3.7 ps | signoff PASS and `tests/flat --lane` on lane-final-2 |
 | top setup at SS, hold at FF | met | setup -279.3 ps, hold -35.7 ps, after the clock tree stage on placement parasitics (worst paths: crossings between the west strip and lanes 3 and 7) | top-cts-3 (bf0c8c2) |
 | lane outline | 1.6:1 at 54% start | core 217.3 x 135.5 µm, 54.2% | lane-final-2 (fd8cb72) |
 | top outline | about 3:1, channels at most 12 µm | 958.0 x 329.5 µm, channels 11.9 µm | top-cts-3 |
