@@ -35,9 +35,11 @@
     "files": [
       "rtl/aloft_fme.sv",
       "rtl/fme_ahb_slave.sv",
+      "rtl/fme_bus_relay.sv",
       "rtl/fme_config_crossing.sv",
       "rtl/fme_credit_counter.sv",
       "rtl/fme_desc_queue.sv",
+      "rtl/fme_lane_control.sv",
       "rtl/fme_mbist_controller.sv",
       "rtl/fme_registers.sv",
       "rtl/fme_reset_copy.sv",

@@ -6,8 +6,9 @@ and were given only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets, and reported only faults that they could
 show with a failing case. The plan was then fixed, and every fix below is in
 ``doc/spec.rst`` or ``doc/interface.rst``. A covering run marked planned has not
-been made yet. The bench runs named below all pass at commit 7d1ab9a. A later change to the architecture is reviewed the same way, and
-its findings are added here.
+been made yet. The bench runs named below all pass at commit 7d1ab9a. A
+later change to the architecture is reviewed the same way, and its findings
+are added here.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +232,63 @@ Each held for the plan as written. The fix of each is in
        and performed once they leave reset.
      - ``+test=fabric_reset`` writes LAMBDA in the first cycle after release
        and reads it back. Later descriptors take the written value.
+
+Far-lane relays
+---------------
+
+The lane grew to 219.3 x 137.8 µm, and a lane row now spans 913 µm, more
+than the 760 µm of repeated wire that the plan allowed for one cycle. The
+change that answers it (relay registers for the far lanes, a ranking
+pipeline stage and a registered east ready) was read by a reader who had no
+part in it, with the requirements, the plan and the change. That reader
+worked each case by hand and in simulation, and found no fault in the
+logic. The rows below are the case that led to the change and the reader's
+two findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - After the top's clock tree stage (top-cts-3), lane 7's descriptor
+       credit reached the west strip 340 ps late, feed data to lane 7 269 ps
+       late, and tile data to lanes 3 and 7 159 ps late. Inside the west
+       strip the ranking comparison missed by 220 ps and the feed grant by
+       245 ps, and ``e_res_ready`` reached the collector's rotation 123 ps
+       late.
+     - serious
+     - One relay register each way on the tile bus, the feed buses and the
+       credits of lanes 2, 3, 6 and 7. Reset and BIST controls registered
+       beside each lane. The ranking compares a descriptor a cycle before it
+       inserts it, and the descriptor port takes one descriptor every other
+       cycle, so no insertion falls between the two. The queue takes the feed
+       grant a cycle late. The east port has a skid slot, so ``e_res_ready``
+       reaches only registers.
+     - Every bench run. ``tests/latency``: tiles 5 cycles (limit 6), results
+       4 (limit 5). The top's placed and routed timing in runs/.
+   * - C2
+     - The interface document said that the descriptor port stops while six
+       or more complete batches wait for tiles. With every descriptor
+       closing a batch, the port took a descriptor while six waited, and
+       stopped only at eight.
+     - minor
+     - The document states the rule that the logic applies: eight batches,
+       counting those that descriptors still in the ranking can close.
+     - A directed simulation of back-to-back one-descriptor batches, made in
+       the reading only. No bench run checks the figure.
+   * - C3
+     - The plan keeps the channels to repeaters and routing, and the relays
+       are registers in the centre channel, the north channel and the gap
+       between lanes 5 and 6.
+     - minor
+     - The relays are register repeaters of the buses that pass through the
+       channel, with no logic of their own, and they take their place as
+       repeaters do. No unit logic stands in a channel.
+     - ``flow/aloft_fme/relays.tcl`` sets each relay out in its window after
+       global placement, and the top's global route reports overflow in the
+       channels.

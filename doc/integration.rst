@@ -54,7 +54,9 @@ Motion search and mode decision
 Motion search sends a descriptor and a source block of 16 beats for every
 macroblock. The two ports are independent, and a search stage that runs only
 one block ahead never waits on the block. Results leave in descriptor order,
-one for each descriptor, and carry the descriptor's tag. Mode decision may
+one for each descriptor, and carry the descriptor's tag. The descriptor port
+takes at most one descriptor every other cycle, far above the one a
+macroblock that the pipe needs. Mode decision may
 hold ``e_res_ready`` low for as long as it needs, and the west ports then fill
 and stall.
 
@@ -106,8 +108,10 @@ decision's schedule may rely on.
      - 5 ``core_clk`` cycles
 
 Without contention a tile beat reaches the decoder 4 cycles after the port
-accepts it, and a result leaves the east port 4 cycles after the lane has
-registered it, as measured by ``tests/latency/run.sh`` at commit c20f437.
+accepts it on lanes 0, 1, 4 and 5, and 5 cycles on lanes 2, 3, 6 and 7, whose
+tiles pass a relay register. A result leaves the east port 4 cycles after
+the lane has registered it. ``tests/latency/run.sh`` measures both in every
+``make ci``; the worst figures are 5 and 4 cycles.
 
 Resets
 ------

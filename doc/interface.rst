@@ -333,7 +333,7 @@ derives the same order from the same descriptors, so that neighbouring
 reference areas are read in sequence.
 
 The engine checks every tile against this order at its first beat, when
-the beat reaches the order check, at most four beats after the port has
+the beat reaches the order check, at most five beats after the port has
 accepted it. A tile
 whose ``w_tile_lane`` is not the lane of the next expected tile adds one to
 ``ORDER_ERRORS``, and the expected position moves on by one tile all the
@@ -348,10 +348,14 @@ Flow control
 The tile port accepts one beat a cycle while the lanes have room. Each lane
 has an 8-beat tile buffer, so a lane that has no room stalls
 ``w_tile_ready`` only until it has decoded part of its buffer. The source
-and descriptor ports accept one beat a cycle while the target lane and the
-queue have room. The descriptor port also stops accepting while six or more
-complete batches wait for their tiles, which can only happen when batches
-are closed early by ``batch_end``. A lane needs at most 540 cycles for a macroblock, so with
+port accepts one beat a cycle while the target lane has room. The descriptor
+port accepts one descriptor every other cycle at most while the queue has
+room: ``w_desc_ready`` is low in the cycle after each transfer, because the
+batch ranking compares each descriptor with the ranked ones a cycle before
+it inserts it. The descriptor port also stops accepting while the complete batches that
+wait for their tiles, together with those that accepted descriptors still in
+the ranking can close, number eight. That can only happen when batches are
+closed early by ``batch_end``. A lane needs at most 540 cycles for a macroblock, so with
 the eight lanes busy the engine refines one macroblock every 67.5 cycles on
 average.
 

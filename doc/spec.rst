@@ -378,9 +378,13 @@ Tile beats enter ``lane_tile_fifo``. The decoder takes a tile only when all of
 its beats (one to three) are in the FIFO, because the start of each row's codes
 follows from the length headers in the first beat and codes may cross into a
 later beat. The FIFO holds one raw tile of 3 beats plus the 5 cycles of the
-credit loop, from a beat leaving the FIFO to the beat that its credit lets in.
-A lane that receives tiles back to back therefore never stops the bus while
-its decoder waits for a complete tile.
+credit loop of a near lane, from a beat leaving the FIFO to the beat that its
+credit lets in. A near lane that receives tiles back to back therefore never
+stops the bus while its decoder waits for a complete tile. The relays make
+the loop of a far lane 7 cycles, so a far lane that receives tiles back to
+back can hold the bus for up to two cycles in that case. In a batch of eight
+the tiles of the other lanes come between two tiles of one lane, and the
+credits are back before they are needed.
 
 ``lane_tile_decoder`` has four row decoders, one for each row of the tile. Each
 starts at its row's offset from the length headers and decodes one signed
@@ -700,10 +704,17 @@ Latency
 -------
 
 Every crossing runs from a strip to a lane pin, or back, along one channel, so
-none is longer than the span of a lane row, which is 898 µm with the lane at
-215.5 µm. Each crossing gets one register stage, and the result crossing, which
-runs to the east strip from the far end of a row, gets a relay register as
-well. Without contention a tile and a result pass these stages:
+none is longer than the span of a lane row, which is 913 µm with the lane at
+219.3 µm. That is more than a cycle of repeated wire at SS, so no crossing
+is made in one cycle over the whole row. Every result crossing gets a relay
+register. The tile bus, the feed bus of each row and the credits that come
+back to the west strip get a relay register for the two far lanes of each
+row (lanes 2, 3, 6 and 7). The relays stand in the channel between the
+second and third lanes of the row: the tile relay in the centre channel,
+the north row's feed relay in the north channel, and the south row's in the
+gap between lanes 5 and 6. They are register repeaters with no function of
+their own. Lanes 0, 1, 4 and 5 are wired to the west strip directly.
+Without contention a tile and a result pass these stages:
 
 .. list-table::
    :header-rows: 1
@@ -718,12 +729,15 @@ well. Without contention a tile and a result pass these stages:
      - distributor register
      - west strip
    * - 3
+     - tile relay, far lanes only
+     - centre channel
+   * - 3 (near lanes), 4 (far lanes)
      - lane input register, after the centre channel crossing
      - lane
-   * - 4
+   * - 4, 5
      - tile FIFO
      - lane
-   * - 5
+   * - 5, 6
      - decoder input
      - lane
 
@@ -749,13 +763,14 @@ well. Without contention a tile and a result pass these stages:
      - east output register
      - east strip
 
-The tile path takes 5 cycles against the limit of 6. A result reaches the
-east output register 4 cycles after the lane output register, against the
-limit of 5. The result credit returns through the same relay, so the credit
-loop takes about 8 cycles against the 531 cycles between two results of a
-lane, and the two collector slots of each lane keep the rate.
-The bench measures both on an idle engine, and the measured figures are
-**to be measured**.
+A tile beat therefore reaches the decoder input 4 cycles after the edge at
+which the west port accepts it on a near lane and 5 cycles on a far lane,
+against the limit of 6. A result reaches the east output register 4 cycles
+after the lane output register, against the limit of 5. The result credit
+returns through the same relay, so the credit loop takes about 8 cycles
+against the 531 cycles between two results of a lane, and the two collector
+slots of each lane keep the rate. ``tests/latency`` measures both on an idle
+engine, on every lane: 5 cycles for tiles and 4 for results.
 
 Timing budgets
 --------------
@@ -899,8 +914,9 @@ the synchronizers, so scan controls every reset.
 MBIST runs on ``core_clk`` and is started from the AHB registers. The
 controller starts a run only when the top's queues are empty, every result
 has left and every lane shows ``bist_idle``. It then pulses ``bist_start`` to
-all eight lanes with the chosen algorithm, waits for every ``bist_done`` and
-returns the 48 fail bits. The bench's MBIST run (``+test=mbist``), on the RTL
+all eight lanes with the chosen algorithm, through a register beside each
+lane, waits for every ``bist_done`` to fall and then to rise, and returns the
+48 fail bits. The bench's MBIST run (``+test=mbist``), on the RTL
 and on the final netlist, makes one SRAM read a stuck bit and checks that
 exactly its fail bit is set.
 
@@ -921,18 +937,20 @@ strip and the east strip each register its output once more and gate the
 three west readies and ``e_res_valid`` with that copy, one gate each, so
 they fall just after edge A, the third or fourth edge after the pin falls.
 Test control stretches the reset, and each strip registers its own copy from
-the synchronizer and the stretch (``u_west_reset``, ``u_east_reset`` and
-``u_south_reset``), so that no reset net crosses from one strip to another
-within a cycle. These copies also fall just after edge A, so the registers
+the synchronizer and the stretch (``u_west_reset``, ``u_tile_reset`` and
+``u_source_reset`` in the west strip, ``u_east_reset`` and ``u_south_reset``),
+so that no reset net crosses from one strip to another within a cycle. These copies also fall just after edge A, so the registers
 behind the ports still take a transfer made at edge A and are cleared at
 the next edge, and the gate keeps a ready register that is still 1 in that
 cycle from completing another one.
 
-The lanes get the reset through a pipeline of two stages, ``u_lane_reset``,
-and register it again at their pin, so the lane reset is three stages deep
-and a lane enters and leaves reset two cycles after the strips. The strip
-copies stay low for at least five cycles, the lane reset depth plus two, so
-that a credit pulse that a lane sends before its own reset arrives lands in a
+Each lane gets the reset through a pipeline of two stages of its own
+(``g_control[n].u_control``, beside the lane), and registers it again at its
+pin, so the lane reset is three stages deep and a lane enters and leaves
+reset two cycles after the strips. The strip copies stay low for at least six
+cycles. The last credit pulse that a far lane sends before its own reset
+reaches the counter's input register through the relay in the fourth, so it
+lands in a
 counter that is still in reset. Every credit counter resets to zero and then
 counts the lanes' initial credits. The collector sends each lane its two
 result credits once the lanes have left reset, a cycle after its own copy

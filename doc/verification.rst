@@ -112,8 +112,16 @@ were each followed to the ports:
        slack, so no port shows it; only a check of the arbitration's
        alternation would
 
+   * - ``fme_lane_control.sv`` line 30, lane 1's registered
+       ``bist_algorithm`` stuck at 1
+     - not caught: lane 1 then runs the second march algorithm whenever
+       MBIST runs. Both algorithms pass on a fault-free SRAM, and every SRAM
+       fault that the bench injects lies in another lane, so no run shows a
+       difference. A run with a fault in lane 1 that only the first
+       algorithm finds would catch it
+
 The equivalent cases were followed by reasoning and by probes over all
 twelve runs, which never saw a difference at a port. They are not proved
 formally. The survivors marked not caught are weaknesses of the bench, from
-the draws at a216b71 (top) and bf0c8c2 and 22a90ff (lane), and stay listed until a run
-catches them.
+the draws at a216b71 and at the far-lane relay change (top) and at bf0c8c2
+and 22a90ff (lane), and stay listed until a run catches them.

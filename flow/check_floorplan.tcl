@@ -423,7 +423,8 @@ if {$design eq "fme_lane"} {
     south [list $lanes_left [$core yMin] $lanes_right $lanes_bottom]]
   set strip_of [dict create]
   foreach {strip names} {
-    west  {u_west_reset u_west_input u_desc_queue u_tile_distributor u_source_router}
+    west  {u_west_reset u_tile_reset u_source_reset u_west_input u_desc_queue u_tile_distributor
+           u_source_router}
     east  {u_east_reset u_result_collector}
     south {u_south_reset u_ahb_slave u_registers u_config_crossing u_status_crossing u_mbist_controller
            u_test_control}

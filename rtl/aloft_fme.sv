@@ -51,7 +51,8 @@ module aloft_fme (
   logic                   west_reset_n;
   logic                   east_reset_n;
   logic                   south_reset_n;
-  logic                   lane_reset_n;
+  logic                   tile_reset_n;
+  logic                   source_reset_n;
   logic                   fabric_reset_n;
   logic                   core_reset_fabric_n;
   logic                   fabric_reset_core_n;
@@ -96,6 +97,18 @@ module aloft_fme (
   logic [1:0][127:0]      row_feed_data;
   logic [LANES-1:0]       lane_source_credit;
   logic [LANES-1:0]       lane_descriptor_credit;
+  logic [LANES-1:0]       pin_tile_valid;
+  logic [LANES-1:0]       pin_tile_credit;
+  logic                   far_tile_last;
+  logic [255:0]           far_tile_data;
+  logic [LANES-1:0]       pin_feed_valid;
+  logic [LANES-1:0]       pin_source_credit;
+  logic [LANES-1:0]       pin_descriptor_credit;
+  logic [1:0]             far_feed_desc;
+  logic [1:0][127:0]      far_feed_data;
+  logic [LANES-1:0]       lane_reset_n;
+  logic [LANES-1:0]       lane_bist_start;
+  logic [LANES-1:0]       lane_bist_algorithm;
   logic [LANES-1:0]       lane_res_valid;
   logic [LANES-1:0][63:0] lane_res_data;
   logic [LANES-1:0]       lane_res_credit;
@@ -203,12 +216,20 @@ module aloft_fme (
     .reset_n      (south_reset_n)
   );
 
-  fme_reset_copy #(.STAGES(2)) u_lane_reset (
+  fme_reset_copy u_tile_reset (
     .core_clk     (core_clk),
     .reset_sync_n (core_reset_sync_n),
     .released     (core_released),
     .test_mode    (test_mode),
-    .reset_n      (lane_reset_n)
+    .reset_n      (tile_reset_n)
+  );
+
+  fme_reset_copy u_source_reset (
+    .core_clk     (core_clk),
+    .reset_sync_n (core_reset_sync_n),
+    .released     (core_released),
+    .test_mode    (test_mode),
+    .reset_n      (source_reset_n)
   );
 
   // West input registers
@@ -278,7 +299,7 @@ module aloft_fme (
   // Tile distributor
   fme_tile_distributor u_tile_distributor (
     .core_clk         (core_clk),
-    .reset_n          (west_reset_n),
+    .reset_n          (tile_reset_n),
     .scan_en          (scan_en),
     .in_valid         (tile_valid),
     .in_ready         (tile_ready),
@@ -303,7 +324,7 @@ module aloft_fme (
   // Source router and feed buses
   fme_source_router u_source_router (
     .core_clk           (core_clk),
-    .reset_n            (west_reset_n),
+    .reset_n            (source_reset_n),
     .scan_en            (scan_en),
     .in_valid           (source_valid),
     .in_ready           (source_ready),
@@ -318,6 +339,58 @@ module aloft_fme (
     .feed_data          (row_feed_data),
     .credits_full       (source_credits_full)
   );
+
+  // Relays for the far lanes
+  // Lanes 2, 3, 6 and 7 stand more than a cycle's wire from the west strip,
+  // so their tile and feed beats and their credits pass one register in the
+  // channels on the way. Lanes 0, 1, 4 and 5 are wired directly.
+  fme_bus_relay #(.LANES(4), .WIDTH(257), .CREDITS(1)) u_tile_relay (
+    .core_clk   (core_clk),
+    .scan_en    (scan_en),
+    .in_valid   ({lane_tile_valid[7:6], lane_tile_valid[3:2]}),
+    .in_data    ({lane_tile_last, lane_tile_data}),
+    .in_credit  ({lane_tile_credit[7:6], lane_tile_credit[3:2]}),
+    .out_valid  ({pin_tile_valid[7:6], pin_tile_valid[3:2]}),
+    .out_data   ({far_tile_last, far_tile_data}),
+    .out_credit ({pin_tile_credit[7:6], pin_tile_credit[3:2]})
+  );
+
+  assign pin_tile_valid[1:0] = lane_tile_valid[1:0];
+  assign pin_tile_valid[5:4] = lane_tile_valid[5:4];
+  assign lane_tile_credit[1:0] = pin_tile_credit[1:0];
+  assign lane_tile_credit[5:4] = pin_tile_credit[5:4];
+
+  for (genvar row = 0; row < 2; row++) begin : g_feed_relay
+    fme_bus_relay #(.LANES(2), .WIDTH(129), .CREDITS(2)) u_relay (
+      .core_clk   (core_clk),
+      .scan_en    (scan_en),
+      .in_valid   (lane_feed_valid[4*row+2 +: 2]),
+      .in_data    ({row_feed_desc[row], row_feed_data[row]}),
+      .in_credit  ({lane_descriptor_credit[4*row+2 +: 2], lane_source_credit[4*row+2 +: 2]}),
+      .out_valid  (pin_feed_valid[4*row+2 +: 2]),
+      .out_data   ({far_feed_desc[row], far_feed_data[row]}),
+      .out_credit ({pin_descriptor_credit[4*row+2 +: 2], pin_source_credit[4*row+2 +: 2]})
+    );
+
+    assign pin_feed_valid[4*row +: 2] = lane_feed_valid[4*row +: 2];
+    assign lane_source_credit[4*row +: 2] = pin_source_credit[4*row +: 2];
+    assign lane_descriptor_credit[4*row +: 2] = pin_descriptor_credit[4*row +: 2];
+  end
+
+  // Reset and BIST controls, registered beside each lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_control
+    fme_lane_control u_control (
+      .core_clk            (core_clk),
+      .reset_sync_n        (core_reset_sync_n),
+      .released            (core_released),
+      .test_mode           (test_mode),
+      .bist_start          (bist_start),
+      .bist_algorithm      (bist_algorithm),
+      .lane_reset_n        (lane_reset_n[lane]),
+      .lane_bist_start     (lane_bist_start[lane]),
+      .lane_bist_algorithm (lane_bist_algorithm[lane])
+    );
+  end
 
   // Result relays, one register each way between a lane and the collector
   for (genvar lane = 0; lane < LANES; lane++) begin : g_relay
@@ -374,21 +447,21 @@ module aloft_fme (
   // Lanes, north row 0 to 3 and south row 4 to 7
   fme_lane u_lane0 (
     .core_clk         (core_clk),
-    .core_rst_n       (lane_reset_n),
-    .tile_valid       (lane_tile_valid[0]),
+    .core_rst_n       (lane_reset_n[0]),
+    .tile_valid       (pin_tile_valid[0]),
     .tile_last        (lane_tile_last),
     .tile_data        (lane_tile_data),
-    .tile_credit      (lane_tile_credit[0]),
-    .feed_valid       (lane_feed_valid[0]),
+    .tile_credit      (pin_tile_credit[0]),
+    .feed_valid       (pin_feed_valid[0]),
     .feed_desc        (row_feed_desc[0]),
     .feed_data        (row_feed_data[0]),
-    .feed_src_credit  (lane_source_credit[0]),
-    .feed_desc_credit (lane_descriptor_credit[0]),
+    .feed_src_credit  (pin_source_credit[0]),
+    .feed_desc_credit (pin_descriptor_credit[0]),
     .res_valid        (lane_res_valid[0]),
     .res_data         (lane_res_data[0]),
     .res_credit       (lane_res_credit[0]),
-    .bist_start       (bist_start),
-    .bist_algorithm   (bist_algorithm),
+    .bist_start       (lane_bist_start[0]),
+    .bist_algorithm   (lane_bist_algorithm[0]),
     .bist_done        (lane_bist_done[0]),
     .bist_fail        (lane_bist_fail[0]),
     .bist_idle        (lane_bist_idle[0]),
@@ -400,21 +473,21 @@ module aloft_fme (
 
   fme_lane u_lane1 (
     .core_clk         (core_clk),
-    .core_rst_n       (lane_reset_n),
-    .tile_valid       (lane_tile_valid[1]),
+    .core_rst_n       (lane_reset_n[1]),
+    .tile_valid       (pin_tile_valid[1]),
     .tile_last        (lane_tile_last),
     .tile_data        (lane_tile_data),
-    .tile_credit      (lane_tile_credit[1]),
-    .feed_valid       (lane_feed_valid[1]),
+    .tile_credit      (pin_tile_credit[1]),
+    .feed_valid       (pin_feed_valid[1]),
     .feed_desc        (row_feed_desc[0]),
     .feed_data        (row_feed_data[0]),
-    .feed_src_credit  (lane_source_credit[1]),
-    .feed_desc_credit (lane_descriptor_credit[1]),
+    .feed_src_credit  (pin_source_credit[1]),
+    .feed_desc_credit (pin_descriptor_credit[1]),
     .res_valid        (lane_res_valid[1]),
     .res_data         (lane_res_data[1]),
     .res_credit       (lane_res_credit[1]),
-    .bist_start       (bist_start),
-    .bist_algorithm   (bist_algorithm),
+    .bist_start       (lane_bist_start[1]),
+    .bist_algorithm   (lane_bist_algorithm[1]),
     .bist_done        (lane_bist_done[1]),
     .bist_fail        (lane_bist_fail[1]),
     .bist_idle        (lane_bist_idle[1]),
@@ -426,21 +499,21 @@ module aloft_fme (
 
   fme_lane u_lane2 (
     .core_clk         (core_clk),
-    .core_rst_n       (lane_reset_n),
-    .tile_valid       (lane_tile_valid[2]),
-    .tile_last        (lane_tile_last),
-    .tile_data        (lane_tile_data),
-    .tile_credit      (lane_tile_credit[2]),
-    .feed_valid       (lane_feed_valid[2]),
-    .feed_desc        (row_feed_desc[0]),
-    .feed_data        (row_feed_data[0]),
-    .feed_src_credit  (lane_source_credit[2]),
-    .feed_desc_credit (lane_descriptor_credit[2]),
+    .core_rst_n       (lane_reset_n[2]),
+    .tile_valid       (pin_tile_valid[2]),
+    .tile_last        (far_tile_last),
+    .tile_data        (far_tile_data),
+    .tile_credit      (pin_tile_credit[2]),
+    .feed_valid       (pin_feed_valid[2]),
+    .feed_desc        (far_feed_desc[0]),
+    .feed_data        (far_feed_data[0]),
+    .feed_src_credit  (pin_source_credit[2]),
+    .feed_desc_credit (pin_descriptor_credit[2]),
     .res_valid        (lane_res_valid[2]),
     .res_data         (lane_res_data[2]),
     .res_credit       (lane_res_credit[2]),
-    .bist_start       (bist_start),
-    .bist_algorithm   (bist_algorithm),
+    .bist_start       (lane_bist_start[2]),
+    .bist_algorithm   (lane_bist_algorithm[2]),
     .bist_done        (lane_bist_done[2]),
     .bist_fail        (lane_bist_fail[2]),
     .bist_idle        (lane_bist_idle[2]),
@@ -452,21 +525,21 @@ module aloft_fme (
 
   fme_lane u_lane3 (
     .core_clk         (core_clk),
-    .core_rst_n       (lane_reset_n),
-    .tile_valid       (lane_tile_valid[3]),
-    .tile_last        (lane_tile_last),
-    .tile_data        (lane_tile_data),
-    .tile_credit      (lane_tile_credit[3]),
-    .feed_valid       (lane_feed_valid[3]),
-    .feed_desc        (row_feed_desc[0]),
-    .feed_data        (row_feed_data[0]),
-    .feed_src_credit  (lane_source_credit[3]),
-    .feed_desc_credit (lane_descriptor_credit[3]),
+    .core_rst_n       (lane_reset_n[3]),
+    .tile_valid       (pin_tile_valid[3]),
+    .tile_last        (far_tile_last),
+    .tile_data        (far_tile_data),
+    .tile_credit      (pin_tile_credit[3]),
+    .feed_valid       (pin_feed_valid[3]),
+    .feed_desc        (far_feed_desc[0]),
+    .feed_data        (far_feed_data[0]),
+    .feed_src_credit  (pin_source_credit[3]),
+    .feed_desc_credit (pin_descriptor_credit[3]),
     .res_valid        (lane_res_valid[3]),
     .res_data         (lane_res_data[3]),
     .res_credit       (lane_res_credit[3]),
-    .bist_start       (bist_start),
-    .bist_algorithm   (bist_algorithm),
+    .bist_start       (lane_bist_start[3]),
+    .bist_algorithm   (lane_bist_algorithm[3]),
     .bist_done        (lane_bist_done[3]),
     .bist_fail        (lane_bist_fail[3]),
     .bist_idle        (lane_bist_idle[3]),
@@ -478,21 +551,21 @@ module aloft_fme (
 
   fme_lane u_lane4 (
     .core_clk         (core_clk),
-    .core_rst_n       (lane_reset_n),
-    .tile_valid       (lane_tile_valid[4]),
+    .core_rst_n       (lane_reset_n[4]),
+    .tile_valid       (pin_tile_valid[4]),
     .tile_last        (lane_tile_last),
     .tile_data        (lane_tile_data),
-    .tile_credit      (lane_tile_credit[4]),
-    .feed_valid       (lane_feed_valid[4]),
+    .tile_credit      (pin_tile_credit[4]),
+    .feed_valid       (pin_feed_valid[4]),
     .feed_desc        (row_feed_desc[1]),
     .feed_data        (row_feed_data[1]),
-    .feed_src_credit  (lane_source_credit[4]),
-    .feed_desc_credit (lane_descriptor_credit[4]),
+    .feed_src_credit  (pin_source_credit[4]),
+    .feed_desc_credit (pin_descriptor_credit[4]),
     .res_valid        (lane_res_valid[4]),
     .res_data         (lane_res_data[4]),
     .res_credit       (lane_res_credit[4]),
-    .bist_start       (bist_start),
-    .bist_algorithm   (bist_algorithm),
+    .bist_start       (lane_bist_start[4]),
+    .bist_algorithm   (lane_bist_algorithm[4]),
     .bist_done        (lane_bist_done[4]),
     .bist_fail        (lane_bist_fail[4]),
     .bist_idle        (lane_bist_idle[4]),
@@ -504,21 +577,21 @@ module aloft_fme (
 
   fme_lane u_lane5 (
     .core_clk         (core_clk),
-    .core_rst_n       (lane_reset_n),
-    .tile_valid       (lane_tile_valid[5]),
+    .core_rst_n       (lane_reset_n[5]),
+    .tile_valid       (pin_tile_valid[5]),
     .tile_last        (lane_tile_last),
     .tile_data        (lane_tile_data),
-    .tile_credit      (lane_tile_credit[5]),
-    .feed_valid       (lane_feed_valid[5]),
+    .tile_credit      (pin_tile_credit[5]),
+    .feed_valid       (pin_feed_valid[5]),
     .feed_desc        (row_feed_desc[1]),
     .feed_data        (row_feed_data[1]),
-    .feed_src_credit  (lane_source_credit[5]),
-    .feed_desc_credit (lane_descriptor_credit[5]),
+    .feed_src_credit  (pin_source_credit[5]),
+    .feed_desc_credit (pin_descriptor_credit[5]),
     .res_valid        (lane_res_valid[5]),
     .res_data         (lane_res_data[5]),
     .res_credit       (lane_res_credit[5]),
-    .bist_start       (bist_start),
-    .bist_algorithm   (bist_algorithm),
+    .bist_start       (lane_bist_start[5]),
+    .bist_algorithm   (lane_bist_algorithm[5]),
     .bist_done        (lane_bist_done[5]),
     .bist_fail        (lane_bist_fail[5]),
     .bist_idle        (lane_bist_idle[5]),
@@ -530,21 +603,21 @@ module aloft_fme (
 
   fme_lane u_lane6 (
     .core_clk         (core_clk),
-    .core_rst_n       (lane_reset_n),
-    .tile_valid       (lane_tile_valid[6]),
-    .tile_last        (lane_tile_last),
-    .tile_data        (lane_tile_data),
-    .tile_credit      (lane_tile_credit[6]),
-    .feed_valid       (lane_feed_valid[6]),
-    .feed_desc        (row_feed_desc[1]),
-    .feed_data        (row_feed_data[1]),
-    .feed_src_credit  (lane_source_credit[6]),
-    .feed_desc_credit (lane_descriptor_credit[6]),
+    .core_rst_n       (lane_reset_n[6]),
+    .tile_valid       (pin_tile_valid[6]),
+    .tile_last        (far_tile_last),
+    .tile_data        (far_tile_data),
+    .tile_credit      (pin_tile_credit[6]),
+    .feed_valid       (pin_feed_valid[6]),
+    .feed_desc        (far_feed_desc[1]),
+    .feed_data        (far_feed_data[1]),
+    .feed_src_credit  (pin_source_credit[6]),
+    .feed_desc_credit (pin_descriptor_credit[6]),
     .res_valid        (lane_res_valid[6]),
     .res_data         (lane_res_data[6]),
     .res_credit       (lane_res_credit[6]),
-    .bist_start       (bist_start),
-    .bist_algorithm   (bist_algorithm),
+    .bist_start       (lane_bist_start[6]),
+    .bist_algorithm   (lane_bist_algorithm[6]),
     .bist_done        (lane_bist_done[6]),
     .bist_fail        (lane_bist_fail[6]),
     .bist_idle        (lane_bist_idle[6]),
@@ -556,21 +629,21 @@ module aloft_fme (
 
   fme_lane u_lane7 (
     .core_clk         (core_clk),
-    .core_rst_n       (lane_reset_n),
-    .tile_valid       (lane_tile_valid[7]),
-    .tile_last        (lane_tile_last),
-    .tile_data        (lane_tile_data),
-    .tile_credit      (lane_tile_credit[7]),
-    .feed_valid       (lane_feed_valid[7]),
-    .feed_desc        (row_feed_desc[1]),
-    .feed_data        (row_feed_data[1]),
-    .feed_src_credit  (lane_source_credit[7]),
-    .feed_desc_credit (lane_descriptor_credit[7]),
+    .core_rst_n       (lane_reset_n[7]),
+    .tile_valid       (pin_tile_valid[7]),
+    .tile_last        (far_tile_last),
+    .tile_data        (far_tile_data),
+    .tile_credit      (pin_tile_credit[7]),
+    .feed_valid       (pin_feed_valid[7]),
+    .feed_desc        (far_feed_desc[1]),
+    .feed_data        (far_feed_data[1]),
+    .feed_src_credit  (pin_source_credit[7]),
+    .feed_desc_credit (pin_descriptor_credit[7]),
     .res_valid        (lane_res_valid[7]),
     .res_data         (lane_res_data[7]),
     .res_credit       (lane_res_credit[7]),
-    .bist_start       (bist_start),
-    .bist_algorithm   (bist_algorithm),
+    .bist_start       (lane_bist_start[7]),
+    .bist_algorithm   (lane_bist_algorithm[7]),
     .bist_done        (lane_bist_done[7]),
     .bist_fail        (lane_bist_fail[7]),
     .bist_idle        (lane_bist_idle[7]),

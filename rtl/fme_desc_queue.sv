@@ -64,6 +64,7 @@ module fme_desc_queue (
 
   logic                        push;
   logic                        pop;
+  logic                        pop_pending;
   logic [3:0]                  write_pointer;
   logic [3:0]                  read_pointer;
   logic [4:0]                  count;
@@ -76,6 +77,11 @@ module fme_desc_queue (
   logic [3:0]                  rank_column;
   logic [1:0]                  rank_row;
   logic                        insert;
+  logic [BATCH-1:0]            key_order;
+  logic [BATCH-1:0]            insert_order;
+  logic [27:0]                 insert_key;
+  logic [1:0]                  insert_shape;
+  logic                        insert_end;
   logic                        closing;
   logic [3:0]                  order_count_next;
   logic [27:0]                 new_key;
@@ -109,8 +115,21 @@ module fme_desc_queue (
   // Acceptance into the queue
   assign in_ready = ~count[4];
   assign push = in_valid & in_ready;
-  assign pop = feed_grant;
   assign empty = (count == 5'd0);
+
+  // Take the feed grant a cycle late
+  // The grant comes through the router's row arbitration, so the pointers
+  // and credits move on the cycle after it, and the request is held off in
+  // that cycle. A descriptor leaves at most every other cycle.
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      pop_pending <= 1'b0;
+    end else begin
+      pop_pending <= feed_grant;
+    end
+  end
+
+  assign pop = pop_pending;
 
   // Descriptor credits
   for (genvar lane = 0; lane < BATCH; lane++) begin : g_send
@@ -166,7 +185,7 @@ module fme_desc_queue (
 
   // Head of the queue to the feed arbiter
   assign feed_data = entry_data[read_pointer];
-  assign feed_request = ~empty & credit_available[feed_lane];
+  assign feed_request = ~empty & credit_available[feed_lane] & ~pop_pending;
 
   // Rank register, loaded at the west pin so that a batch closes at a fixed
   // time after its last descriptor, however long the queue is.
@@ -186,14 +205,37 @@ module fme_desc_queue (
     end
   end
 
-  assign insert = rank_valid;
-
   // Sort key and window shape
   assign new_key = {~rank_vectors[27], rank_vectors[26:14], ~rank_vectors[13], rank_vectors[12:0]};
   assign new_offset = rank_column - 4'd4;
   assign new_wide = (new_offset > 4'd8);
   assign new_tall = (rank_row != 2'd0);
-  assign batch_end = rank_vectors[28];
+
+  // Compare with the ranked entries a cycle ahead of the insertion
+  // The west port takes at most one descriptor every other cycle, so no
+  // insertion falls between a comparison and the insertion that uses it.
+  for (genvar index = 0; index < BATCH; index++) begin : g_compare
+    assign key_order[index] = (sort_key[index] <= new_key);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      insert <= 1'b0;
+    end else begin
+      insert <= rank_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rank_valid) begin
+      insert_order <= key_order;
+      insert_key <= new_key;
+      insert_shape <= {new_wide, new_tall};
+      insert_end <= rank_vectors[28];
+    end
+  end
+
+  assign batch_end = insert_end;
 
   // Insertion into the rank order, ties after earlier descriptors
   assign occupied = close_pending ? '0 : sort_valid;
@@ -205,7 +247,7 @@ module fme_desc_queue (
     logic [2:0]  lane;
     logic [1:0]  shape;
 
-    assign stays[index] = occupied[index] & (sort_key[index] <= new_key);
+    assign stays[index] = occupied[index] & insert_order[index];
 
     fme_clock_gate u_gate (
       .clock       (core_clk),
@@ -218,18 +260,18 @@ module fme_desc_queue (
       assign moves[index] = insert & ~stays[index];
 
       always_ff @(posedge sort_clock) begin
-        key <= new_key;
+        key <= insert_key;
         lane <= rank_lane;
-        shape <= {new_wide, new_tall};
+        shape <= insert_shape;
       end
     end else begin : g_next
       assign moves[index] = insert & ~stays[index] & occupied[index-1];
 
       // Shift down behind the new entry, or take it
       always_ff @(posedge sort_clock) begin
-        key <= stays[index-1] ? new_key : sort_key[index-1];
+        key <= stays[index-1] ? insert_key : sort_key[index-1];
         lane <= stays[index-1] ? rank_lane : sort_lane[index-1];
-        shape <= stays[index-1] ? {new_wide, new_tall} : sort_shape[index-1];
+        shape <= stays[index-1] ? insert_shape : sort_shape[index-1];
       end
     end
 
@@ -273,8 +315,10 @@ module fme_desc_queue (
   end
 
   // Room for every batch that the descriptors in flight can still close
+  // The port is held off for the cycle after each acceptance.
   assign order_count_next = order_count + 4'(close_pending) - 4'(order_pop);
-  assign batch_space = (order_count_next + 4'(closing) + 4'(accepted)) < 4'(ORDER_DEPTH);
+  assign batch_space = ((order_count_next + 4'(closing) + 4'(rank_valid) + 4'(accepted)) < 4'(ORDER_DEPTH))
+                     & ~accepted;
 
   for (genvar index = 0; index < ORDER_DEPTH; index++) begin : g_order
     logic        order_clock;

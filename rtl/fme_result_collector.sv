@@ -32,9 +32,8 @@ module fme_result_collector (
   logic [2:0]             rotation;
   logic                   output_valid;
   logic                   valid_enable;
-  logic                   output_free;
+  logic                   output_ready;
   logic                   output_load;
-  logic                   output_clock;
   logic                   lanes_running;
   logic [1:0]             initial_credits;
   logic                   initial_pulse;
@@ -93,6 +92,33 @@ module fme_result_collector (
   end
 
   // Rotation select in descriptor order
+  assign output_load = output_ready & held[rotation];
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      rotation <= 3'd0;
+    end else if (output_load) begin
+      rotation <= rotation + 3'd1;
+    end
+  end
+
+  // East output register with a skid slot
+  // Its ready is registered, so e_res_ready reaches only the output and skid
+  // registers and never the rotation or the slots.
+  fme_skid_buffer #(.WIDTH(64)) u_output (
+    .core_clk  (core_clk),
+    .reset_n   (reset_n),
+    .scan_en   (scan_en),
+    .enable    (1'b1),
+    .in_valid  (held[rotation]),
+    .in_ready  (output_ready),
+    .in_data   (head_data[rotation]),
+    .out_valid (output_valid),
+    .out_ready (e_res_ready),
+    .out_data  (e_res_data)
+  );
+
+  // Gate the valid with the core reset
   // A copy of the core reset synchronizer, registered in this strip, gates
   // the valid a cycle before the strip's reset copy clears the register.
   // Whatever moves in that cycle is cleared with it, so the collector itself
@@ -102,33 +128,6 @@ module fme_result_collector (
   end
 
   assign e_res_valid = output_valid & valid_enable;
-  assign output_free = ~output_valid | e_res_ready;
-  assign output_load = output_free & held[rotation];
-
-  always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
-      output_valid <= 1'b0;
-      rotation <= 3'd0;
-    end else begin
-      if (output_free) begin
-        output_valid <= held[rotation];
-      end
-      if (output_load) begin
-        rotation <= rotation + 3'd1;
-      end
-    end
-  end
-
-  fme_clock_gate u_output_gate (
-    .clock       (core_clk),
-    .enable      (output_load),
-    .test_enable (scan_en),
-    .gated_clock (output_clock)
-  );
-
-  always_ff @(posedge output_clock) begin
-    e_res_data <= head_data[rotation];
-  end
 
   // Result credits, two to each lane once the lanes leave reset
   // The lane reset pipeline is one stage longer than the strip's copy, so the

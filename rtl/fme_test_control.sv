@@ -21,9 +21,9 @@ module fme_test_control (
   output logic west_enable
 );
 
-  localparam logic [1:0] STRETCH_CYCLES = 2'd3;
+  localparam logic [2:0] STRETCH_CYCLES = 3'd4;
 
-  logic [1:0] stretch_count;
+  logic [2:0] stretch_count;
 
   // Fabric reset and the cross-domain copies
   fme_reset_sync u_fabric_reset (
@@ -48,16 +48,16 @@ module fme_test_control (
   );
 
   // Stretch the core reset
-  // The strip copies stay low for at least five cycles, past the lane reset
-  // depth of three, so that a credit a lane returns before its own reset
-  // arrives lands in a counter that is still in reset.
+  // The strip copies stay low for at least six cycles. The last credit that a
+  // far lane sends before its own reset reaches the counter's input register
+  // in the fourth, through the relay, so it is cleared with the counter.
   always_ff @(posedge core_clk) begin
     if (!core_reset_sync_n) begin
-      stretch_count <= 2'd0;
+      stretch_count <= 3'd0;
       core_released <= 1'b0;
     end else begin
       if (stretch_count != STRETCH_CYCLES) begin
-        stretch_count <= stretch_count + 2'd1;
+        stretch_count <= stretch_count + 3'd1;
       end
       core_released <= (stretch_count == STRETCH_CYCLES);
     end

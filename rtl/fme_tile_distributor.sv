@@ -36,6 +36,8 @@ module fme_tile_distributor (
   logic                  first_beat;
   logic                  tile_start;
   logic [2:0]            start_lane;
+  logic                  tile_check;
+  logic [2:0]            check_lane;
   logic                  order_error;
   logic                  bus_clock;
 
@@ -77,27 +79,30 @@ module fme_tile_distributor (
     tile_data <= in_data;
   end
 
-  // Order check at the first beat of each tile, one cycle behind the bus so
+  // Order check at the first beat of each tile, two cycles behind the bus so
   // that a batch closed by the descriptor just before is already ranked.
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       first_beat <= 1'b1;
       tile_start <= 1'b0;
+      tile_check <= 1'b0;
       order_error <= 1'b0;
     end else begin
       if (in_ready) begin
         first_beat <= in_last;
       end
       tile_start <= in_ready & first_beat;
-      order_error <= tile_start & (~expected_valid | (start_lane != expected_lane));
+      tile_check <= tile_start;
+      order_error <= tile_check & (~expected_valid | (check_lane != expected_lane));
     end
   end
 
   always_ff @(posedge core_clk) begin
     start_lane <= in_lane;
+    check_lane <= start_lane;
   end
 
-  assign expected_advance = tile_start;
+  assign expected_advance = tile_check;
 
   // Error and port counters
   always_ff @(posedge core_clk) begin

@@ -7,19 +7,9 @@
 # 21 rounds (top-route-1).
 set_global_routing_layer_adjustment M2-M7 0.15
 
-# Limit the repair after global routing
-# The top's setup misses at this point come from its clock tree (top-cts-2),
-# and repairing every one of its 2,562 endpoints on global-routing
-# parasitics ran for over 15 minutes without moving the worst slack. Only
-# the worst 5% are repaired here.
-set ::env(TNS_END_PERCENT) 5
-
-# Repair setup only after global routing
-# Hold at the top waits for a clock tree that balances it against the lanes
-# (top-cts-2). With this tree the relays miss hold by up to 210 ps, and
-# repairing them on global-routing parasitics ran for 20 minutes with
-# buffers alone.
-rename repair_timing_helper repair_timing_setup_and_hold
-proc repair_timing_helper {args} {
-  repair_timing_setup_and_hold -setup {*}$args
-}
+# Route without repair
+# Repair after global routing put a buffer on a net that crosses lane 0 on
+# M7 in a column that the power straps fill, and the incremental route
+# that follows then stopped on congestion (GRT-0232, top-cts-3). The repair
+# of the clock tree stage stands, and the rest is left to the routed ECO.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1

@@ -33,7 +33,8 @@ set strips [dict create \
 
 # Assign the units
 set units {
-  west  {u_west_reset u_west_input u_desc_queue u_tile_distributor u_source_router}
+  west  {u_west_reset u_tile_reset u_source_reset u_west_input u_desc_queue u_tile_distributor
+         u_source_router}
   east  {u_east_reset u_result_collector}
   south {u_south_reset u_ahb_slave u_registers u_config_crossing u_status_crossing u_mbist_controller
          u_test_control}
@@ -84,3 +85,4 @@ foreach {strip names} $units {
     [dict get $count $strip] [dict get $area $strip] \
     [expr {100 * [dict get $area $strip] / ($width * $height)}] [join $names {, }]]
 }
+

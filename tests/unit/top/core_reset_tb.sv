@@ -168,7 +168,7 @@ module core_reset_tb;
   end
 
   always @(dut.core_reset_sync_n or dut.west_reset_n or dut.east_reset_n or dut.south_reset_n
-           or dut.lane_reset_n) begin
+           or dut.tile_reset_n or dut.source_reset_n or dut.lane_reset_n) begin
     if ($realtime != last_edge && $realtime > 5.0)
       fail("an internal core reset changed between core_clk edges");
   end
@@ -245,8 +245,8 @@ module core_reset_tb;
       fail("a west ready still high just after edge A");
     if (e_res_valid)
       fail("e_res_valid still high just after edge A");
-    if (dut.lane_reset_n !== 1'b1)
-      fail("lane reset low at edge A, with the strips");
+    if (dut.lane_reset_n !== 8'hFF)
+      fail("a lane reset low at edge A, with the strips");
     if (tile_at_a && !dut.tile_valid)
       fail("tile beat taken at edge A did not land in the input register");
     blocked = 1'b1;
@@ -262,14 +262,15 @@ module core_reset_tb;
     // Edge A + 1: the strip copies
     @(posedge core_clk);
     #(PROBE);
-    if (dut.west_reset_n !== 1'b0 || dut.east_reset_n !== 1'b0 || dut.south_reset_n !== 1'b0)
+    if (dut.west_reset_n !== 1'b0 || dut.east_reset_n !== 1'b0 || dut.south_reset_n !== 1'b0
+        || dut.tile_reset_n !== 1'b0 || dut.source_reset_n !== 1'b0)
       fail("a strip copy not low one cycle after edge A");
 
     // Edge A + 2: the lane reset, and the input registers cleared
     @(posedge core_clk);
     #(PROBE);
-    if (dut.lane_reset_n !== 1'b0)
-      fail("lane reset not low two cycles after edge A");
+    if (dut.lane_reset_n !== 8'h00)
+      fail("a lane reset not low two cycles after edge A");
     if (dut.tile_valid || dut.source_valid || dut.descriptor_valid)
       fail("an input register still valid two cycles after edge A");
 
