@@ -51,13 +51,13 @@ export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
 # The top builds the core clock's trunk itself before the tree builder runs,
 # and holds the lane clock pins off the builder's net: each lane gets a tap
 # of its own once the register tree stands, delayed so that the lane's
-# registers meet the top's (lane_taps.tcl).
+# registers meet the top's (clock_taps.tcl).
 # Setup repair sees the functional mode only, and the chains are reordered by
 # clock leaf once the tree stands. The strips' registers hang on branches
 # whose arrivals differ by up to 100 ps, so hold repair may use the kit's hold
 # buffers and more than the default share of new buffers.
 export PRE_CTS_TCL = flow/aloft_fme/cts_prepare.tcl
-export POST_TREE_TCL = flow/aloft_fme/lane_taps.tcl
+export POST_TREE_TCL = flow/aloft_fme/clock_taps.tcl
 export SCAN_SETUP_REPAIR = 0
 export SCAN_REORDER = 1
 export HOLD_BUFFER_CELLS = HB*

@@ -59,7 +59,7 @@ foreach buffer $trunk_buffers {
 puts "Clock trunk: [llength $sinks] core_clk sinks on [$feed getName]"
 
 # Hold the lane clock pins off the tree builder's net
-# lane_taps.tcl gives each its own tap once the register tree stands.
+# clock_taps.tcl gives each its own tap once the register tree stands.
 set ::lane_clock_source [$feed getName]
 set ::lane_clock_pins {}
 foreach inst [$block getInsts] {
@@ -73,3 +73,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock trunk: [llength $::lane_clock_pins] lane clock pins held off the tree"
+
+# Spines for the strips and a delay line for the middle
+source flow/aloft_fme/clock_spines.tcl

@@ -1,9 +1,13 @@
 # Far-lane relay placement
 
-# The relays stand where the channel between lanes 1 and 2 (and 5 and 6)
-# meets the channel that carries their bus: the tile relay in the centre
-# channel, the north row's feed relay in the north channel and the south
-# row's in the gap between lanes 5 and 6, above the south strip. Global
+# The relays stand just east of the channel between lanes 1 and 2 (and 5
+# and 6), along the channel that carries their bus: the tile relay in the
+# centre channel, the north row's feed relay in the north channel and the
+# south row's in the gap between lanes 5 and 6, above the south strip. East
+# of the gap the bus to the near lanes has ended, so each bit crosses a
+# window once, on its way in or on its way out. A window that began 60 um
+# west of the gap also carried the near lanes' bus there, and global
+# routing overflowed in it by thousands of tracks (top-route-2). Global
 # placement sees no reason to put a relay midway, since any point between
 # the west strip and the far lanes gives the same wire length, and fences in
 # the channels kept it from converging. The relays' registers are therefore
@@ -25,15 +29,15 @@ proc lane_box {block name} {
                [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
 }
 
-# Windows, each reaching 60 um along its channel from the gap
-set reach [ord::microns_to_dbu 60.0]
+# Windows, each reaching 120 um east along its channel from the gap
+set reach [ord::microns_to_dbu 120.0]
 lassign [lane_box $block u_lane1] lane1_left north_bottom gap_left north_top
 lassign [lane_box $block u_lane2] gap_right
 lassign [lane_box $block u_lane5] lane5_left south_bottom lane5_right south_top
 set windows [list \
-  u_tile_relay            [list [expr {$gap_left - $reach}] $south_top [expr {$gap_right + $reach}] $north_bottom] \
-  g_feed_relay*0*.u_relay [list [expr {$gap_left - $reach}] $north_top [expr {$gap_right + $reach}] [$core yMax]] \
-  g_feed_relay*1*.u_relay [list $gap_left $south_bottom $gap_right [expr {$south_bottom + 2 * $reach}]]]
+  u_tile_relay            [list $gap_right $south_top [expr {$gap_right + $reach}] $north_bottom] \
+  g_feed_relay*0*.u_relay [list $gap_right $north_top [expr {$gap_right + $reach}] [$core yMax]] \
+  g_feed_relay*1*.u_relay [list $gap_left $south_bottom $gap_right [expr {$south_bottom + $reach}]]]
 
 # Set out each relay's cells in rows across its window
 foreach {pattern window} $windows {

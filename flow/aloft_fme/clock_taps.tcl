@@ -1,4 +1,4 @@
-# Lane clock taps
+# Clock taps for the lanes and the clock gates
 #
 # The lane clock pins are held off the tree builder's net (cts_prepare.tcl).
 # With them on it, the builder made a macro tree for the lanes and put the
@@ -105,6 +105,82 @@ proc remove_tap {iterm chain} {
   }
 }
 
+# Clock gate taps
+# The tree builder gives each clock gate's output a tree of its own, and
+# does not balance it against the rest. A gate near the trunk's end then
+# clocks its registers far ahead of the strips' (the relays' by about 380 ps
+# with strip spines). Each such gate gets a delay line of buffers ahead of
+# its clock pin, so that its registers arrive near the mean of the top's own
+# registers. This runs before the lane taps, which aim at that mean.
+set gate_tolerance 30.0
+set gate_stage 26.0
+
+# Mean clock arrival of the registers behind a clock gate, through buffers
+proc gate_register_mean {gate} {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins -rise_clock [get_clocks core_clk]] {
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set hops 0} {$hops < 32 && $net ne "NULL" && $net ne $gated_net} {incr hops} {
+      set driver ""
+      foreach it [$net getITerms] {
+        if {[$it isOutputSignal]} {
+          set driver [$it getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        set net "NULL"
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$net ne $gated_net} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gate_target [top_register_mean]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set tapped 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set mean [gate_register_mean $gate]
+  if {$mean eq "" || $gate_target - $mean <= $gate_tolerance} continue
+  set count [expr {int(round(($gate_target - $mean) / $gate_stage))}]
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  lassign [$clock_pin getAvgXY] found x y
+  $clock_pin disconnect
+  for {set i 1} {$i <= $count} {incr i} {
+    set buffer [odb::dbInst_create $block $delay_master "[$gate getName]_clock_delay_$i"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "[$gate getName]_clock_delay_net_$i"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $clock_pin connect $net
+  incr tapped
+  puts [format "Gate taps: %s %.1f ps ahead, %d buffers" [$gate getName] [expr {$gate_target - $mean}] $count]
+}
+puts "Gate taps: $tapped gates delayed"
+
+# Lane taps
 set insertion [lane_insertion]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
