@@ -27,4 +27,11 @@ if {[llength $scan_data_inputs] > 0} {
   set_false_path -setup -to $scan_data_inputs
 }
 
+# Scan outputs
+# With scan_en held at 0 each scan output follows the last flop of its chain,
+# which ends in a lane up to 300 um from the south edge, and nothing outside
+# reads it. Its setup is timed in the shift mode at the shift clock, and its
+# hold stays timed here.
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 source constraints/aloft_fme.sdc
