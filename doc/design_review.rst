@@ -283,8 +283,8 @@ two findings.
        the reading only. No bench run checks the figure.
    * - C3
      - The plan keeps the channels to repeaters and routing, and the relays
-       are registers in the centre channel, the north channel and the gap
-       between lanes 5 and 6.
+       are registers in the gaps between lanes 1 and 2 and lanes 5 and 6 and
+       in the north channel.
      - minor
      - The relays are register repeaters of the buses that pass through the
        channel, with no logic of their own, and they take their place as

@@ -709,11 +709,13 @@ none is longer than the span of a lane row, which is 913 µm with the lane at
 is made in one cycle over the whole row. Every result crossing gets a relay
 register. The tile bus, the feed bus of each row and the credits that come
 back to the west strip get a relay register for the two far lanes of each
-row (lanes 2, 3, 6 and 7). The relays stand in the channel between the
-second and third lanes of the row: the tile relay in the centre channel,
-the north row's feed relay in the north channel, and the south row's in the
-gap between lanes 5 and 6. They are register repeaters with no function of
-their own. Lanes 0, 1, 4 and 5 are wired to the west strip directly.
+row (lanes 2, 3, 6 and 7). The tile relay stands in the gaps between the
+second and third lanes of each row, next to the centre channel, so that
+each bit enters it from the west and leaves it to the east. The north row's
+feed relay stands in the north channel and the south row's in the south
+strip, both just east of that gap. They are register repeaters with no
+function of their own. Lanes 0, 1, 4 and 5 are wired to the west strip
+directly.
 Without contention a tile and a result pass these stages:
 
 .. list-table::

@@ -9,9 +9,16 @@ export TMPDIR ?= /tmp
 # overwrites DONT_USE_CELLS from a design's config, so it is given here.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# Thread counts are pinned, so that runs repeat. The top's global placement
+# converged at 10 threads and circled at 14 (top-cts-4); its routing runs
+# at 14.
+THREADS_fme_lane = $(NUM_CORES)
+THREADS_aloft_fme = 10
+ROUTE_THREADS_aloft_fme = 14
+
 orfs = cd $(ROOT) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(ROOT)/build/flow_$(1) \
-       FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+       FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS_$(1)) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 run = $(call orfs,$(1)) run RUN_SCRIPT=flow/$(2).tcl RUN_LOG_NAME_STEM=$(notdir $(2))
 
 MODES = func mbist shift
@@ -102,7 +109,7 @@ top-cts: top-place
 	$(call orfs,aloft_fme) cts
 
 top-route: top-cts
-	$(call orfs,aloft_fme) route
+	$(call orfs,aloft_fme) route NUM_CORES=$(ROUTE_THREADS_aloft_fme)
 
 # The bump table for sign-off follows the top's power grid
 top-final: top-route
