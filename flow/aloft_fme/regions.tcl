@@ -75,6 +75,19 @@ foreach inst [$block getInsts] {
     + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
+# Hold the relays in the west strip for global placement
+# relays.tcl sets them out in their windows after global placement, so where
+# they stand during it does not matter. Left free, their 1,256 cells crowded
+# the channels with the lane controls and result relays, and the placement's
+# overflow there circled above 0.35 instead of converging (top-cts-4).
+foreach inst [$block getInsts] {
+  set unit [lindex [split [$inst getName] /] 0]
+  if {[string match u_tile_relay $unit] || [string match g_feed_relay* $unit]} {
+    [dict get $groups west] addInst $inst
+    dict incr count west
+  }
+}
+
 # Report the strips
 foreach {strip names} $units {
   lassign [dict get $strips $strip] left bottom right top
