@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
 }
 
 # Hold the relays in the west strip for global placement
-# relays.tcl sets them out in their windows after global placement, so where
+# relays.tcl sets them out beside their lanes after global placement, so where
 # they stand during it does not matter. Left free, their 1,256 cells crowded
 # the channels with the lane controls and result relays, and the placement's
 # overflow there circled above 0.35 instead of converging (top-cts-4).

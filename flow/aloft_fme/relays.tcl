@@ -1,18 +1,19 @@
 # Far-lane relay placement
 
-# The tile relay stands in the gap between lanes 1 and 2 and between lanes 5
-# and 6, within 100 um above and below the centre channel, so that each bus
-# bit comes in from the west and leaves to the east without running along
-# the relay. A first window in the centre channel itself took every bit
-# twice over its length, once in and once out, beside the relay's own pins,
-# and global routing overflowed there by thousands of tracks (top-route-2,
-# top-route-3). The feed relays stand just east of the gap, the north row's
-# in the north channel and the south row's in the south strip. Global
-# placement sees no reason to put a relay midway, since any point between
-# the west strip and the far lanes gives the same wire length, and fences in
-# the channels kept it from converging. The relays' registers are therefore
-# set out on a grid in their windows after global placement, and
-# legalization then finds each a site.
+# Each relay data register stands beside the pin of the same bit on the last
+# near lane of its row (lane 1, or lane 5 for the south row's feed bus). The
+# bus bit then runs from the west strip to that point, where the near lane's
+# pin and the relay take it, and on from there to the far lanes, so that it
+# passes each point of the channel once, as it would without a relay. Both
+# hops are at most about 470 um. Windows spread along the channel took each
+# bit twice over their length, once in and once out, and global routing
+# overflowed in them by thousands of tracks (top-route-2, top-route-3); in
+# the gaps between lanes the relays' own wires ran long (top-cts-4).
+# Global placement sees no reason to put a relay midway, since any point
+# between the west strip and the far lanes gives the same wire length, so
+# the registers are set out here after it, and legalization finds each a
+# site. The relays' other registers and gates stand at the east end of the
+# near lane.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -29,49 +30,62 @@ proc lane_box {block name} {
                [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
 }
 
-# Windows
-set reach [ord::microns_to_dbu 120.0]
-set rise [ord::microns_to_dbu 100.0]
-lassign [lane_box $block u_lane1] lane1_left north_bottom gap_left north_top
-lassign [lane_box $block u_lane2] gap_right
+# Channel bands
+lassign [lane_box $block u_lane1] lane1_left north_bottom lane1_right north_top
 lassign [lane_box $block u_lane5] lane5_left south_bottom lane5_right south_top
-set windows [list \
-  u_tile_relay [list [list $gap_left $north_bottom $gap_right [expr {$north_bottom + $rise}]] \
-                     [list $gap_left [expr {$south_top - $rise}] $gap_right $south_top]] \
-  g_feed_relay*0*.u_relay [list [list $gap_right $north_top [expr {$gap_right + $reach}] [$core yMax]]] \
-  g_feed_relay*1*.u_relay [list [list $gap_right [$core yMin] [expr {$gap_right + $reach}] $south_bottom]]]
+set bands [dict create \
+  centre [list $south_top $north_bottom] \
+  north  [list $north_top [$core yMax]] \
+  south  [list [$core yMin] $south_bottom]]
 
-# Set out each relay's cells in rows across its windows
-# Successive cells go to the windows in turn.
-foreach {pattern boxes} $windows {
-  set cells {}
+# Relay, the near lane and band it follows, and the lane pin of each data bit
+set relays {
+  u_tile_relay            u_lane1 centre {tile_data 256 tile_last}
+  g_feed_relay*0*.u_relay u_lane1 north  {feed_data 128 feed_desc}
+  g_feed_relay*1*.u_relay u_lane5 south  {feed_data 128 feed_desc}
+}
+
+foreach {pattern lane band pins} $relays {
+  lassign $pins bus width flag
+  lassign [dict get $bands $band] band_bottom band_top
+  set band_rows [expr {($band_top - $band_bottom) / $row_height}]
+  set lane_inst [$block findInst $lane]
+  lassign [lane_box $block $lane] lane_left lane_bottom lane_right
+
+  # Data registers beside their bits
+  set placed 0
+  set others {}
   foreach inst [$block getInsts] {
-    if {[string match $pattern [lindex [split [$inst getName] /] 0]]} {
-      lappend cells $inst
+    if {![string match $pattern [lindex [split [$inst getName] /] 0]]} {
+      continue
     }
-  }
-  if {![llength $cells]} {
-    error "relays: no cells of $pattern"
-  }
-  set cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells]
-  for {set box_index 0} {$box_index < [llength $boxes]} {incr box_index} {
-    lassign [lindex $boxes $box_index] left bottom right top
-    set box_cells {}
-    for {set index $box_index} {$index < [llength $cells]} {incr index [llength $boxes]} {
-      lappend box_cells [lindex $cells $index]
+    if {![regexp {/out_data\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} {
+      lappend others $inst
+      continue
     }
-    set rows [expr {max(1, ($top - $bottom) / (2 * $row_height) - 1)}]
-    set columns [expr {int(ceil(double([llength $box_cells]) / $rows))}]
-    set pitch [expr {($right - $left) / max(1, $columns)}]
-    set index 0
-    foreach inst $box_cells {
-      set x [expr {$left + $pitch * ($index / $rows) + $pitch / 4}]
-      set y [expr {$bottom + (2 * ($index % $rows) + 1) * $row_height}]
-      $inst setLocation $x $y
-      incr index
+    set pin [expr {$bit < $width ? "$bus\[$bit\]" : $flag}]
+    set iterm [$lane_inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "relays: $lane has no pin $pin"
     }
-    puts [format "Relays: %d cells of %s set out in %d rows over %.1f x %.1f um at (%.1f, %.1f)" \
-      [llength $box_cells] $pattern $rows [ord::dbu_to_microns [expr {$right - $left}]] \
-      [ord::dbu_to_microns [expr {$top - $bottom}]] [ord::dbu_to_microns $left] [ord::dbu_to_microns $bottom]]
+    lassign [$iterm getAvgXY] found x y
+    set row [expr {2 + 2 * ($bit % 4)}]
+    $inst setLocation $x [expr {$band_bottom + $row * $row_height}]
+    incr placed
   }
+  if {$placed == 0} {
+    error "relays: no data registers of $pattern"
+  }
+
+  # The rest at the near lane's east end
+  set index 0
+  foreach inst $others {
+    set row [expr {1 + 2 * ($index % max(1, $band_rows / 2 - 1))}]
+    set column [expr {$index / max(1, $band_rows / 2 - 1)}]
+    $inst setLocation [expr {$lane_right - [ord::microns_to_dbu 4.0] * ($column + 1)}] \
+      [expr {$band_bottom + $row * $row_height}]
+    incr index
+  }
+  puts [format "Relays: %s, %d data registers beside the pins of %s, %d other cells at its east end" \
+    $pattern $placed $lane [llength $others]]
 }
