@@ -16,6 +16,57 @@
 # near lane.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+
+# Remove the buffers on the relays' nets
+# Timing-driven global placement buffered the relays' wires while the relays
+# stood in the west strip, and those buffers would stay there when the relays
+# move: one bit ran from the relay at x = 309 um west to x = 96 um and back
+# (top-cts-4). Repair after placement buffers the wires again.
+proc relay_unit {inst} {
+  set unit [lindex [split [$inst getName] /] 0]
+  return [expr {[string match u_tile_relay $unit] || [string match g_feed_relay* $unit]}]
+}
+set relay_buffers [dict create]
+foreach inst [$block getInsts] {
+  if {![relay_unit $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[lsearch -exact {D QN A Y} [[$iterm getMTerm] getName]] < 0 || $net eq "NULL"} {
+      continue
+    }
+    set pending [list $net]
+    while {[llength $pending]} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      foreach other [$net getITerms] {
+        set buffer [$other getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+          continue
+        }
+        if {[dict exists $relay_buffers [$buffer getName]]} {
+          continue
+        }
+        dict set relay_buffers [$buffer getName] 1
+        foreach pin [list [$buffer findITerm A] [$buffer findITerm Y]] {
+          if {[$pin getNet] ne "NULL" && [$pin getNet] ne $net} {
+            lappend pending [$pin getNet]
+          }
+        }
+      }
+    }
+  }
+}
+set names [dict keys $relay_buffers]
+set cells [get_cells -quiet $names]
+if {[llength $cells] != [llength $names]} {
+  error "relays: [llength $names] buffers found, [llength $cells] matched"
+}
+if {[llength $cells]} {
+  remove_buffers {*}$cells
+}
+puts "Relays: [llength $names] buffers on the relays' nets removed"
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # Find a lane's outline with its halo
