@@ -839,13 +839,22 @@ Each lane has its own balanced tree, with skew of at most 80 ps. At the top,
 between the second and third lane columns (x = 475.6 to 487.5 µm) to the
 centre channel, and branches there to the eight lane clock pins and to the
 strips. The trunk is three BUFx12 placed by the flow about 58 µm apart, the
-last one in the centre channel, and the tree builder starts from it with the
-top's registers and clock gates only. The lane clock pins are held off the
-builder's net, because with them on it the builder made a separate macro
-tree for the lanes and put the top's clock gates on it, over long wires
-(run top-cts-3). Once the register tree stands, each lane pin gets a tap of
-its own: a chain of buffers spread along the centre channel from the end of
-the trunk to the pin, long enough that the pin's arrival plus the lane's
+last one in the centre channel. From its end a spine of BUFx12, one every
+60 µm, runs along the centre channel to the middle of the west strip and
+another to the middle of the east strip, and the sinks in the middle (south
+strip, relays and lane controls) hang on a delay line of three BUFx12. The
+tree builder then builds a tree on each spine's end, on the delay line and
+behind each clock gate. Left to build one tree over the whole die, it made
+every branch about 25 buffers and 1,000 ps deep (run top-cts-3); with the
+spines the top's registers are clocked at a mean of about 760 ps (run
+top-cts-4). The builder does not balance a clock gate's tree against the
+rest, so a gate whose registers still run more than 30 ps ahead of the
+top's mean gets a delay line ahead of its clock pin. The lane clock pins are
+held off the builder's nets, because with them on it the builder made a
+separate macro tree for the lanes and put the top's clock gates on it, over
+long wires (run top-cts-3). Once the trees stand, each lane pin gets a tap
+of its own: a chain of buffers spread along the centre channel from the end
+of the trunk to the pin, long enough that the pin's arrival plus the lane's
 mean insertion delay, taken from the lane's slow timing view, equals the
 mean arrival of the top's registers. Each run of chained scan flops is then
 put in order of its clock leaves, so that neighbours on a chain share a leaf

@@ -176,3 +176,47 @@ standard cells only.
      - 0 routing; DRC and LVS pass
      - 76,838
      - 10,728
+   * - `lane-final-2 <lane-final-2.rst>`_, sign-off again
+     - ``fme_lane``
+     - fd8cb72 (bench at 11580fb)
+     - the same GDS, whole sign-off run with the top's new RTL in the bench: SIGNOFF PASS
+     - +2.5
+     - 0
+     - +3.7
+     - 0
+     - 0 routing; DRC and LVS pass
+     - 76,838
+     - 10,729
+   * - `top-cts-4 <top-cts-4.rst>`_, stock tree
+     - ``aloft_fme``
+     - 11580fb
+     - clock tree stage with far-lane relays; global routing stopped on overflow in the relay window (top-route-2)
+     - -192.9 (placement parasitics)
+     - -83.5
+     - -11.7
+     - 18,844 global cells at round 10, stopped
+     - not routed
+     - not recorded
+     - not recorded
+   * - `top-cts-4 <top-cts-4.rst>`_, spines
+     - ``aloft_fme``
+     - 4a9983d (SDC d41d909)
+     - clock tree stage with strip spines and clock gate taps; global routing stopped on overflow in the relay window (top-route-3)
+     - -157.3 (placement parasitics)
+     - not recorded
+     - +8.0
+     - 20,000 global cells at round 5, stopped
+     - not routed
+     - not recorded
+     - not recorded
+   * - `top-cts-4 <top-cts-4.rst>`_, relays beside the pins
+     - ``aloft_fme``
+     - e4ef525
+     - clock tree stage
+     - -154.5 (placement parasitics)
+     - -87.2
+     - +8.0
+     - see the record
+     - not routed
+     - 32,471
+     - 5,751

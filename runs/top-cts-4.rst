@@ -24,7 +24,13 @@ then never converged: overflow hovered at 0.3 past 5,000 iterations, with
 space that the result relays and lane controls also need. The relays are
 now placed after global placement by ``flow/aloft_fme/relays.tcl``, on a
 grid in their windows, and legalized with the rest (largest move 70.1 µm).
-Global placement then converged in 1,973 iterations (10 min at 8 threads).
+Global placement then converged in 1,973 iterations (10 min at 8 threads),
+and once more at 10 threads, but a run at 14 threads, and a later one at 10
+on the same netlist, circled with the overflow of the cells outside the
+strips near 0.4 past 2,300 iterations. 1,256 of those 1,732 cells are the
+relays' own, crowded into the channels with the lane controls and the
+result relays. The relays now belong to the west strip's group during
+global placement, which they leave when relays.tcl sets them out.
 
 Stock tree with lane taps (11580fb)
 -----------------------------------
@@ -109,8 +115,61 @@ every failing endpoint on that database gives these worst groups::
      -90.7  u_source_router/g_row[1].row_data -> g_feed_relay[1] data
      -65.4  e_res_ready -> u_result_collector/u_output/u_skid_gate
 
-The router's row 1 registers stand in the north half of the west strip,
-while every load of that row is in the south row, and their wires cross
-lane 4, where no buffer can stand. That, and the gated registers' lag of
-about 60 to 100 ps behind the ungated ones in each strip, are left for the
-next pass.
+Relays beside the near lanes' pins (e4ef525)
+--------------------------------------------
+
+The relays were then tried in the gaps between lanes 1 and 2 and lanes 5
+and 6 (65d8d7c). That placement gave -596.6 ps at the start of the tree
+stage's repair and still -303.3 ps after it, on the hop from the tile relay
+to lane 3: a bit ran from its register at x = 309 µm west to a buffer at
+x = 96 µm and back. Timing-driven global placement had buffered the relays'
+wires while the relays stood in the west strip's group, and those buffers
+stayed behind when the relays moved.
+
+Each relay data register now stands beside the pin of its bit on lane 1
+(lane 5 for the south row's feed bus), so that every bus bit passes each
+point of the channel once, and the 4,065 buffers on the relays' nets are
+removed when the relays move, for repair to buffer the wires again. The
+tree stage (13.5 min at 10 threads) then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stock tree (11580fb)
+     - spines and taps, relays beside the pins (e4ef525)
+   * - top registers' mean clock arrival
+     - 975.5 ps
+     - 760.4 ps
+   * - lane taps
+     - 18 to 21 BUFx8
+     - 8 to 11 BUFx8
+   * - setup WNS after repair, as the flow reports it
+     - -192.9 ps
+     - -154.5 ps
+   * - hold WNS after repair
+     - -11.7 ps
+     - +8.0 ps
+   * - hold buffers
+     - 3,561
+     - 3,682
+
+The worst groups of failing endpoints on that database::
+
+    -221.2  g_relay[*].u_relay/data -> u_result_collector/input_data  (112 endpoints)
+    -179.4  g_relay[*].u_relay/valid -> u_result_collector/input_valid
+     -89.0  u_source_router/g_row[1].row_data -> u_lane5/feed_data
+     -55.7  e_res_ready -> u_result_collector/u_output/u_skid_gate (clock gate enable)
+     -29.4  g_feed_relay[1].u_relay/out_data -> u_lane7/feed_data
+     -19.5  u_tile_relay/out_data -> u_lane7/tile_data
+
+The far lanes' tile and feed hops are within 30 ps now. The result relays,
+which global placement puts anywhere between a lane and the east strip,
+need the same treatment as the far-lane relays: each set out halfway
+between its lane's result pins and the east strip. The router's row 1
+registers stand in the north half of the west strip, while every load of
+that row is in the south row, and their wires cross lane 4, where no buffer
+can stand. Both are left for the next pass, as is the lag of the strips'
+gated registers, about 60 to 100 ps behind the ungated ones, where the
+sign-off's clock check bounds how far registers on port paths may stand
+from the mean.

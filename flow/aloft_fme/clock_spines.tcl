@@ -34,20 +34,10 @@ foreach iterm [$trunk_net getITerms] {
 lassign [$trunk_driver getAvgXY] found trunk_x trunk_y
 
 # Build a spine of buffers from the trunk's end to a point in a strip
+source flow/aloft_fme/clock_chain.tcl
 proc build_spine {name source x0 y0 x1 y1 master step} {
-  set block [ord::get_db_block]
   set count [expr {max(1, int(ceil(double(abs($x1 - $x0) + abs($y1 - $y0)) / $step)))}]
-  set net $source
-  for {set i 1} {$i <= $count} {incr i} {
-    set buffer [odb::dbInst_create $block $master "${name}_$i"]
-    $buffer setLocation [expr {$x0 + ($x1 - $x0) * $i / $count}] [expr {$y0 + ($y1 - $y0) * $i / $count}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "${name}_net_$i"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-  }
-  return $net
+  return [lindex [clock_chain $name $source $master $count $x0 $y0 $x1 $y1] 0]
 }
 
 set centre_stages 3
@@ -89,16 +79,8 @@ foreach iterm [$trunk_net getITerms] {
   }
   lappend centre_sinks $iterm
 }
-set centre_net $trunk_net
-for {set i 1} {$i <= $centre_stages} {incr i} {
-  set buffer [odb::dbInst_create $block $spine_master "clock_centre_$i"]
-  $buffer setLocation $trunk_x [expr {$trunk_y + $i * [ord::microns_to_dbu 2]}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $centre_net
-  set centre_net [odb::dbNet_create $block "clock_centre_net_$i"]
-  $centre_net setSigType CLOCK
-  [$buffer findITerm Y] connect $centre_net
-}
+set centre_net [lindex [clock_chain clock_centre $trunk_net $spine_master $centre_stages \
+  $trunk_x $trunk_y $trunk_x [expr {$trunk_y + $centre_stages * [ord::microns_to_dbu 2]}]] 0]
 foreach iterm $centre_sinks {
   $iterm disconnect
   $iterm connect $centre_net

@@ -12,6 +12,7 @@
 
 # ORFS sources this inside a procedure, so the procedures below find the
 # block and the buffer for themselves.
+source flow/aloft_fme/clock_chain.tcl
 set block [ord::get_db_block]
 set tap_step 60.0
 set tap_tolerance 12.0
@@ -76,22 +77,10 @@ proc build_tap {lane iterm source count} {
   }
   lassign [$driver getAvgXY] found x0 y0
   lassign [$iterm getAvgXY] found x1 y1
-  set chain {}
-  set net $source
-  for {set i 1} {$i <= $count} {incr i} {
-    # Run along the channel first, then to the pin's row
-    set fraction [expr {double($i) / ($count + 1)}]
-    set x [expr {int($x0 + ($x1 - $x0) * $fraction)}]
-    set y [expr {int($y0 + ($y1 - $y0) * $fraction)}]
-    set buffer [odb::dbInst_create $block $tap_master "clock_tap_${lane}_$i"]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "clock_tap_${lane}_net_$i"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    lappend chain $buffer
-  }
+  # Stop one step short of the pin, so that the last buffer drives a wire
+  set x_end [expr {$x0 + ($x1 - $x0) * $count / ($count + 1)}]
+  set y_end [expr {$y0 + ($y1 - $y0) * $count / ($count + 1)}]
+  lassign [clock_chain "clock_tap_${lane}" $source $tap_master $count $x0 $y0 $x_end $y_end] net chain
   $iterm connect $net
   return $chain
 }
@@ -165,15 +154,7 @@ foreach gate [$block getInsts] {
   set net [$clock_pin getNet]
   lassign [$clock_pin getAvgXY] found x y
   $clock_pin disconnect
-  for {set i 1} {$i <= $count} {incr i} {
-    set buffer [odb::dbInst_create $block $delay_master "[$gate getName]_clock_delay_$i"]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "[$gate getName]_clock_delay_net_$i"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-  }
+  set net [lindex [clock_chain "[$gate getName]_clock_delay" $net $delay_master $count $x $y $x $y] 0]
   $clock_pin connect $net
   incr tapped
   puts [format "Gate taps: %s %.1f ps ahead, %d buffers" [$gate getName] [expr {$gate_target - $mean}] $count]

@@ -15,39 +15,39 @@ level `aloft_fme`, with 48 SRAMs.
 mirrored columns at the west and east ends, source SRAMs north-middle,
 signal and clock wires on M2 to M6.*
 
-**Status: `fme_lane` signed off, `aloft_fme` not.** `fme_lane` was built
-again from synthesis with the RTL and flow changes that its first whole
-sign-off run called for, routed with no violation, and repaired on the
-routed database by 45 threshold swaps that move no wire. Its whole
-sign-off run on that layout ends SIGNOFF PASS, 28 checks passed (run
-lane-final-2). `aloft_fme` has a new clock structure through its clock
-tree stage (run top-cts-3): each lane clock pin has its own tap, timed so
-that the lanes' registers meet the top's, and setup after the tree stage
-improved from -872.5 to -279.3 ps on placement parasitics. Its worst paths
-are now the crossings between the west strip and the far lanes, and its
-global routing stopped on congestion after repair, so the top is not
-routed in this pass. Open items stand in `signoff/pending`, and the run
-records in `runs/` give each figure below with its cause.
+**Status: `fme_lane` signed off, `aloft_fme` not.** `fme_lane` was
+routed with no violation and repaired on the routed database by 45
+threshold swaps that move no wire. Its whole sign-off run on that layout
+ends SIGNOFF PASS, 28 checks passed (run lane-final-2), also with the top's
+latest RTL in its bench (11580fb). `aloft_fme` now has relay registers for
+its far lanes, a ranking stage and a registered east ready in its RTL, and
+a clock tree of strip spines, clock gate taps and lane taps (run
+top-cts-4). After its clock tree stage setup is -154.5 ps and hold +8.0 ps
+on placement parasitics, against -279.3 and -35.7 ps before (top-cts-3).
+The top is not yet routed, and no whole sign-off run of it has been made:
+its worst paths now run from the result relays to the collector. Open
+items stand in `signoff/pending`, and the run records in `runs/` give each
+figure below with its cause.
 
 ## Targets and results
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| cycles between results of one lane | at most 540 | 531 | bench `+test=sustained` (14fc408) |
-| tile latency, west port to decoder | at most 6 cycles | 4 | `tests/latency` (50b57ba) |
-| result latency, lane register to east port | at most 5 cycles | 4 | `tests/latency` (50b57ba) |
+| cycles between results of one lane | at most 540 | 531 | bench `+test=sustained` (11580fb) |
+| tile latency, west port to decoder | at most 6 cycles | 5 (lanes 2, 3, 6 and 7, through a relay; 4 on the others) | `tests/latency` (11580fb) |
+| result latency, lane register to east port | at most 5 cycles | 4 | `tests/latency` (11580fb) |
 | lane size | about 27,000 cells | 76,838 routed, 10,799 of them repair and hold buffers | lane-final-2 (fd8cb72) |
-| top own size | about 14,000 cells | 32,783 placed after the clock tree stage, 3,996 of them hold buffers | top-cts-3 (bf0c8c2) |
+| top own size | about 14,000 cells | 32,471 after the clock tree stage, 3,672 of them hold buffers | top-cts-4 (e4ef525) |
 | lane setup at SS, routed | met | +2.4 ps after a routed ECO of 45 threshold swaps (-9.1 ps before it) | signoff PASS and `tests/flat --lane` on lane-final-2 (ECO 57c81ea) |
 | lane hold at FF, routed | met | +3.7 ps | signoff PASS and `tests/flat --lane` on lane-final-2 |
-| top setup at SS, hold at FF | met | setup -279.3 ps, hold -35.7 ps, after the clock tree stage on placement parasitics (worst paths: crossings between the west strip and lanes 3 and 7) | top-cts-3 (bf0c8c2) |
+| top setup at SS, hold at FF | met | setup -154.5 ps, hold +8.0 ps, after the clock tree stage on placement parasitics (worst paths: result relays to the collector) | top-cts-4 (e4ef525) |
 | lane outline | 1.6:1 at 54% start | core 217.3 x 135.5 µm, 54.2% | lane-final-2 (fd8cb72) |
-| top outline | about 3:1, channels at most 12 µm | 958.0 x 329.5 µm, channels 11.9 µm | top-cts-3 |
+| top outline | about 3:1, channels at most 12 µm | 958.0 x 329.5 µm, channels 11.9 µm | top-cts-4 |
 | lane skew | at most 80 ps | 59.5 ps on timing paths, latency spread 74.1 ps, routed | `tests/flat --lane` on lane-final-2 |
 | SLVT share | at most 35% of cells | lane 21.0% routed (16,100 of 76,828) | `tests/slvt` on lane-final-2 |
 | virus against sustained cell power | at least 1.2 | 1.578 (lane, routed: 65.6 against 41.6 mW) | `tests/power` on lane-final-2 |
 | scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist; top: 33 stitched, reordered by clock leaf | `tests/scan` on lane-final-2; top-cts-3 |
-| mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | signoff mutants in `make ci` (22a90ff) |
+| mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | signoff mutants (11580fb) |
 | mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff mutants in `make ci` (22a90ff) |
 | coverage, lines and branches | at least 90% | passes at both levels (lane: lines 100%, branches 99.4%) | signoff coverage in `make ci` (22a90ff), signoff on lane-final-2 |
 | IR drop | at most 3% per rail at 1.25 times virus power | lane 0.24% (1.70 mV) against its share of 0.6% (47.7 mW analysed; estimate, typical-only SRAM views) | signoff on lane-final-2 |
