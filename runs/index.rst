@@ -192,7 +192,7 @@ standard cells only.
      - 11580fb
      - clock tree stage with far-lane relays; global routing stopped on overflow in the relay window (top-route-2)
      - -192.9 (placement parasitics)
-     - -83.5
+     - -1.1
      - -11.7
      - 18,844 global cells at round 10, stopped
      - not routed
@@ -214,9 +214,20 @@ standard cells only.
      - e4ef525
      - clock tree stage
      - -154.5 (placement parasitics)
-     - -87.2
+     - -5.2
      - +8.0
-     - see the record
+     - not routed
+     - not routed
+     - 32,471
+     - 5,751
+   * - `top-cts-4 <top-cts-4.rst>`_ (top-route-4)
+     - ``aloft_fme``
+     - e4ef525
+     - global route, without repair
+     - -316.5 (global-routing parasitics)
+     - -27.1
+     - -88.7
+     - 0
      - not routed
      - 32,471
      - 5,751

@@ -173,3 +173,21 @@ can stand. Both are left for the next pass, as is the lag of the strips'
 gated registers, about 60 to 100 ps behind the ungated ones, where the
 sign-off's clock check bounds how far registers on port paths may stand
 from the mean.
+
+Global routing (top-route-4)
+----------------------------
+
+Global routing of that database, without repair (``SKIP_INCREMENTAL_REPAIR``,
+since top-cts-3 stopped there on GRT-0232), took 13.3 min at 14 threads. It
+started with overflow over the lanes, where only M7 runs upright and the
+BIST result wires of the north row cross to the south strip, and cleared it
+in its extra rounds::
+
+    [INFO GRT-0096] Final congestion report:
+    Total         12452251       1982335           15.92%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1191183 um
+
+On global-routing parasitics the database reads setup WNS -316.5 ps, TNS
+-27.1 ns and hold WNS -88.7 ps, against -154.5 ps and +8.0 ps on placement
+parasitics after the tree stage. Detailed routing was started on it at the
+end of this pass, at 14 threads.
