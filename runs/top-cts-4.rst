@@ -190,4 +190,6 @@ in its extra rounds::
 On global-routing parasitics the database reads setup WNS -316.5 ps, TNS
 -27.1 ns and hold WNS -88.7 ps, against -154.5 ps and +8.0 ps on placement
 parasitics after the tree stage. Detailed routing was started on it at the
-end of this pass, at 14 threads.
+end of this pass, at 14 threads. Its first pass took 27 min at about 14 GB
+and left 12,482 violations, and the run did not reach its end in this pass,
+so the top has no routed database, GDS or sign-off run yet.

@@ -24,8 +24,9 @@ its far lanes, a ranking stage and a registered east ready in its RTL, and
 a clock tree of strip spines, clock gate taps and lane taps (run
 top-cts-4). After its clock tree stage setup is -154.5 ps and hold +8.0 ps
 on placement parasitics, against -279.3 and -35.7 ps before (top-cts-3).
-Its global routing is clean (no overflow, 1,191 mm of wire), and detailed
-routing had started when this pass ended. No whole sign-off run of the top
+Its global routing is clean (no overflow, 1,191 mm of wire); detailed
+routing was started but did not finish in this pass (12,482 violations
+after its first pass). No whole sign-off run of the top
 has been made. Its worst paths now run from the result relays to the
 collector. Open
 items stand in `signoff/pending`, and the run records in `runs/` give each
