@@ -105,7 +105,7 @@ module fme_result_collector (
   // East output register with a skid slot
   // Its ready is registered, so e_res_ready reaches only the output and skid
   // registers and never the rotation or the slots.
-  fme_skid_buffer #(.WIDTH(64)) u_output (
+  fme_skid_buffer #(.WIDTH(64), .GATED(1'b0)) u_output (
     .core_clk  (core_clk),
     .reset_n   (reset_n),
     .scan_en   (scan_en),

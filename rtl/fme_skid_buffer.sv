@@ -1,7 +1,8 @@
 // West port skid buffer
 
 module fme_skid_buffer #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter bit GATED = 1'b1
 ) (
   input  logic             core_clk,
   input  logic             reset_n,
@@ -22,8 +23,6 @@ module fme_skid_buffer #(
   logic             out_load;
   logic             skid_load;
   logic             skid_valid_next;
-  logic             out_clock;
-  logic             skid_clock;
 
   // Transfer conditions
   assign accept = in_valid & in_ready;
@@ -48,26 +47,46 @@ module fme_skid_buffer #(
   end
 
   // Data registers
-  fme_clock_gate u_out_gate (
-    .clock       (core_clk),
-    .enable      (out_load),
-    .test_enable (scan_en),
-    .gated_clock (out_clock)
-  );
+  // Where out_ready comes from a port, the data registers take plain load
+  // enables. A clock gate's enable is due a clock-tree depth earlier, which
+  // the east port's 415 ps budget does not leave (top-cts-4).
+  if (GATED) begin : g_gated
+    logic out_clock;
+    logic skid_clock;
 
-  fme_clock_gate u_skid_gate (
-    .clock       (core_clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clock (skid_clock)
-  );
+    fme_clock_gate u_out_gate (
+      .clock       (core_clk),
+      .enable      (out_load),
+      .test_enable (scan_en),
+      .gated_clock (out_clock)
+    );
 
-  always_ff @(posedge out_clock) begin
-    out_data <= skid_valid ? skid_data : in_data;
-  end
+    fme_clock_gate u_skid_gate (
+      .clock       (core_clk),
+      .enable      (skid_load),
+      .test_enable (scan_en),
+      .gated_clock (skid_clock)
+    );
 
-  always_ff @(posedge skid_clock) begin
-    skid_data <= in_data;
+    always_ff @(posedge out_clock) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
+
+    always_ff @(posedge skid_clock) begin
+      skid_data <= in_data;
+    end
+  end else begin : g_enabled
+    always_ff @(posedge core_clk) begin
+      if (out_load) begin
+        out_data <= skid_valid ? skid_data : in_data;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (skid_load) begin
+        skid_data <= in_data;
+      end
+    end
   end
 
 endmodule
