@@ -10,11 +10,11 @@ export TMPDIR ?= /tmp
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Thread counts are pinned, so that runs repeat. The top's global placement
-# converged at 10 threads and circled at 14 (top-cts-4); its routing runs
-# at 14.
+# has converged at 8 threads every time and circled at 14 (top-cts-4). The
+# top routes at 8 threads, beside the lane's routing at 7.
 THREADS_fme_lane = $(NUM_CORES)
-THREADS_aloft_fme = 10
-ROUTE_THREADS_aloft_fme = 14
+THREADS_aloft_fme = 8
+ROUTE_THREADS_aloft_fme = 8
 
 orfs = cd $(ROOT) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(ROOT)/build/flow_$(1) \

@@ -66,6 +66,7 @@ export HOLD_MAX_BUFFER_PERCENT = 60
 # Routing
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/aloft_fme/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/aloft_fme/global_route_done.tcl
 
 # Reports
 export PRE_FINAL_REPORT_TCL = flow/aloft_fme/final_layer_rc.tcl

@@ -23,8 +23,13 @@ set core [$block getCoreArea]
 # move: one bit ran from the relay at x = 309 um west to x = 96 um and back
 # (top-cts-4). Repair after placement buffers the wires again.
 proc relay_unit {inst} {
-  set unit [lindex [split [$inst getName] /] 0]
-  return [expr {[string match u_tile_relay $unit] || [string match g_feed_relay* $unit]}]
+  set name [$inst getName]
+  foreach pattern {u_tile_relay/* g_feed_relay* g_relay* u_source_router/g_row*} {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 set relay_buffers [dict create]
 foreach inst [$block getInsts] {
@@ -59,15 +64,51 @@ foreach inst [$block getInsts] {
   }
 }
 set names [dict keys $relay_buffers]
-set cells [get_cells -quiet $names]
-if {[llength $cells] != [llength $names]} {
-  error "relays: [llength $names] buffers found, [llength $cells] matched"
+set cells {}
+set unmatched {}
+foreach name $names {
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] == 1} {
+    lappend cells $cell
+  } else {
+    lappend unmatched $name
+  }
+}
+if {[llength $unmatched]} {
+  puts "Relays: [llength $unmatched] of [llength $names] buffers not found by name, left in place,\
+    such as [lrange $unmatched 0 9]"
 }
 if {[llength $cells]} {
   remove_buffers {*}$cells
 }
-puts "Relays: [llength $names] buffers on the relays' nets removed"
+puts "Relays: [llength $cells] buffers on the relays' nets removed"
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Place a register and the inverter on its output
+# SDFH has only QN, so each register drives its bit through an inverter of
+# its own. Left where global placement put it, the inverter pulled the bit
+# back along the channel and out again: a result relay bit ran 5 buffers
+# west to its inverter before it turned east to the collector (top-route-5).
+proc place_register {inst x y} {
+  $inst setLocation $x $y
+  set output [$inst findITerm QN]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm ne $output} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return
+  }
+  set load [[lindex $loads 0] getInst]
+  if {[string match INV* [[$load getMaster] getName]]} {
+    $load setLocation $x $y
+  }
+}
 
 # Find a lane's outline with its halo
 proc lane_box {block name} {
@@ -121,7 +162,7 @@ foreach {pattern lane band pins} $relays {
     }
     lassign [$iterm getAvgXY] found x y
     set row [expr {2 + 2 * ($bit % 4)}]
-    $inst setLocation $x [expr {$band_bottom + $row * $row_height}]
+    place_register $inst $x [expr {$band_bottom + $row * $row_height}]
     incr placed
   }
   if {$placed == 0} {
@@ -139,4 +180,98 @@ foreach {pattern lane band pins} $relays {
   }
   puts [format "Relays: %s, %d data registers beside the pins of %s, %d other cells at its east end" \
     $pattern $placed $lane [llength $others]]
+}
+
+# Find the east end of the lane array
+set lanes_right [$core xMin]
+set lanes_left [$core xMax]
+foreach lane {u_lane0 u_lane3 u_lane4 u_lane7} {
+  lassign [lane_box $block $lane] left bottom right
+  set lanes_left [expr {min($lanes_left, $left)}]
+  set lanes_right [expr {max($lanes_right, $right)}]
+}
+
+# Result relays halfway to the east strip
+# Each result relay register stands in its row's outer band, halfway between
+# its bit's lane pin and the collector in the east strip, so that both hops
+# are at most about 350 um. Left to global placement they stood beside their
+# lanes, and the far lanes' hop to the collector missed setup by up to 221 ps
+# (top-cts-4).
+set moved [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^g_relay\\?\[([0-7])\\?\]\.u_relay/([a-z_]+)(\\?\[([0-9]+)\\?\])?} \
+          [$inst getName] -> lane register - bit]} {
+    continue
+  }
+  switch $register {
+    data        {set pin "res_data\[$bit\]"}
+    valid       {set pin res_valid; set bit 64}
+    lane_credit {set pin res_credit; set bit 65}
+    default     {continue}
+  }
+  set lane_inst [$block findInst u_lane$lane]
+  set iterm [$lane_inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "relays: u_lane$lane has no pin $pin"
+  }
+  lassign [$iterm getAvgXY] found x y
+  set band [expr {$lane < 4 ? "north" : "south"}]
+  lassign [dict get $bands $band] band_bottom band_top
+  set row [expr {($band_top - $band_bottom) / $row_height - 3 - 2 * ($bit % 6)}]
+  place_register $inst [expr {($x + $lanes_right) / 2}] [expr {$band_bottom + $row * $row_height}]
+  dict incr moved $lane
+}
+foreach lane {0 1 2 3 4 5 6 7} {
+  if {![dict exists $moved $lane]} {
+    error "relays: no result relay registers of lane $lane"
+  }
+}
+puts "Relays: result relay registers moved halfway to the east strip ([join [dict values $moved] {, }])"
+
+# Source router rows between the queue and their bands
+# Each feed row's registers stand in the west strip a third of the way from
+# the descriptor queue to that row's outer band (the north channel, or the
+# south strip), which the row's lanes face. The queue's selection logic
+# takes most of the cycle before the register, and the hop after it has the
+# lane's pin budget. Global placement pulled both rows towards the feed
+# relays that it saw in the west strip, and row 1's bits then crossed lane 4
+# (top-cts-4). Set in the band itself, row 1 missed setup by 179 ps from the
+# queue (top-route-5).
+set strip_width [expr {$lanes_left - [$core xMin]}]
+set queue_y 0
+set queue_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_desc_queue/* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set queue_y [expr {$queue_y + $y}]
+    incr queue_cells
+  }
+}
+if {$queue_cells == 0} {
+  error "relays: no cells of u_desc_queue"
+}
+set queue_y [expr {$queue_y / $queue_cells}]
+foreach {row band} {0 north 1 south} {
+  lassign [dict get $bands $band] band_bottom band_top
+  set target [expr {$queue_y + (($band_bottom + $band_top) / 2 - $queue_y) / 3}]
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_source_router/g_row\\?\[([01])\\?\]\.(row_data\\?\[([0-9]+)|u_gate/)} \
+            [$inst getName] -> cell_row - bit] || $cell_row != $row} {
+      continue
+    }
+    if {$bit eq ""} {
+      set bit 128
+    }
+    set column [expr {$bit % 8}]
+    set line [expr {2 * ($bit / 8) - 16}]
+    place_register $inst [expr {[$core xMin] + $strip_width * (2 + 5 * $column) / 44}] \
+      [expr {$target + $line * $row_height}]
+    incr placed
+  }
+  if {$placed < 128} {
+    error "relays: $placed cells of source router row $row found"
+  }
+  puts [format "Relays: source router row %d, %d cells at y = %.1f um, the queue at %.1f um" \
+    $row $placed [ord::dbu_to_microns $target] [ord::dbu_to_microns $queue_y]]
 }
