@@ -472,7 +472,7 @@ core reset, and is then taken only while the engine is idle: no descriptor, sour
 or tile is held, and every result has left the east port. Otherwise it is
 refused and ``STATUS`` [5] is set until the next start. While the engine
 checks that it is idle and while MBIST runs, every west ready is low, for
-about 8 cycles even when the start is then refused. ``STATUS`` [2] is high
+about 9 cycles even when the start is then refused. ``STATUS`` [2] is high
 from the take until the run ends. A start that the core has not yet
 acknowledged, or that is written while the core is in reset, is sent with
 the reload after the core reset. A start already acknowledged is lost with

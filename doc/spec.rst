@@ -927,7 +927,9 @@ controller starts a run only when the top's queues are empty, every result
 has left and every lane shows ``bist_idle``. It then pulses ``bist_start`` to
 all eight lanes with the chosen algorithm, through a register beside each
 lane, waits for every ``bist_done`` to fall and then to rise, and returns the
-48 fail bits. The bench's MBIST run (``+test=mbist``), on the RTL
+48 fail bits. Each lane's ``bist_done``, ``bist_fail`` and ``bist_idle`` come
+back through registers beside the lane too, since the north row's pins face
+the north channel, across both rows from the controller. The bench's MBIST run (``+test=mbist``), on the RTL
 and on the final netlist, makes one SRAM read a stuck bit and checks that
 exactly its fail bit is set.
 

@@ -120,6 +120,9 @@ module aloft_fme (
   logic [LANES-1:0]       lane_bist_done;
   logic [LANES-1:0][5:0]  lane_bist_fail;
   logic [LANES-1:0]       lane_bist_idle;
+  logic [LANES-1:0]       pin_bist_done;
+  logic [LANES-1:0][5:0]  pin_bist_fail;
+  logic [LANES-1:0]       pin_bist_idle;
   logic [LANES-1:0][7:0]  lane_scan_in;
   logic [LANES-1:0][7:0]  lane_scan_out;
 
@@ -377,7 +380,7 @@ module aloft_fme (
     assign lane_descriptor_credit[4*row +: 2] = pin_descriptor_credit[4*row +: 2];
   end
 
-  // Reset and BIST controls, registered beside each lane
+  // Reset, BIST controls and BIST status, registered beside each lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_control
     fme_lane_control u_control (
       .core_clk            (core_clk),
@@ -386,9 +389,15 @@ module aloft_fme (
       .test_mode           (test_mode),
       .bist_start          (bist_start),
       .bist_algorithm      (bist_algorithm),
+      .bist_done           (lane_bist_done[lane]),
+      .bist_fail           (lane_bist_fail[lane]),
+      .bist_idle           (lane_bist_idle[lane]),
       .lane_reset_n        (lane_reset_n[lane]),
       .lane_bist_start     (lane_bist_start[lane]),
-      .lane_bist_algorithm (lane_bist_algorithm[lane])
+      .lane_bist_algorithm (lane_bist_algorithm[lane]),
+      .lane_bist_done      (pin_bist_done[lane]),
+      .lane_bist_fail      (pin_bist_fail[lane]),
+      .lane_bist_idle      (pin_bist_idle[lane])
     );
   end
 
@@ -462,9 +471,9 @@ module aloft_fme (
     .res_credit       (lane_res_credit[0]),
     .bist_start       (lane_bist_start[0]),
     .bist_algorithm   (lane_bist_algorithm[0]),
-    .bist_done        (lane_bist_done[0]),
-    .bist_fail        (lane_bist_fail[0]),
-    .bist_idle        (lane_bist_idle[0]),
+    .bist_done        (pin_bist_done[0]),
+    .bist_fail        (pin_bist_fail[0]),
+    .bist_idle        (pin_bist_idle[0]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (lane_scan_in[0]),
@@ -488,9 +497,9 @@ module aloft_fme (
     .res_credit       (lane_res_credit[1]),
     .bist_start       (lane_bist_start[1]),
     .bist_algorithm   (lane_bist_algorithm[1]),
-    .bist_done        (lane_bist_done[1]),
-    .bist_fail        (lane_bist_fail[1]),
-    .bist_idle        (lane_bist_idle[1]),
+    .bist_done        (pin_bist_done[1]),
+    .bist_fail        (pin_bist_fail[1]),
+    .bist_idle        (pin_bist_idle[1]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (lane_scan_in[1]),
@@ -514,9 +523,9 @@ module aloft_fme (
     .res_credit       (lane_res_credit[2]),
     .bist_start       (lane_bist_start[2]),
     .bist_algorithm   (lane_bist_algorithm[2]),
-    .bist_done        (lane_bist_done[2]),
-    .bist_fail        (lane_bist_fail[2]),
-    .bist_idle        (lane_bist_idle[2]),
+    .bist_done        (pin_bist_done[2]),
+    .bist_fail        (pin_bist_fail[2]),
+    .bist_idle        (pin_bist_idle[2]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (lane_scan_in[2]),
@@ -540,9 +549,9 @@ module aloft_fme (
     .res_credit       (lane_res_credit[3]),
     .bist_start       (lane_bist_start[3]),
     .bist_algorithm   (lane_bist_algorithm[3]),
-    .bist_done        (lane_bist_done[3]),
-    .bist_fail        (lane_bist_fail[3]),
-    .bist_idle        (lane_bist_idle[3]),
+    .bist_done        (pin_bist_done[3]),
+    .bist_fail        (pin_bist_fail[3]),
+    .bist_idle        (pin_bist_idle[3]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (lane_scan_in[3]),
@@ -566,9 +575,9 @@ module aloft_fme (
     .res_credit       (lane_res_credit[4]),
     .bist_start       (lane_bist_start[4]),
     .bist_algorithm   (lane_bist_algorithm[4]),
-    .bist_done        (lane_bist_done[4]),
-    .bist_fail        (lane_bist_fail[4]),
-    .bist_idle        (lane_bist_idle[4]),
+    .bist_done        (pin_bist_done[4]),
+    .bist_fail        (pin_bist_fail[4]),
+    .bist_idle        (pin_bist_idle[4]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (lane_scan_in[4]),
@@ -592,9 +601,9 @@ module aloft_fme (
     .res_credit       (lane_res_credit[5]),
     .bist_start       (lane_bist_start[5]),
     .bist_algorithm   (lane_bist_algorithm[5]),
-    .bist_done        (lane_bist_done[5]),
-    .bist_fail        (lane_bist_fail[5]),
-    .bist_idle        (lane_bist_idle[5]),
+    .bist_done        (pin_bist_done[5]),
+    .bist_fail        (pin_bist_fail[5]),
+    .bist_idle        (pin_bist_idle[5]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (lane_scan_in[5]),
@@ -618,9 +627,9 @@ module aloft_fme (
     .res_credit       (lane_res_credit[6]),
     .bist_start       (lane_bist_start[6]),
     .bist_algorithm   (lane_bist_algorithm[6]),
-    .bist_done        (lane_bist_done[6]),
-    .bist_fail        (lane_bist_fail[6]),
-    .bist_idle        (lane_bist_idle[6]),
+    .bist_done        (pin_bist_done[6]),
+    .bist_fail        (pin_bist_fail[6]),
+    .bist_idle        (pin_bist_idle[6]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (lane_scan_in[6]),
@@ -644,9 +653,9 @@ module aloft_fme (
     .res_credit       (lane_res_credit[7]),
     .bist_start       (lane_bist_start[7]),
     .bist_algorithm   (lane_bist_algorithm[7]),
-    .bist_done        (lane_bist_done[7]),
-    .bist_fail        (lane_bist_fail[7]),
-    .bist_idle        (lane_bist_idle[7]),
+    .bist_done        (pin_bist_done[7]),
+    .bist_fail        (pin_bist_fail[7]),
+    .bist_idle        (pin_bist_idle[7]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (lane_scan_in[7]),

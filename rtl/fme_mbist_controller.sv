@@ -26,8 +26,9 @@ module fme_mbist_controller (
   // Idle cycles checked with the west readies low, so that a transfer taken
   // just before the readies fell is seen before the SRAMs are handed over.
   // The west and east idle flags come through a register in their own strip,
-  // which costs one cycle of the check.
-  localparam logic [2:0] CHECK_CYCLES = 3'd6;
+  // and each lane's through a register beside the lane, which costs one cycle
+  // of the check each.
+  localparam logic [2:0] CHECK_CYCLES = 3'd7;
 
   typedef enum logic [1:0] {
     STATE_IDLE,
