@@ -292,3 +292,19 @@ two findings.
      - ``flow/aloft_fme/relays.tcl`` sets each relay out in its window after
        global placement, and the top's global route reports overflow in the
        channels.
+   * - C4
+     - After the top's first global route (top-route-5), lane 2's
+       ``bist_done`` reached the MBIST controller 328 ps late, and its
+       ``bist_fail`` and ``bist_idle`` up to 297 ps late. The north row's
+       status pins face the north channel, and the wires cross both rows to
+       the south strip over the lanes, on M7, where no buffer can stand.
+     - serious
+     - Each lane's status returns through registers beside the lane, and the
+       idle check is one cycle longer. A second reader traced the check: a
+       beat taken at the last ready edge shows in the west idle flag 3 edges
+       later, so the check needs 3 cycles and has 8. Done and the last fail
+       bit rise on the same edge and pass the same registers.
+     - Every bench run, the MBIST runs in particular. The reader's directed
+       simulations (made in the reading only): a transfer to each lane and
+       port at each cycle around a start, results leaving around a start,
+       and 21 core resets after a failing run.

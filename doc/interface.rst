@@ -471,8 +471,9 @@ A start waits until the engine has finished its initialization after a
 core reset, and is then taken only while the engine is idle: no descriptor, source beat
 or tile is held, and every result has left the east port. Otherwise it is
 refused and ``STATUS`` [5] is set until the next start. While the engine
-checks that it is idle and while MBIST runs, every west ready is low, for
-about 9 cycles even when the start is then refused. ``STATUS`` [2] is high
+checks that it is idle and while MBIST runs, every west ready is low: for
+at most 9 cycles when the start is refused, and from the check to the end of
+the run when it is taken. ``STATUS`` [2] is high
 from the take until the run ends. A start that the core has not yet
 acknowledged, or that is written while the core is in reset, is sent with
 the reload after the core reset. A start already acknowledged is lost with

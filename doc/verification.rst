@@ -73,7 +73,7 @@ were each followed to the ports:
        held a source slot and refused the next MBIST start (``one_ahead``)
    * - ``lane_source_buffer.sv`` line 190, ``idle`` without the FIFO count
      - shows only at the lane's ``bist_idle`` pin, for one cycle, while the
-       MBIST controller needs eight idle cycles in a row; a lane-level bench
+       MBIST controller needs nine idle cycles in a row; a lane-level bench
        would catch it
    * - ``lane_tile_decoder.sv`` line 367, ``last_word`` row 0 or 2
      - only slows the decoder (about 2 cycles a constant tile); rows 1 and 3

@@ -25,9 +25,9 @@ module fme_mbist_controller (
 
   // Idle cycles checked with the west readies low, so that a transfer taken
   // just before the readies fell is seen before the SRAMs are handed over.
-  // The west and east idle flags come through a register in their own strip,
-  // and each lane's through a register beside the lane, which costs one cycle
-  // of the check each.
+  // A beat taken at the last ready edge shows in the west flag 3 edges later,
+  // and the top's registers hold it until the lane's own flag, which passes a
+  // register beside the lane, has fallen.
   localparam logic [2:0] CHECK_CYCLES = 3'd7;
 
   typedef enum logic [1:0] {
