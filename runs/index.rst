@@ -231,3 +231,47 @@ standard cells only.
      - not routed
      - 32,471
      - 5,751
+   * - `lane-final-3 <lane-final-3.rst>`_
+     - ``fme_lane``
+     - fd8cb72 lane RTL, ECO 57c81ea, new machine
+     - GDS and whole sign-off: SIGNOFF PASS
+     - +6.2 (sign-off)
+     - 0
+     - +2.5
+     - 0
+     - 0 (router); DRC passes
+     - 76,208
+     - 10,698
+   * - `top-route-5 <top-route-5.rst>`_
+     - ``aloft_fme``
+     - fa8c3eb (RTL 322bdd2)
+     - clock tree stage
+     - -42.1 (placement parasitics)
+     - not recorded
+     - +8.0
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+   * - `top-route-5 <top-route-5.rst>`_
+     - ``aloft_fme``
+     - fa8c3eb (RTL 322bdd2)
+     - GDS and whole sign-off: fails (slack, electrical, clocks, ir, equiv, rtl; structure and crossings since configured)
+     - -496.9 (sign-off)
+     - -20.6
+     - -55.1 (FF)
+     - 0
+     - 0 (router)
+     - 31,880
+     - 5,858
+   * - `top-grt-6 <top-grt-6.rst>`_
+     - ``aloft_fme``
+     - bab51b4 with relays shifted
+     - clock tree stage; global routing failed on overflow
+     - +5.8 (placement parasitics)
+     - not recorded
+     - +8.0
+     - 389 (resistance-aware); not cleared without
+     - not routed
+     - not recorded
+     - not recorded

@@ -60,6 +60,55 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "every access completes with an OKAY response (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the slave decodes ahb_haddr[7:0] only (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register field lies above bit 7 (interface, Registers: LAMBDA[7:0] and MBIST_CTRL[1:0])"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "the slave ignores burst and protection information (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer is NONSEQ or SEQ exactly when ahb_htrans[1] is set, and IDLE and BUSY both leave the registers alone"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func", "mbist"]
+reason = "each reset pin enters each clock domain through a reset synchronizer whose stages have no reset of their own (specification, Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.request", "u_config_crossing.request_previous", "u_status_crossing.request", "u_status_crossing.request_previous"]
+gated_by = ["u_south_reset.stage"]
+reason = "requests and acknowledges of the four-phase configuration and status handshakes, each through a two-flop synchronizer; the core side's is cleared by the south strip's reset copy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.held_lambda", "u_config_crossing.held_start", "u_config_crossing.held_algorithm"]
+reason = "held configuration word, taken in the core domain only on the rising synchronized request, while the fabric side holds it until the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.held_status"]
+reason = "held status word, taken in the fabric domain only on the rising synchronized request, while the core side holds it until the acknowledge"
+
 # Hardened lane
 [[macro]]
 name = "fme_lane"

@@ -9,28 +9,27 @@ best quarter-sample vector and its cost east to mode decision. It is built in
 the ASAP7 PDK at 1.08 GHz as eight hardened lanes, `fme_lane`, under the top
 level `aloft_fme`, with 48 SRAMs.
 
-![fme_lane routed](runs/fme_lane_routed.png)
+![aloft_fme routed](runs/aloft_fme_routed.png)
 
-*`fme_lane` after detailed routing (run lane-final-2): window banks in
-mirrored columns at the west and east ends, source SRAMs north-middle,
-signal and clock wires on M2 to M6.*
+*`aloft_fme` after detailed routing (run top-route-5): eight lanes in two
+rows, the tile bus in the centre channel, the feed and result buses in the
+north channel and south strip, the west, east and south strips around
+them; signal and clock wires on M2 to M7.*
 
 **Status: `fme_lane` signed off, `aloft_fme` not.** `fme_lane` was
-routed with no violation and repaired on the routed database by 45
-threshold swaps that move no wire. Its whole sign-off run on that layout
-ends SIGNOFF PASS, 28 checks passed (run lane-final-2), also with the top's
-latest RTL in its bench (11580fb). `aloft_fme` now has relay registers for
-its far lanes, a ranking stage and a registered east ready in its RTL, and
-a clock tree of strip spines, clock gate taps and lane taps (run
-top-cts-4). After its clock tree stage setup is -154.5 ps and hold +8.0 ps
-on placement parasitics, against -279.3 and -35.7 ps before (top-cts-3).
-Its global routing is clean (no overflow, 1,191 mm of wire); detailed
-routing was started but did not finish in this pass (12,482 violations
-after its first pass). No whole sign-off run of the top
-has been made. Its worst paths now run from the result relays to the
-collector. Open
-items stand in `signoff/pending`, and the run records in `runs/` give each
-figure below with its cause.
+rebuilt on a new machine, routed with no violation, repaired by 34
+threshold swaps on the routed database, and its whole sign-off run ends
+SIGNOFF PASS, 27 checks passed (run lane-final-3). `aloft_fme` has been
+routed for the first time, with no router violation, and merged with the
+lane GDS (run top-route-5). Its whole sign-off run fails on slack (setup
+-496.9 ps, hold -55.1 ps), slew, port register skew, IR drop (57.2% on VSS
+in the channels' rows, 5.8% on VDD), and on equivalence at the lanes'
+scan inputs; structure and crossings failed for want of configuration
+entries, which are now written and pass on that layout. The worst setup
+path, the north row's BIST status across both rows, is answered in the RTL
+(bab51b4) but not yet laid out. Open items stand in `signoff/pending`, and
+the run records in `runs/` give each figure below with its cause. RTL is
+not frozen.
 
 ## Targets and results
 
@@ -39,13 +38,13 @@ figure below with its cause.
 | cycles between results of one lane | at most 540 | 531 | bench `+test=sustained` (11580fb) |
 | tile latency, west port to decoder | at most 6 cycles | 5 (lanes 2, 3, 6 and 7, through a relay; 4 on the others) | `tests/latency` (11580fb) |
 | result latency, lane register to east port | at most 5 cycles | 4 | `tests/latency` (11580fb) |
-| lane size | about 27,000 cells | 76,838 routed, 10,799 of them repair and hold buffers | lane-final-2 (fd8cb72) |
-| top own size | about 14,000 cells | 32,471 after the clock tree stage, 3,672 of them hold buffers | top-cts-4 (e4ef525) |
-| lane setup at SS, routed | met | +2.4 ps after a routed ECO of 45 threshold swaps (-9.1 ps before it) | signoff PASS and `tests/flat --lane` on lane-final-2 (ECO 57c81ea) |
-| lane hold at FF, routed | met | +3.7 ps | signoff PASS and `tests/flat --lane` on lane-final-2 |
-| top setup at SS, hold at FF | met | setup -154.5 ps, hold +8.0 ps, after the clock tree stage on placement parasitics (worst paths: result relays to the collector) | top-cts-4 (e4ef525) |
+| lane size | about 27,000 cells | 76,208 routed, 5,758 of them hold buffers | lane-final-3 (fd8cb72) |
+| top own size | about 14,000 cells | 31,880 routed, 3,174 of them hold buffers | top-route-5 (fa8c3eb) |
+| lane setup at SS, routed | met | +6.2 ps after a routed ECO of 34 threshold swaps | signoff PASS on lane-final-3 (ECO 57c81ea) |
+| lane hold at FF, routed | met | +2.5 ps | signoff PASS on lane-final-3 |
+| top setup at SS, hold at FF | met | routed: setup -496.9 ps (351 endpoints), hold -55.1 ps at FF (161 endpoints); worst path the north row's BIST status | signoff on top-route-5 (fa8c3eb) |
 | lane outline | 1.6:1 at 54% start | core 217.3 x 135.5 µm, 54.2% | lane-final-2 (fd8cb72) |
-| top outline | about 3:1, channels at most 12 µm | 958.0 x 329.5 µm, channels 11.9 µm | top-cts-4 |
+| top outline | about 3:1, channels at most 12 µm | 958.5 x 329.6 µm, channels 11.9 µm | top-route-5 |
 | lane skew | at most 80 ps | 59.5 ps on timing paths, latency spread 74.1 ps, routed | `tests/flat --lane` on lane-final-2 |
 | SLVT share | at most 35% of cells | lane 21.0% routed (16,100 of 76,828) | `tests/slvt` on lane-final-2 |
 | virus against sustained cell power | at least 1.2 | 1.578 (lane, routed: 65.6 against 41.6 mW) | `tests/power` on lane-final-2 |
@@ -53,8 +52,8 @@ figure below with its cause.
 | mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | signoff mutants (11580fb) |
 | mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff mutants in `make ci` (22a90ff) |
 | coverage, lines and branches | at least 90% | passes at both levels (lane: lines 100%, branches 99.4%) | signoff coverage in `make ci` (22a90ff), signoff on lane-final-2 |
-| IR drop | at most 3% per rail at 1.25 times virus power | lane 0.24% (1.70 mV) against its share of 0.6% (47.7 mW analysed; estimate, typical-only SRAM views) | signoff on lane-final-2 |
-| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 34,974 markers in 15 rules that stock blocks break too), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck) | signoff on lane-final-2 |
+| IR drop | at most 3% per rail at 1.25 times virus power | lane 0.34% (2.40 mV) against its share of 0.6% (47.8 mW analysed; estimate, typical-only SRAM views); top 57.2% on VSS and 5.8% on VDD against its share of 1.8% | signoff on lane-final-3 and top-route-5 |
+| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 35,403 markers in 16 rules that stock blocks break too), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck); top: LVS passes, DRC see runs/top-route-5 | signoff on lane-final-3 and top-route-5 |
 
 ## Tools
 
