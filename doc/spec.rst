@@ -914,9 +914,10 @@ to ``SDFHx1``. A lane has 8 chains. The top has 33. Chains 0 to 31 each pass
 through two lane chains and a share of the top's core-domain flops, and chain
 32 holds only the fabric-domain flops, so no chain mixes clocks. A lane's
 chains hold 1,320 or 1,321 flops each (lane-route-1). At the top, the 5,964
-core-domain flops are shared out over chains 0 to 31, 186 or 187 each ahead
-of the lane chains, and chain 32 holds the 210 fabric-domain flops
-(top-cts-1). The project's chain check and a scan shift simulation through
+core-domain flops were shared out over chains 0 to 31, 186 or 187 each,
+and chain 32 held the 210 fabric-domain flops (top-cts-1). The top's flops
+follow the lane chains, so that each lane's scan inputs stay as the RTL
+connects them. The project's chain check and a scan shift simulation through
 every chain on the final netlist cover them.
 
 With ``test_mode`` high the internal resets follow the reset pins and bypass

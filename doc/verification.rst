@@ -119,6 +119,12 @@ were each followed to the ports:
        fault that the bench injects lies in another lane, so no run shows a
        difference. A run with a fault in lane 1 that only the first
        algorithm finds would catch it
+   * - ``fme_lane_control.sv`` line 45, lane 5's registered ``bist_fail``
+       bit 1 stuck at 0
+     - not caught: the bench injects one SRAM fault, in another lane, so
+       lane 5's fail bits are 0 in every run. A run with a fault in each
+       lane's each SRAM in turn, or a check of every fail bit through the
+       status registers with forced faults, would catch it
 
 The equivalent cases were followed by reasoning and by probes over all
 twelve runs, which never saw a difference at a port. They are not proved

@@ -210,16 +210,6 @@ proc clock_root {inst} {
   error "scan chains: no clock port found for [$inst getName]"
 }
 
-# Insert a chain segment ahead of one load of a net
-proc insert_segment {net load flops} {
-  $load disconnect
-  foreach flop $flops {
-    [$flop findITerm SI] connect $net
-    set net [output_net $flop QN]
-  }
-  $load connect $net
-}
-
 set band [expr {4 * $row_height}]
 set lanes {}
 foreach inst [$block getInsts] {
@@ -257,33 +247,22 @@ foreach flop $flops {
 
 # Core chains
 # The RTL already runs each core chain through two chains of one lane. The
-# top's own core flops go ahead of the first lane chain, one strip a chain.
+# top's own core flops follow the second lane chain, one strip a chain, so
+# that every lane pin stays connected as the RTL has it. Set ahead of the
+# first lane chain, they rewired the lanes' scan inputs, which sign-off's
+# equivalence checks then found changed (top-route-5).
 set fabric_chain [expr {$chain_count - 1}]
 set wire 0
 set chain 0
 foreach path [strips $core_flops $fabric_chain $band] {
   set wire [expr {$wire + [path_wire $path]}]
-  set net [port_net "scan_in\[$chain\]"]
-  set load ""
-  for {set depth 0} {$depth < 8 && $load eq "" && $net ne ""} {incr depth} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock]} {
-        set load $iterm
-      } elseif {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
-    if {$load eq ""} {
-      set net $next
-    }
+  set port "scan_out\[$chain\]"
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "scan chains: $port is missing or unconnected"
   }
-  if {$load eq ""} {
-    error "scan chains: scan_in\[$chain\] reaches no lane"
-  }
-  insert_segment $net $load [instances $path]
-  puts "Scan chains: chain $chain holds [llength $path] top flops ahead of [[$load getInst] getName]"
+  stitch [$bterm getNet] [instances $path] $port
+  puts "Scan chains: chain $chain holds [llength $path] top flops ahead of $port"
   incr chain
 }
 

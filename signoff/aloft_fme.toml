@@ -130,8 +130,9 @@ model = ["sim/fakeram7_128x64.v"]
 lib = { slow = "build/sram_views/fakeram7_128x64.lib", typical = "build/sram_views/fakeram7_128x64.lib", fast = "build/sram_views/fakeram7_128x64.lib" }
 
 # Scan
-# The top's own flops join the chains after global placement, ahead of the
-# lane chains that the RTL already strings together.
+# The top's own flops join the chains after global placement, after the
+# lane chains that the RTL already strings together, so only the scan
+# outputs are rewired.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
