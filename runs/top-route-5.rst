@@ -145,3 +145,17 @@ likely cause is the ground straps of M5 and M6 in the channels (their
 offset or their cut at the lane halos). It was not traced further in this
 pass. The VDD drop peaks at the lanes' pins (40.3 mV at lane 1). A fix of
 the top's grid needs a new floorplan and a new route of the top.
+
+Own checks on the routed top
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``tests/scan/run.sh aloft_fme`` (with lane-final-3's netlist)
+     - SCAN PASS, 33 chains of 210 to 2,849 flops, 4,768 bits compared with
+       no mismatch, 405 s
+   * - ``tests/slvt/run.sh``
+     - 3,742 SLVT of 31,880 cells, 11.7%; the lane 20.9%

@@ -46,9 +46,9 @@ not frozen.
 | lane outline | 1.6:1 at 54% start | core 217.3 x 135.5 µm, 54.2% | lane-final-2 (fd8cb72) |
 | top outline | about 3:1, channels at most 12 µm | 958.5 x 329.6 µm, channels 11.9 µm | top-route-5 |
 | lane skew | at most 80 ps | 59.5 ps on timing paths, latency spread 74.1 ps, routed | `tests/flat --lane` on lane-final-2 |
-| SLVT share | at most 35% of cells | lane 21.0% routed (16,100 of 76,828) | `tests/slvt` on lane-final-2 |
+| SLVT share | at most 35% of cells | lane 20.9% routed (15,896 of 76,208), top 11.7% (3,742 of 31,880) | `tests/slvt` on lane-final-3 and top-route-5 |
 | virus against sustained cell power | at least 1.2 | 1.578 (lane, routed: 65.6 against 41.6 mW) | `tests/power` on lane-final-2 |
-| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist; top: 33 stitched, reordered by clock leaf | `tests/scan` on lane-final-2; top-cts-3 |
+| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist; top: 33 chains of 210 to 2,849 flops through the lanes, flushed in simulation on the routed netlists of both levels (4,768 bits, no mismatch) | `tests/scan` on lane-final-2 and on top-route-5 with lane-final-3 |
 | mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | signoff mutants (11580fb) |
 | mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff mutants in `make ci` (22a90ff) |
 | coverage, lines and branches | at least 90% | passes at both levels (lane: lines 100%, branches 99.4%) | signoff coverage in `make ci` (22a90ff), signoff on lane-final-2 |
