@@ -159,3 +159,11 @@ Own checks on the routed top
        no mismatch, 405 s
    * - ``tests/slvt/run.sh``
      - 3,742 SLVT of 31,880 cells, 11.7%; the lane 20.9%
+   * - ``tests/flat/run.sh func slow`` (both routed netlists and SPEFs, 704 s)
+     - FAIL: setup WNS -505.7 ps flat against -496.9 ps with the lane's
+       timing model (8.8 ps apart), TNS -135.7 ns flat, mostly the tile
+       relay's hops into lanes 3 and 7 (-465.7 ps at the lane's input
+       register); hold -25.6 ps in both; skew on register paths 37.9 ps in
+       lane 0, 452.2 ps among the top's own registers and 371.5 ps across
+       the lane boundary, against 80 and 100 ps; core clock latency spread
+       487.4 ps. Only func at SS was run in this pass.

@@ -46,6 +46,7 @@ not frozen.
 | lane outline | 1.6:1 at 54% start | core 217.3 x 135.5 µm, 54.2% | lane-final-2 (fd8cb72) |
 | top outline | about 3:1, channels at most 12 µm | 958.5 x 329.6 µm, channels 11.9 µm | top-route-5 |
 | lane skew | at most 80 ps | 59.5 ps on timing paths, latency spread 74.1 ps, routed | `tests/flat --lane` on lane-final-2 |
+| skew across the hierarchy | at most 100 ps | top, routed: 452.2 ps among the top's own registers, 371.5 ps across the lane boundary, latency spread 487.4 ps (func, SS) | `tests/flat func slow` on top-route-5 |
 | SLVT share | at most 35% of cells | lane 20.9% routed (15,896 of 76,208), top 11.7% (3,742 of 31,880) | `tests/slvt` on lane-final-3 and top-route-5 |
 | virus against sustained cell power | at least 1.2 | 1.578 (lane, routed: 65.6 against 41.6 mW) | `tests/power` on lane-final-2 |
 | scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist; top: 33 chains of 210 to 2,849 flops through the lanes, flushed in simulation on the routed netlists of both levels (4,768 bits, no mismatch) | `tests/scan` on lane-final-2 and on top-route-5 with lane-final-3 |
