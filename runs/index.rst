@@ -256,7 +256,7 @@ standard cells only.
    * - `top-route-5 <top-route-5.rst>`_
      - ``aloft_fme``
      - fa8c3eb (RTL 322bdd2)
-     - GDS and whole sign-off: fails (slack, electrical, clocks, ir, equiv, rtl; structure and crossings since configured)
+     - GDS and whole sign-off: SIGNOFF FAIL, 20 passed (failed: slack, electrical, clocks, ir, equiv, rtl, levels; structure and crossings since configured)
      - -496.9 (sign-off)
      - -20.6
      - -55.1 (FF)

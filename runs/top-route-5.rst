@@ -94,7 +94,12 @@ Whole sign-off run
 
 ``signoff run signoff/aloft_fme.toml --record`` was run whole on this
 layout, from a checkout of fa8c3eb, 8 cores, with the lane's final views
-and GDS (lane-final-3). The checks ended as follows.
+and GDS (lane-final-3), in 2 h 12 min, most of it drc::
+
+    SIGNOFF FAIL aloft_fme (not signed off): 20 passed; failed: equiv, rtl, structure, crossings, ir, clocks, electrical, levels; open: slack
+
+The engine drew 399.5 mW on the virus workload, each lane counted with the
+47.83 mW of its own run. The checks ended as follows.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +140,12 @@ and GDS (lane-final-3). The checks ended as follows.
    * - ir
      - fail: 57.2% on VSS and 5.8% on VDD, against 1.8% each
    * - drc
-     - see below
+     - pass: no violation on the 634 of 3,168 windows drawn; 343,194
+       markers in 18 rules that stock blocks break too, not judged
+   * - levels
+     - fail: this run was made from a checkout of fa8c3eb, and the lane's
+       (lane-final-3) from bab51b4, whose bench has the top's newer RTL, so
+       the lane's report counts as older than three top RTL files
 
 The VSS drop is 401 mV in rows of the centre and north channels: 16,399
 instances exceed the top's share, in groups along y = 180 and y = 320 µm.

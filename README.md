@@ -21,7 +21,7 @@ rebuilt on a new machine, routed with no violation, repaired by 34
 threshold swaps on the routed database, and its whole sign-off run ends
 SIGNOFF PASS, 27 checks passed (run lane-final-3). `aloft_fme` has been
 routed for the first time, with no router violation, and merged with the
-lane GDS (run top-route-5). Its whole sign-off run fails on slack (setup
+lane GDS (run top-route-5). Its whole sign-off run (SIGNOFF FAIL, 20 checks passed, DRC and LVS among them) fails on slack (setup
 -496.9 ps, hold -55.1 ps), slew, port register skew, IR drop (57.2% on VSS
 in the channels' rows, 5.8% on VDD), and on equivalence at the lanes'
 scan inputs; structure and crossings failed for want of configuration
@@ -54,7 +54,7 @@ not frozen.
 | mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff mutants in `make ci` (22a90ff) |
 | coverage, lines and branches | at least 90% | passes at both levels (lane: lines 100%, branches 99.4%) | signoff coverage in `make ci` (22a90ff), signoff on lane-final-2 |
 | IR drop | at most 3% per rail at 1.25 times virus power | lane 0.34% (2.40 mV) against its share of 0.6% (47.8 mW analysed; estimate, typical-only SRAM views); top 57.2% on VSS and 5.8% on VDD against its share of 1.8% | signoff on lane-final-3 and top-route-5 |
-| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 35,403 markers in 16 rules that stock blocks break too), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck); top: LVS passes, DRC see runs/top-route-5 | signoff on lane-final-3 and top-route-5 |
+| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 35,403 markers in 16 rules that stock blocks break too), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck); top: DRC passes on the windows drawn (634 of 3,168; 343,194 markers in 18 stock rules), LVS passes | signoff on lane-final-3 and top-route-5 |
 
 ## Tools
 
