@@ -27,7 +27,7 @@ in the channels' rows, 5.8% on VDD), and on equivalence at the lanes'
 scan inputs; structure and crossings failed for want of configuration
 entries, which are now written and pass on that layout. The worst setup
 path, the north row's BIST status across both rows, is answered in the RTL
-(bab51b4) but not yet laid out. Open items stand in `signoff/pending`, and
+(bab51b4), and the scan order that broke equivalence in the flow (47d646b), but neither is laid out yet. Open items stand in `signoff/pending`, and
 the run records in `runs/` give each figure below with its cause. RTL is
 not frozen.
 
