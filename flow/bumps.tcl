@@ -38,9 +38,10 @@ foreach name {VDD VSS} {
   }
 }
 
-# Place the array on the first VDD strap pair
+# Place the array on the first strap pair
 set first [lindex [lsort -real -index 0 [dict get $straps VDD]] 0]
-set pair_centre [expr {[lindex $first 2] + 0.8}]
+set first_ground [lindex [lsort -real -index 0 [dict get $straps VSS]] 0]
+set pair_centre [expr {([lindex $first 2] + [lindex $first_ground 0]) / 2.0}]
 set columns [expr {int(($die_right - $die_left - $pad) / $pitch) + 1}]
 set rows [expr {int(($die_top - $die_bottom - $pad) / $pitch) + 1}]
 set width [expr {($columns - 1) * $pitch}]

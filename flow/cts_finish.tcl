@@ -39,6 +39,94 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Return 1 if a buffer's clock comes through the given net
+proc fed_through {buffer net} {
+  set current [[$buffer findITerm A] getNet]
+  for {set hops 0} {$hops < 64 && $current ne "NULL"} {incr hops} {
+    if {$current eq $net} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set current [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Rejoin registers that the flow split off a clock buffer
+# The flow clones clock buffers next to their register loads after the
+# PRE_CTS hook and before the tree builder, which never sees the clones'
+# nets. On the top, 15 registers sat on two clones of the centre delay
+# line's last buffer, 300 to 500 ps ahead of their tree (top-grt-7). Each
+# goes to the nearest leaf below the buffer it was cloned from, and the
+# clones and the wire buffers ahead of them are removed.
+set rejoined 0
+foreach clone [$block getInsts] {
+  if {![regexp {^clone_[0-9]+_(.*)$} [$clone getName] -> original_name]} {
+    continue
+  }
+  set original [$block findInst $original_name]
+  if {$original eq "NULL" || [$original findITerm Y] eq "NULL"} {
+    continue
+  }
+  set original_net [[$original findITerm Y] getNet]
+  if {$original_net eq "NULL" || [$original_net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set candidates {}
+  foreach leaf $leaves {
+    if {[fed_through [lindex $leaf 0] $original_net]} {
+      lappend candidates $leaf
+    }
+  }
+  if {![llength $candidates]} {
+    error "clock tree: no leaf below $original_name for the loads of [$clone getName]"
+  }
+  set clone_net [[$clone findITerm Y] getNet]
+  foreach iterm [$clone_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach leaf $candidates {
+      lassign [[[lindex $leaf 0] findITerm Y] getAvgXY] found bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 1]
+    incr rejoined
+  }
+
+  # Remove the clone and the buffers that fed only it
+  set feed [[$clone findITerm A] getNet]
+  odb::dbInst_destroy $clone
+  odb::dbNet_destroy $clone_net
+  while {$feed ne "NULL" && [llength [$feed getITerms]] == 1} {
+    set driver [[lindex [$feed getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $feed
+    set feed $next
+  }
+}
+puts "Clock tree: $rejoined registers moved from cloned clock buffers to tree leaves"
+
 foreach entry $::macro_clock_pins {
   lassign $entry name old_net
   set inst [$block findInst $name]

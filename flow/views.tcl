@@ -41,8 +41,22 @@ if {[file exists $spef]} {
 # Write the views
 set views [file dirname $::env(RESULTS_DIR)]/views
 file mkdir $views
-write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner -cell_name $::env(DESIGN_NAME) \
-  $views/$::env(DESIGN_NAME)_$view_corner.lib
+set lib_file $views/$::env(DESIGN_NAME)_$view_corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner -cell_name $::env(DESIGN_NAME) $lib_file
+
+# Give the pins the kit's slew limit
+# The model carries no max_transition, so the top's repair left the far
+# lanes' tile inputs on one inverter across 410 um, at a slew of 1.97 ns
+# (top-grt-7). The limit is that of the cells behind the pins.
+set stream [open $lib_file]
+set text [read $stream]
+close $stream
+if {![regsub {(\n\s*time_unit\s*:[^\n]*\n)} $text "\\1  default_max_transition : 320;\n" text]} {
+  error "views: no time_unit line in $lib_file"
+}
+set stream [open $lib_file w]
+puts -nonewline $stream $text
+close $stream
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }

@@ -50,7 +50,10 @@ module fme_west_input (
   logic descriptor_ready_register;
 
   // Tile port
-  fme_skid_buffer #(.WIDTH(260)) u_tile (
+  // The port skids load by enable. Behind a clock gate their registers came
+  // a tree depth after the gate, and the gate's enable, which the port's
+  // valid drives, missed setup by 82 ps (top-grt-9).
+  fme_skid_buffer #(.WIDTH(260), .GATED(1'b0)) u_tile (
     .core_clk  (core_clk),
     .reset_n   (reset_n),
     .scan_en   (scan_en),
@@ -64,7 +67,7 @@ module fme_west_input (
   );
 
   // Source port
-  fme_skid_buffer #(.WIDTH(128)) u_source (
+  fme_skid_buffer #(.WIDTH(128), .GATED(1'b0)) u_source (
     .core_clk  (core_clk),
     .reset_n   (reset_n),
     .scan_en   (scan_en),
@@ -78,7 +81,7 @@ module fme_west_input (
   );
 
   // Descriptor port, stamped with lambda at acceptance
-  fme_skid_buffer #(.WIDTH(72)) u_descriptor (
+  fme_skid_buffer #(.WIDTH(72), .GATED(1'b0)) u_descriptor (
     .core_clk  (core_clk),
     .reset_n   (reset_n),
     .scan_en   (scan_en),

@@ -19,3 +19,44 @@ proc clock_chain {name net master count x0 y0 x1 y1} {
   }
   return [list $net $buffers]
 }
+
+# Build a chain of count buffers from a net along a path of points
+# {x0 y0 x1 y1 ...}, and return its last net and its buffers. The first
+# buffer stands at the path's start and the last one a step short of its
+# end. Every chain from the trunk's end starts there, so that the trunk's
+# last buffer drives pins at one point and no wire. With the first buffers
+# a step out, 21 chains hung 1 mm of wire on it, and the strips' registers
+# came 130 ps later than the taps had measured (top-grt-9).
+proc clock_path {name net master count points} {
+  set block [ord::get_db_block]
+  set lengths {}
+  set total 0.0
+  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend lengths $length
+    set total [expr {$total + $length}]
+  }
+  set buffers {}
+  for {set i 1} {$i <= $count} {incr i} {
+    set distance [expr {$total * ($i - 1) / $count}]
+    set index 0
+    foreach length $lengths {
+      if {$distance <= $length || $index == [llength $lengths] - 1} {
+        break
+      }
+      set distance [expr {$distance - $length}]
+      incr index
+    }
+    lassign [lrange $points [expr {2 * $index}] [expr {2 * $index + 3}]] x0 y0 x1 y1
+    set fraction [expr {[lindex $lengths $index] > 0 ? $distance / [lindex $lengths $index] : 0.0}]
+    set buffer [odb::dbInst_create $block $master "${name}_$i"]
+    $buffer setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_net_$i"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend buffers $buffer
+  }
+  return [list $net $buffers]
+}

@@ -4,10 +4,7 @@
 # side of the trunk's end. Left to the tree builder, they hung on an H-tree
 # across the whole die, about 25 buffers and 1,000 ps deep (top-cts-3). Each
 # strip now gets a spine of its own along the centre channel, and the tree
-# builder makes a tree for each strip from its spine's end. The sinks left
-# near the middle (south strip, relays, lane controls) hang on a short delay
-# line instead, because on the trunk's end itself they were clocked about
-# 100 ps ahead of the strips.
+# builder makes a tree for each strip from its spine's end.
 set block [ord::get_db_block]
 set trunk_net [$block findNet $::lane_clock_source]
 set spine_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -40,7 +37,6 @@ proc build_spine {name source x0 y0 x1 y1 master step} {
   return [lindex [clock_chain $name $source $master $count $x0 $y0 $x1 $y1] 0]
 }
 
-set centre_stages 3
 set west_x [expr {([$core xMin] + $lanes_left) / 2}]
 set east_x [expr {([$core xMax] + $lanes_right) / 2}]
 set west_net [build_spine clock_spine_west $trunk_net $trunk_x $trunk_y $west_x $trunk_y $spine_master $spine_step]
@@ -71,27 +67,78 @@ foreach iterm [$trunk_net getITerms] {
   dict incr moved $strip
 }
 
-# Move the remaining sinks behind the centre delay line
-set centre_sinks {}
+# Group the remaining sinks by band and lane column
+# The sinks between the strips (lane controls, result relays, the south
+# strip's units and the relays' clock gates) spread over the whole die. On
+# one tree from the trunk's end they reached 860 to 955 ps, ten levels deep,
+# against the strips' 750 to 830 (top-grt-7). Each band (north channel,
+# centre, south strip) of each lane column now gets a root buffer of its
+# own at its sinks' centroid and a small tree below it. clock_taps.tcl
+# then feeds each root by a chain from the trunk's end, long enough that
+# the group's registers meet the strips' mean.
+set north_bottom [[$block getCoreArea] yMin]
+set south_top [[$block getCoreArea] yMax]
+set column_left {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fme_lane"} {
+    set box [$inst getBBox]
+    set north_bottom [expr {max($north_bottom, [$box yMax])}]
+    set south_top [expr {min($south_top, [$box yMin])}]
+    lappend column_left [$box xMin]
+  }
+}
+set column_left [lsort -integer -unique $column_left]
+set groups [dict create]
 foreach iterm [$trunk_net getITerms] {
   if {[$iterm isOutputSignal] || [string match clock_spine_* [[$iterm getInst] getName]]} {
     continue
   }
-  lappend centre_sinks $iterm
+  lassign [$iterm getAvgXY] found x y
+  if {$y > $north_bottom} {
+    set band north
+  } elseif {$y < $south_top} {
+    set band south
+  } else {
+    set band centre
+  }
+  set column 0
+  for {set index 1} {$index < [llength $column_left]} {incr index} {
+    if {$x >= [lindex $column_left $index]} {
+      set column $index
+    }
+  }
+  dict lappend groups ${band}_$column $iterm
 }
-set centre_net [lindex [clock_chain clock_centre $trunk_net $spine_master $centre_stages \
-  $trunk_x $trunk_y $trunk_x [expr {$trunk_y + $centre_stages * [ord::microns_to_dbu 2]}]] 0]
-foreach iterm $centre_sinks {
-  $iterm disconnect
-  $iterm connect $centre_net
+
+set ::clock_groups {}
+set ::clock_strip_nets [list [$west_net getName] [$east_net getName]]
+set group_nets {}
+dict for {group sinks} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $sinks]
+  lassign [clock_chain clock_group_$group $trunk_net $spine_master 1 \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}] [expr {$sum_x / $count}] [expr {$sum_y / $count}]] net buffers
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend ::clock_groups [[lindex $buffers 0] getName]
+  lappend group_nets [$net getName]
+  puts "Clock spines: group $group, $count sinks on [$net getName]"
 }
 detailed_placement
 puts "Clock spines: [dict get $moved west] sinks on [$west_net getName], [dict get $moved east] on\
-  [$east_net getName], [llength $centre_sinks] on [$centre_net getName]"
+  [$east_net getName], [dict size $groups] groups between them"
 
-# Build a tree on each spine, on the trunk's end, on fabric_clk and behind
-# each clock gate
-set tree_nets [list [$west_net getName] [$east_net getName] [$centre_net getName] \
+# Build a tree on each spine, on each group's root, on fabric_clk and
+# behind each clock gate
+set tree_nets [list [$west_net getName] [$east_net getName] {*}$group_nets \
   [[[$block findBTerm fabric_clk] getNet] getName]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {

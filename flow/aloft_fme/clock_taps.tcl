@@ -77,10 +77,7 @@ proc build_tap {lane iterm source count} {
   }
   lassign [$driver getAvgXY] found x0 y0
   lassign [$iterm getAvgXY] found x1 y1
-  # Stop one step short of the pin, so that the last buffer drives a wire
-  set x_end [expr {$x0 + ($x1 - $x0) * $count / ($count + 1)}]
-  set y_end [expr {$y0 + ($y1 - $y0) * $count / ($count + 1)}]
-  lassign [clock_chain "clock_tap_${lane}" $source $tap_master $count $x0 $y0 $x_end $y_end] net chain
+  lassign [clock_path "clock_tap_${lane}" $source $tap_master $count [list $x0 $y0 $x1 $y0 $x1 $y1]] net chain
   $iterm connect $net
   return $chain
 }
@@ -92,6 +89,164 @@ proc remove_tap {iterm chain} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
   }
+}
+
+# Group taps
+# Each group root (clock_spines.tcl) hangs on the trunk's end until now. It
+# gets a chain of buffers from there along the centre channel, through the
+# nearest gap between lane columns and along its band, long enough that the
+# group's registers arrive at the mean of the strips' registers.
+set group_tolerance 12.0
+
+# Nets on the clock path of each register, through buffers and clock gates
+proc clock_path_nets {pin} {
+  set nets {}
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
+    lappend nets [$net getName]
+    set driver ""
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} {
+        set driver [$it getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $nets
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set roots [concat $::clock_strip_nets [lmap name $::clock_groups {[[[$block findInst $name] findITerm Y] getNet] getName}]]
+set members [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins -rise_clock [get_clocks core_clk]] {
+  if {[get_property [$pin instance] is_memory]} {
+    continue
+  }
+  foreach net [clock_path_nets $pin] {
+    if {[lsearch -exact $roots $net] >= 0} {
+      dict lappend members $net $pin
+      break
+    }
+  }
+}
+# Take the group roots off the trunk's end before the strips are measured
+foreach name $::clock_groups {
+  [[$block findInst $name] findITerm A] disconnect
+}
+estimate_parasitics -placement
+set strip_pins {}
+foreach net $::clock_strip_nets {
+  if {[dict exists $members $net]} {
+    lappend strip_pins {*}[dict get $members $net]
+  }
+}
+set strip_mean [mean_arrival $strip_pins]
+if {$strip_mean eq ""} {
+  error "group taps: no timed register on the strip spines"
+}
+puts [format "Group taps: strips' registers at %.1f ps" $strip_mean]
+
+# Gaps between lane columns, and the strips, as x positions for the chains
+set core [$block getCoreArea]
+set lane_left {}
+set lane_right {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fme_lane"} {
+    lappend lane_left [[$inst getBBox] xMin]
+    lappend lane_right [[$inst getBBox] xMax]
+  }
+}
+set lane_left [lsort -integer -unique $lane_left]
+set lane_right [lsort -integer -unique $lane_right]
+set gaps [list [expr {([$core xMin] + [lindex $lane_left 0]) / 2}] [expr {([lindex $lane_right end] + [$core xMax]) / 2}]]
+for {set index 0} {$index < [llength $lane_left] - 1} {incr index} {
+  lappend gaps [expr {([lindex $lane_right $index] + [lindex $lane_left [expr {$index + 1}]]) / 2}]
+}
+
+set source [$block findNet $::lane_clock_source]
+set source_pin ""
+foreach it [$source getITerms] {
+  if {[$it isOutputSignal]} {
+    set source_pin $it
+  }
+}
+lassign [$source_pin getAvgXY] found x0 y0
+set source_arrival [get_property [get_pins "[[$source_pin getInst] getName]/[[$source_pin getMTerm] getName]"] arrival_max_rise]
+
+foreach name $::clock_groups {
+  set root [$block findInst $name]
+  set root_net [[[$root findITerm Y] getNet] getName]
+  if {![dict exists $members $root_net]} {
+    [$root findITerm A] connect $source
+    puts "Group taps: $name has no register, left on the trunk's end"
+    continue
+  }
+  set pins [dict get $members $root_net]
+  set iterm [$root findITerm A]
+  lassign [$iterm getAvgXY] found x y
+  if {[string match *_centre_* $name]} {
+    set points [list $x0 $y0 $x $y0 $x $y]
+  } else {
+    set gap [lindex $gaps 0]
+    foreach candidate $gaps {
+      if {abs($candidate - $x) < abs($gap - $x)} {
+        set gap $candidate
+      }
+    }
+    set points [list $x0 $y0 $gap $y0 $gap $y $x $y]
+  }
+  set length 0
+  foreach {xa ya} [lrange $points 0 end-2] {xb yb} [lrange $points 2 end] {
+    set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
+  }
+  set count [expr {max(1, int(ceil([ord::dbu_to_microns $length] / $tap_step)))}]
+  for {set round 0} {$round < 6} {incr round} {
+    lassign [clock_path "${name}_feed" $source [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $count $points] net chain
+    $iterm connect $net
+    estimate_parasitics -placement
+    set mean [mean_arrival $pins]
+    set arrival [get_property [get_pins $name/A] arrival_max_rise]
+    if {abs($mean - $strip_mean) <= $group_tolerance || $round == 5} {
+      break
+    }
+    set chain_delay [expr {max(1.0, $arrival - $source_arrival)}]
+    set next [expr {max(1, int(round($count * ($chain_delay + $strip_mean - $mean) / $chain_delay)))}]
+    if {$next == $count} {
+      set next [expr {$mean < $strip_mean ? $count + 1 : max(1, $count - 1)}]
+    }
+    if {$next == $count} {
+      break
+    }
+    remove_tap $iterm $chain
+    set count $next
+  }
+  puts [format "Group taps: %s on %d buffers, %d registers at %.1f ps against the strips' %.1f" \
+    $name $count [llength $pins] $mean $strip_mean]
 }
 
 # Clock gate taps

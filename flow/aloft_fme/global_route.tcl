@@ -7,9 +7,10 @@
 # 21 rounds (top-route-1).
 set_global_routing_layer_adjustment M2-M7 0.15
 
-# Route without repair
-# Repair after global routing put a buffer on a net that crosses lane 0 on
-# M7 in a column that the power straps fill, and the incremental route
-# that follows then stopped on congestion (GRT-0232, top-cts-3). The repair
-# of the clock tree stage stands, and the rest is left to the routed ECO.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
+# Repair on global-routing parasitics
+# Repair after placement sets its buffers along straight lines over the
+# lanes, and legalization then moves them into the channels, which leaves
+# segments of 350 um between two buffers: 463 ps in one stage on the lane
+# controls' BIST status, 264 ps on the core reset's release (top-grt-8).
+# The flow's repair after global routing sees the routes as they are.
+set ::env(SKIP_INCREMENTAL_REPAIR) 0
