@@ -841,21 +841,28 @@ centre channel, and branches there to the eight lane clock pins and to the
 strips. The trunk is three BUFx12 placed by the flow about 58 µm apart, the
 last one in the centre channel. From its end a spine of BUFx12, one every
 60 µm, runs along the centre channel to the middle of the west strip and
-another to the middle of the east strip, and the sinks in the middle (south
-strip, relays and lane controls) hang on a delay line of three BUFx12. The
-tree builder then builds a tree on each spine's end, on the delay line and
-behind each clock gate. Left to build one tree over the whole die, it made
-every branch about 25 buffers and 1,000 ps deep (run top-cts-3); with the
-spines the top's registers are clocked at a mean of about 760 ps (run
-top-cts-4). The builder does not balance a clock gate's tree against the
-rest, so a gate whose registers still run more than 30 ps ahead of the
-top's mean gets a delay line ahead of its clock pin. The lane clock pins are
-held off the builder's nets, because with them on it the builder made a
-separate macro tree for the lanes and put the top's clock gates on it, over
-long wires (run top-cts-3). Once the trees stand, each lane pin gets a tap
-of its own: a chain of buffers spread along the centre channel from the end
-of the trunk to the pin, long enough that the pin's arrival plus the lane's
-mean insertion delay, taken from the lane's slow timing view, equals the
+another to the middle of the east strip, and the tree builder builds a tree
+on each spine's end for its strip. Left to build one tree over the whole die,
+it made every branch about 25 buffers and 1,000 ps deep (run top-cts-3). The
+sinks between the strips (lane controls, result relays, the south strip's
+units and the relays' clock gates) are split by band (north channel, centre,
+south strip) and by lane column, and each group gets a root buffer at its
+sinks' centroid and a tree of its own. One tree over all of them was ten
+levels deep and ran up to 200 ps behind the strips (run top-grt-7). Once
+the trees stand, each group root is fed by a chain of BUFx8 from the end of
+the trunk, along the centre channel and through the nearest gap between
+lane columns, whose length is set so that the group's registers arrive at
+the mean of the strips' registers. Every chain starts at the trunk's end
+itself, so that the trunk's last buffer drives no wire. The builder does
+not balance a clock gate's tree against the rest, so a gate whose
+registers still run more than 30 ps ahead of the top's mean gets a delay
+line ahead of its clock pin. The lane clock pins are held off the builder's
+nets, because with them on it the builder made a separate macro tree for
+the lanes and put the top's clock gates on it, over long wires (run
+top-cts-3). Each lane pin then gets a tap of its own in the same way: a
+chain along the centre channel from the end of the trunk to the pin, long
+enough that the pin's arrival plus the lane's mean insertion delay, taken
+from the lane's slow timing view, equals the
 mean arrival of the top's registers. Each run of chained scan flops is then
 put in order of its clock leaves, so that neighbours on a chain share a leaf
 where they can. The aim is that every top and lane register is clocked
@@ -864,7 +871,10 @@ Clock buffers are spread out and never clustered beside the interpolators. The
 project's own flat timing script measures skew across the hierarchy, because
 sign-off's skew figure counts the registers of one level only. ``fabric_clk``
 has a small tree in the south strip. Clock gates are ``fme_clock_gate``
-throughout, transparent while ``scan_en`` is high.
+throughout, transparent while ``scan_en`` is high. The registers of the west
+and east ports are the exception: they load by enable, because a gate's
+enable is due a tree depth before its registers' clock, and the port budget
+leaves no time for that (runs top-route-5 and top-grt-9).
 
 Power grid and IR drop
 ----------------------
@@ -876,10 +886,14 @@ are denser over the interpolator, SATD and decoder, which toggle every cycle
 beside SRAMs that block M1 to M4.
 
 At the top, M7 vertical straps run over everything and join the lane M6 pins,
-and M8 horizontal and M9 vertical straps carry power only. Supply enters from
+and M8 horizontal and M9 vertical straps carry power only. The M8 and M9
+straps are 1.8 µm wide on a 6.25 µm pitch, so that every bump pad covers
+three straps of its net. Between the lanes the core grid stops 0.5 µm from
+each lane, inside the rows' 1 µm halo, so that the M5 straps reach the
+outermost rail of every channel. Supply enters from
 bumps on a 50 µm array over the whole block, VDD and VSS alternating in both
 directions: 19 columns by 7 rows over the 958.0 µm by 329.5 µm die, 67 VDD and
-66 VSS bumps. Each bump is modelled by three feed points, 8 µm apart, on the
+66 VSS bumps. Each bump is modelled by three feed points, 8 µm apart, on each
 M9 strap of its net under its 20 µm pad. ``flow/bumps.tcl`` places the array
 on the M9 strap pairs and writes the feed points for sign-off
 (``signoff/aloft_fme_bumps.toml``).

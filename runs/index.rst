@@ -275,3 +275,47 @@ standard cells only.
      - not routed
      - not recorded
      - not recorded
+   * - `top-grt-7 <top-grt-7.rst>`_
+     - ``aloft_fme``
+     - 12090e2
+     - global routing
+     - -235.6
+     - -12.5
+     - +8.0
+     - 0
+     - not routed
+     - 32,191 placed
+     - not recorded
+   * - `top-grt-8 <top-grt-8.rst>`_
+     - ``aloft_fme``
+     - 12090e2 with the fixes of top-grt-7
+     - global routing
+     - -473.5
+     - -2.2
+     - -5.7
+     - 0
+     - not routed
+     - 33,762 placed
+     - not recorded
+   * - `top-grt-9 <top-grt-9.rst>`_
+     - ``aloft_fme``
+     - placement of top-grt-8, clock groups
+     - global routing (first build); clock tree stage (second)
+     - -476.2; -66.7 (placement parasitics)
+     - not recorded
+     - -201.4; +8.0
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
+   * - `lane-final-4 <lane-final-4.rst>`_
+     - ``fme_lane``
+     - 9c35be3 (lane RTL as lane-final-3)
+     - GDS, ECO and whole sign-off: SIGNOFF PASS, 27 passed
+     - +6.2 (sign-off)
+     - 0
+     - +2.5
+     - 0
+     - 0 (router); DRC passes
+     - 76,208
+     - 10,698

@@ -1,20 +1,27 @@
 # Clock buffer chains
 
+# Add one chain buffer at (x, y) driven by net, and return its output net
+proc clock_chain_buffer {name index net master x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master "${name}_$index"]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "${name}_net_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return [list $net $buffer]
+}
+
 # Build a chain of count buffers from a net, set out evenly from (x0, y0)
 # towards (x1, y1), and return its last net and its buffers. The names are
 # NAME_1 to NAME_count, and NAME_net_1 and so on for the nets.
 proc clock_chain {name net master count x0 y0 x1 y1} {
-  set block [ord::get_db_block]
   set buffers {}
   for {set i 1} {$i <= $count} {incr i} {
     set fraction [expr {double($i) / $count}]
-    set buffer [odb::dbInst_create $block $master "${name}_$i"]
-    $buffer setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "${name}_net_$i"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
+    lassign [clock_chain_buffer $name $i $net $master \
+      [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]] net buffer
     lappend buffers $buffer
   }
   return [list $net $buffers]
@@ -24,11 +31,9 @@ proc clock_chain {name net master count x0 y0 x1 y1} {
 # {x0 y0 x1 y1 ...}, and return its last net and its buffers. The first
 # buffer stands at the path's start and the last one a step short of its
 # end. Every chain from the trunk's end starts there, so that the trunk's
-# last buffer drives pins at one point and no wire. With the first buffers
-# a step out, 21 chains hung 1 mm of wire on it, and the strips' registers
-# came 130 ps later than the taps had measured (top-grt-9).
+# last buffer drives some twenty pins at one point rather than as many
+# wires.
 proc clock_path {name net master count points} {
-  set block [ord::get_db_block]
   set lengths {}
   set total 0.0
   foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
@@ -49,13 +54,8 @@ proc clock_path {name net master count points} {
     }
     lassign [lrange $points [expr {2 * $index}] [expr {2 * $index + 3}]] x0 y0 x1 y1
     set fraction [expr {[lindex $lengths $index] > 0 ? $distance / [lindex $lengths $index] : 0.0}]
-    set buffer [odb::dbInst_create $block $master "${name}_$i"]
-    $buffer setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "${name}_net_$i"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
+    lassign [clock_chain_buffer $name $i $net $master \
+      [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]] net buffer
     lappend buffers $buffer
   }
   return [list $net $buffers]

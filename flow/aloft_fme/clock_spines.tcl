@@ -67,7 +67,7 @@ foreach iterm [$trunk_net getITerms] {
   dict incr moved $strip
 }
 
-# Group the remaining sinks by band and lane column
+# Group the remaining sinks by band, lane column and kind
 # The sinks between the strips (lane controls, result relays, the south
 # strip's units and the relays' clock gates) spread over the whole die. On
 # one tree from the trunk's end they reached 860 to 955 ps, ten levels deep,
@@ -75,7 +75,11 @@ foreach iterm [$trunk_net getITerms] {
 # centre, south strip) of each lane column now gets a root buffer of its
 # own at its sinks' centroid and a small tree below it. clock_taps.tcl
 # then feeds each root by a chain from the trunk's end, long enough that
-# the group's registers meet the strips' mean.
+# the group's registers meet the strips' mean. Clock gates form groups of
+# their own, since the registers behind a gate come a gate and a tree later
+# than those beside it: with both on one root, the core reset synchronizer
+# ran 130 ps ahead of the relay registers behind the tile relay's gate
+# (top-route-10).
 set north_bottom [[$block getCoreArea] yMin]
 set south_top [[$block getCoreArea] yMax]
 set column_left {}
@@ -107,7 +111,12 @@ foreach iterm [$trunk_net getITerms] {
       set column $index
     }
   }
-  dict lappend groups ${band}_$column $iterm
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set kind gates
+  } else {
+    set kind registers
+  }
+  dict lappend groups ${band}_${column}_$kind $iterm
 }
 
 set ::clock_groups {}

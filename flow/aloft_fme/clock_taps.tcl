@@ -188,7 +188,11 @@ for {set index 0} {$index < [llength $lane_left] - 1} {incr index} {
   lappend gaps [expr {([lindex $lane_right $index] + [lindex $lane_left [expr {$index + 1}]]) / 2}]
 }
 
+# The trunk's end, where every chain starts
 set source [$block findNet $::lane_clock_source]
+if {$source eq "NULL"} {
+  error "clock taps: no net $::lane_clock_source"
+}
 set source_pin ""
 foreach it [$source getITerms] {
   if {[$it isOutputSignal]} {
@@ -196,7 +200,8 @@ foreach it [$source getITerms] {
   }
 }
 lassign [$source_pin getAvgXY] found x0 y0
-set source_arrival [get_property [get_pins "[[$source_pin getInst] getName]/[[$source_pin getMTerm] getName]"] arrival_max_rise]
+set source_pin_name "[[$source_pin getInst] getName]/[[$source_pin getMTerm] getName]"
+set source_arrival [get_property [get_pins $source_pin_name] arrival_max_rise]
 
 foreach name $::clock_groups {
   set root [$block findInst $name]
@@ -324,18 +329,7 @@ set target [expr {[top_register_mean] - $insertion}]
 puts [format "Lane taps: top registers' mean %.1f ps, lane insertion %.1f ps, pin target %.1f ps" \
   [expr {$target + $insertion}] $insertion $target]
 
-set source [$block findNet $::lane_clock_source]
-if {$source eq "NULL"} {
-  error "lane taps: no net $::lane_clock_source"
-}
-set source_pin ""
-foreach it [$source getITerms] {
-  if {[$it isOutputSignal]} {
-    set source_pin $it
-  }
-}
-lassign [$source_pin getAvgXY] found x0 y0
-set source_arrival [get_property [get_pins "[[$source_pin getInst] getName]/[[$source_pin getMTerm] getName]"] arrival_max_rise]
+set source_arrival [get_property [get_pins $source_pin_name] arrival_max_rise]
 
 # Start with a buffer every tap_step, then scale the count by the delay
 # still missing, a few rounds at most
