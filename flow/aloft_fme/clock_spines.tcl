@@ -78,7 +78,7 @@ foreach iterm [$trunk_net getITerms] {
 # the group's registers meet the strips' mean. Clock gates form groups of
 # their own, since the registers behind a gate come a gate and a tree later
 # than those beside it: with both on one root, the core reset synchronizer
-# ran 130 ps ahead of the relay registers behind the tile relay's gate
+# ran 150 ps ahead of the relay registers behind the tile relay's gate
 # (top-route-10).
 set north_bottom [[$block getCoreArea] yMin]
 set south_top [[$block getCoreArea] yMax]
