@@ -261,7 +261,13 @@ foreach path [strips $core_flops $fabric_chain $band] {
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     error "scan chains: $port is missing or unconnected"
   }
-  stitch [$bterm getNet] [instances $path] $port
+  # Rename the lane chain's net, which keeps the port's name once the port
+  # is freed: a netlist writer then writes it as the port, which it also
+  # drives through the port buffer (32 ports with two drivers, top-route-10).
+  set lane_net [$bterm getNet]
+  regsub -all {[^A-Za-z0-9_]} $port _ lane_net_name
+  $lane_net rename "${lane_net_name}_lanes"
+  stitch $lane_net [instances $path] $port
   puts "Scan chains: chain $chain holds [llength $path] top flops ahead of $port"
   incr chain
 }

@@ -319,3 +319,25 @@ standard cells only.
      - 0 (router); DRC passes
      - 76,208
      - 10,698
+   * - `top-route-10 <top-route-10.rst>`_
+     - ``aloft_fme``
+     - ced10c9 (RTL 9c35be3)
+     - global routing
+     - +10.6
+     - 0
+     - +8.0
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
+   * - `top-route-10 <top-route-10.rst>`_
+     - ``aloft_fme``
+     - ced10c9 (RTL 9c35be3)
+     - GDS and sign-off without drc: SIGNOFF FAIL, 20 passed (open: slack, electrical, clocks, ir; failed: structure, and three stale pending rows)
+     - -55.6 (sign-off)
+     - -0.94
+     - -15.6 (FF)
+     - 0
+     - 0 (router); DRC not run
+     - 35,601
+     - 6,611
