@@ -54,13 +54,16 @@ export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
 # registers meet the top's (clock_taps.tcl).
 # Setup repair sees the functional mode only, and the chains are reordered by
 # clock leaf once the tree stands. The strips' registers hang on branches
-# whose arrivals differ by up to 100 ps, so hold repair may use the kit's hold
-# buffers and more than the default share of new buffers.
+# whose arrivals differ by up to 100 ps, so hold repair may use the kit's
+# smallest hold buffer and more than the default share of new buffers. The
+# larger ones take about 200 ps each at SS, and two of them on the shared
+# stem of w_src_valid cost its registers 188 ps of setup after the tree
+# stage (top-route-10).
 export PRE_CTS_TCL = flow/aloft_fme/cts_prepare.tcl
 export POST_TREE_TCL = flow/aloft_fme/clock_taps.tcl
 export SCAN_SETUP_REPAIR = 0
 export SCAN_REORDER = 1
-export HOLD_BUFFER_CELLS = HB*
+export HOLD_BUFFER_CELLS = HB1xp67*
 export HOLD_MAX_BUFFER_PERCENT = 60
 
 # Routing
