@@ -714,7 +714,10 @@ second and third lanes of each row, next to the centre channel, so that
 each bit enters it from the west and leaves it to the east. The north row's
 feed relay stands in the north channel and the south row's in the south
 strip, both just east of that gap. They are register repeaters with no
-function of their own. Lanes 0, 1, 4 and 5 are wired to the west strip
+function of their own. The tile relay's data register loads through a clock
+gate on any of its valids. The feed relays' data registers load every cycle,
+because their valids come from the west strip, 480 µm away, and a gate's
+enable is due a tree depth before its registers (run top-route-10). Lanes 0, 1, 4 and 5 are wired to the west strip
 directly.
 Without contention a tile and a result pass these stages:
 
@@ -847,7 +850,8 @@ it made every branch about 25 buffers and 1,000 ps deep (run top-cts-3). The
 sinks between the strips (lane controls, result relays, the south strip's
 units and the relays' clock gates) are split by band (north channel, centre,
 south strip) and by lane column, and each group gets a root buffer at its
-sinks' centroid and a tree of its own. One tree over all of them was ten
+sinks' centroid and a tree of its own. A sink in a channel between two lanes
+belongs to the band nearest to it. One tree over all of them was ten
 levels deep and ran up to 200 ps behind the strips (run top-grt-7). Once
 the trees stand, each group root is fed by a chain of BUFx8 from the end of
 the trunk, along the centre channel and through the nearest gap between
@@ -885,8 +889,9 @@ the M5 straps through V4. The lane's supply pins are its M6 straps. The straps
 are denser over the interpolator, SATD and decoder, which toggle every cycle
 beside SRAMs that block M1 to M4.
 
-At the top, M7 vertical straps run over everything and join the lane M6 pins,
-and M8 horizontal and M9 vertical straps carry power only. The M8 and M9
+At the top, M7 vertical straps run over everything at the lanes' M6 pitch of
+5.4 µm and join the lane M6 pins, and M8 horizontal and M9 vertical straps
+carry power only. The M8 and M9
 straps are 1.8 µm wide on a 6.25 µm pitch, so that every bump pad covers
 three straps of its net. Between the lanes the core grid stops 0.5 µm from
 each lane, inside the rows' 1 µm halo, so that the M5 straps reach the

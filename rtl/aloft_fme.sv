@@ -364,7 +364,7 @@ module aloft_fme (
   assign lane_tile_credit[5:4] = pin_tile_credit[5:4];
 
   for (genvar row = 0; row < 2; row++) begin : g_feed_relay
-    fme_bus_relay #(.LANES(2), .WIDTH(129), .CREDITS(2)) u_relay (
+    fme_bus_relay #(.LANES(2), .WIDTH(129), .CREDITS(2), .GATED(1'b0)) u_relay (
       .core_clk   (core_clk),
       .scan_en    (scan_en),
       .in_valid   (lane_feed_valid[4*row+2 +: 2]),

@@ -79,15 +79,26 @@ foreach iterm [$trunk_net getITerms] {
 # their own, since the registers behind a gate come a gate and a tree later
 # than those beside it: with both on one root, the core reset synchronizer
 # ran 150 ps ahead of the relay registers behind the tile relay's gate
-# (top-route-10).
+# (top-route-10). A sink in a channel between two lanes joins the nearest
+# band: counted in the centre band, lane 4's BIST status registers at the
+# south end of their channel shared a leaf with its reset stage 135 um away,
+# at a clock slew of 414 ps (top-route-10).
 set north_bottom [[$block getCoreArea] yMin]
 set south_top [[$block getCoreArea] yMax]
+set centre_low [[$block getCoreArea] yMin]
+set centre_high [[$block getCoreArea] yMax]
+set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
 set column_left {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fme_lane"} {
     set box [$inst getBBox]
     set north_bottom [expr {max($north_bottom, [$box yMax])}]
     set south_top [expr {min($south_top, [$box yMin])}]
+    if {[$box yMin] < $middle} {
+      set centre_low [expr {max($centre_low, [$box yMax])}]
+    } else {
+      set centre_high [expr {min($centre_high, [$box yMin])}]
+    }
     lappend column_left [$box xMin]
   }
 }
@@ -98,9 +109,10 @@ foreach iterm [$trunk_net getITerms] {
     continue
   }
   lassign [$iterm getAvgXY] found x y
-  if {$y > $north_bottom} {
+  set centre_distance [expr {max(0, $centre_low - $y, $y - $centre_high)}]
+  if {$y > $north_bottom || $north_bottom - $y < $centre_distance} {
     set band north
-  } elseif {$y < $south_top} {
+  } elseif {$y < $south_top || $y - $south_top < $centre_distance} {
     set band south
   } else {
     set band centre

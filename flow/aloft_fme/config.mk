@@ -65,9 +65,16 @@ export SCAN_SETUP_REPAIR = 0
 export SCAN_REORDER = 1
 export HOLD_BUFFER_CELLS = HB1xp67*
 export HOLD_MAX_BUFFER_PERCENT = 60
+# Hold is repaired on estimated parasitics. Routed and extracted, lane 7's
+# result pins into their relay lost 23.6 ps of hold at FF against global
+# routing (top-route-10), so the top repairs hold to 25 ps.
+export HOLD_SLACK_MARGIN = 25
 
 # Routing
+# Repair aims 20% under each slew limit. Routed, 424 pins exceeded 320 ps,
+# most on nets that global routing sent round a lane (top-route-10).
 export MAX_ROUTING_LAYER = M7
+export SLEW_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = flow/aloft_fme/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/aloft_fme/global_route_done.tcl
 

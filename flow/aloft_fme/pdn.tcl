@@ -15,12 +15,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # of 5.8% (top-route-5). The straps are 1.8 um wide, just under the width at
 # which the kit asks for two cuts, on a pitch of 6.25 um that divides the
 # bump pitch.
+# M7 runs at the lanes' M6 pitch. At 10.8 um, each lane's current
+# crowded into the few M7 straps near its supply node and the top read a VDD
+# drop of 2.33% over lane 1 (top-route-10); at 5.4 um the same layout reads
+# 1.38%. Signals leave M7 over the lanes almost unused.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.325 -pitch 6.25 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.325 -pitch 6.25 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
