@@ -348,7 +348,10 @@ Flow control
 The tile port accepts one beat a cycle while the lanes have room. Each lane
 has an 8-beat tile buffer, so a lane that has no room stalls
 ``w_tile_ready`` only until it has decoded part of its buffer. The source
-port accepts one beat a cycle while the target lane has room. The descriptor
+port accepts at most one beat a cycle, and only while the target lane has
+credit. All 16 beats of a block go to one lane, whose input FIFO holds 4
+beats, so the lane's credit loop rather than the port sets the rate within
+a block, about one beat every other cycle. The descriptor
 port accepts one descriptor every other cycle at most while the queue has
 room: ``w_desc_ready`` is low in the cycle after each transfer, because the
 batch ranking compares each descriptor with the ranked ones a cycle before

@@ -30,12 +30,13 @@ Runs
    * - ``registers``
      - every register, and lambda written in mid-traffic
    * - ``mbist``, ``mbist_fault``
-     - both algorithms on all 48 SRAMs, and one stuck read bit found in
-       exactly its SRAM
+     - both algorithms on all 48 SRAMs, clean and with a fault in every
+       SRAM, so that each of the 48 fail bits must read 0 and then 1
    * - ``one_ahead``, ``source_ahead``
-     - a search stage one block ahead, and descriptors taken at once after a
-       core reset; core resets around a lane's block end, each followed by
-       an MBIST start that must be taken
+     - a search stage one block ahead, and core resets around a lane's
+       block end, each followed by an MBIST start that must be taken. Each
+       lane in turn holding four source blocks while the port waits on its
+       fifth, and descriptors taken at once after a core reset
    * - ``short_batch``, ``random``
      - short batches at every window alignment, and random traffic
 
@@ -45,15 +46,28 @@ rising edge of their clock, no transfer after edge A of a core reset, and
 the AHB-Lite rules. The tile and result latencies are measured by a bench
 of their own, ``tests/latency``.
 
-The SRAM models take two injected faults: ``+sram_stuck`` holds one read
-bit of the SRAM it names at 1, and ``+sram_stuck0`` one read bit of another
-at 0, so that a march writing a single value misses one of them.
+The SRAM models take two injected faults. ``+sram_stuck`` holds one read
+bit at 1 and ``+sram_stuck0`` one read bit at 0. Each takes every SRAM
+whose path names each end with the name given at the same place, so an
+empty name stands for every lane and ``]`` for every bank. ``mbist_fault`` holds bit 187 of every window
+bank at 1 and bit 41 of every source buffer at 0. Every fail bit must then
+read 1, while a march writing a single value misses one of the two kinds.
+With every fail bit at 1, a fail bit wired to another SRAM's compare no
+longer shows, as it did while the run held a fault in one SRAM only. No
+run checks that mapping now, which is a weakness of the bench.
+
+In ``source_ahead`` the first eight descriptors go one result apart while
+the source port runs 32 blocks ahead. Each lane in turn then holds four
+blocks while the port waits on its fifth. The lanes are alike, so the port
+must have taken the same number of beats of each lane's fifth block, and at
+least the four of the lane's input FIFO. The RTL takes six, since the west
+input registers hold two more.
 
 Gate-level runs start from random and all-ones states. From power-on the
 bench judges a port only once its reset has acted, as ``interface.rst``
-states under Resets. The SRAM models find the SRAM named by
-``+sram_stuck`` in a flattened netlist too, where the names inside the lane
-may carry a prefix.
+states under Resets. The SRAM models find the SRAMs named by
+``+sram_stuck`` and ``+sram_stuck0`` in a flattened netlist too, where the
+names inside the lane may carry a prefix.
 
 Mutants
 -------
@@ -95,39 +109,46 @@ were each followed to the ports:
      - equivalent: every functional access moves by 32 words together
    * - ``fme_credit_counter.sv`` line 44, bit 0 of the source router's
        lane 6 count inverted in ``available``
-     - not yet caught: lane 6 then reads as having credit at a count of 0
-       and none at 1. No run drains one lane's source credits to 0 while
-       the west port still offers that lane's beats, which a run with the
-       source port ahead and one lane's results held would do
+     - caught now: lane 6 then reads as having no credit at a count of 1,
+       so its count never falls to 0 and its input FIFO takes three beats
+       instead of four. With the mutant planted by hand, ``source_ahead``
+       saw the port take 5 beats of lane 6's fifth block against 6 of
+       every other lane's
    * - ``lane_bist.sv`` line 93, ``operation_value`` stuck at 0
-     - caught now: the march then wrote and expected zeros only, which still
-       found the stuck-at-1 bit of ``mbist_fault``. That run now also holds
-       a bit stuck at 0 in a second SRAM (``+sram_stuck0``, lane 2's source
-       bank 1) and expects both fail bits; with the mutant planted by hand,
-       MBIST_FAIL0 read 00000000 against 00020000
+     - caught now: the march then writes and expects zeros only, which
+       still finds the bits stuck at 1 but not the bits stuck at 0 that
+       ``mbist_fault`` holds in every source buffer. With the mutant planted
+       by hand in every lane, MBIST_FAIL0 read cf3cf3cf against ffffffff
    * - ``fme_source_router.sv`` line 73, ``favor_source`` held in reset
      - not caught: under contention in a row the descriptor then always
        wins, and the source beat waits one cycle more. Results and their
        order are unchanged, and the delay stays inside the credit loop's
-       slack, so no port shows it; only a check of the arbitration's
-       alternation would
+       slack. Neither ``interface.rst`` nor ``spec.rst`` states how the two
+       streams share a row's feed bus or how long a source beat may wait,
+       so no port behaviour that they specify changes. Planted by hand,
+       the mutant passed all twelve runs. Only a check of the
+       arbitration's alternation would catch it
 
    * - ``fme_lane_control.sv`` line 30, lane 1's registered
        ``bist_algorithm`` stuck at 1
-     - not caught: lane 1 then runs the second march algorithm whenever
-       MBIST runs. Both algorithms pass on a fault-free SRAM, and every SRAM
-       fault that the bench injects lies in another lane, so no run shows a
-       difference. A run with a fault in lane 1 that only the first
-       algorithm finds would catch it
+     - not caught: lane 1 then runs the solid algorithm whenever MBIST
+       runs. Both algorithms find every fault that the SRAM models can
+       hold, a read bit stuck at 1 or at 0, and a run ends with the
+       slowest lane, so the fail bits and the run's length are the same.
+       ``mbist_fault`` now faults lane 1 too, and with the mutant planted
+       by hand it still passed. An SRAM model fault that only March C-
+       finds, such as two addresses sharing one word, would catch it
    * - ``fme_lane_control.sv`` line 45, lane 5's registered ``bist_fail``
        bit 1 stuck at 0
-     - not caught: the bench injects one SRAM fault, in another lane, so
-       lane 5's fail bits are 0 in every run. A run with a fault in each
-       lane's each SRAM in turn, or a check of every fail bit through the
-       status registers with forced faults, would catch it
+     - caught now: ``mbist_fault`` holds a fault in every SRAM, so every
+       fail bit must read 1. With the mutant planted by hand, MBIST_FAIL0
+       read 7fffffff against ffffffff after both algorithms
 
 The equivalent cases were followed by reasoning and by probes over all
 twelve runs, which never saw a difference at a port. They are not proved
 formally. The survivors marked not caught are weaknesses of the bench, from
 the draws at a216b71 and at the far-lane relay change (top) and at bf0c8c2
-and 22a90ff (lane), and stay listed until a run catches them.
+and 22a90ff (lane), and stay listed until a run catches them. With the runs
+as described here, the top's draw caught 28 of 30 over all modules and 18
+of 20 in control logic. Its survivors were ``favor_source`` and three of
+those found equivalent.

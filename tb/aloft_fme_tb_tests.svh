@@ -510,24 +510,87 @@
              order_count, tile_count, stall_count, result_count);
   endtask
 
-  // SRAM number of a RAM instance path, -1 if none
-  function automatic int sram_number(string path);
-    string name;
-    for (int lane = 0; lane < 8; lane++) begin
-      for (int s = 0; s < 6; s++) begin
-        if (s < 4)
-          name = $sformatf("aloft_fme_tb.dut.u_lane%0d.u_window_banks.g_bank[%0d].u_sram.u_ram", lane, s);
-        else
-          name = $sformatf("aloft_fme_tb.dut.u_lane%0d.u_source_buffer.g_bank[%0d].u_sram.u_ram", lane, s - 4);
-        if (path == name)
-          return 6 * lane + s;
+  // SRAMs that a fault plusarg names
+  // The SRAM models take an instance when each of its names ends with the one
+  // given at the same place, so an empty name stands for every lane and "]" for
+  // every bank. The bench applies the same rule to the RTL's names.
+  typedef string name_list_t [$];
+
+  function automatic name_list_t path_names(string path);
+    name_list_t names;
+    int start;
+    start = 0;
+    for (int i = 0; i <= path.len(); i++) begin
+      if (i == path.len() || path[i] == ".") begin
+        names.push_back(path.substr(start, i - 1));
+        start = i + 1;
       end
     end
-    return -1;
+    return names;
   endfunction
 
-  int stuck_sram = -1;
-  int stuck0_sram = -1;
+  function automatic bit names_match(string wanted, string path);
+    name_list_t wanted_names;
+    name_list_t path_parts;
+    wanted_names = path_names(wanted);
+    path_parts = path_names(path);
+    if (wanted_names.size() != path_parts.size())
+      return 1'b0;
+    foreach (wanted_names[i]) begin
+      string tail;
+      tail = wanted_names[i];
+      if (tail.len() > path_parts[i].len())
+        return 1'b0;
+      if (tail.len() > 0 && path_parts[i].substr(path_parts[i].len() - tail.len(), path_parts[i].len() - 1) != tail)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string sram_path(int number);
+    int lane;
+    int s;
+    lane = number / 6;
+    s = number % 6;
+    if (s < 4)
+      return $sformatf("aloft_fme_tb.dut.u_lane%0d.u_window_banks.g_bank[%0d].u_sram.u_ram", lane, s);
+    return $sformatf("aloft_fme_tb.dut.u_lane%0d.u_source_buffer.g_bank[%0d].u_sram.u_ram", lane, s - 4);
+  endfunction
+
+  // SRAM number 6 l + s as MBIST_FAIL0 and MBIST_FAIL1 give it
+  function automatic logic [47:0] sram_set(string wanted);
+    logic [47:0] set;
+    set = '0;
+    for (int number = 0; number < 48; number++)
+      set[number] = names_match(wanted, sram_path(number));
+    return set;
+  endfunction
+
+  // Source buffers, whose words are 64 bits wide
+  localparam logic [47:0] SOURCE_SRAMS = {8{6'b110000}};
+
+  logic [47:0] stuck_srams = '0;
+  logic [47:0] stuck0_srams = '0;
+
+  // Fault set of one plusarg, checked against the word widths
+  function automatic logic [47:0] fault_set(string kind, string wanted, string bit_name);
+    logic [47:0] set;
+    int index;
+    index = 0;
+    void'($value$plusargs({bit_name, "=%d"}, index));
+    set = sram_set(wanted);
+    if (set == '0) begin
+      $display("BENCH FAIL: +%s=%s names no SRAM of the engine", kind, wanted);
+      $finish;
+    end
+    if (index < 0 || index > 255 || ((set & SOURCE_SRAMS) != '0 && index > 63)) begin
+      $display("BENCH FAIL: +%s_bit=%0d lies outside the word of an SRAM it names", kind, index);
+      $finish;
+    end
+    $display("[%s] +%s: read bit %0d faulty in %0d of 48 SRAMs, MBIST_FAIL1 %04h MBIST_FAIL0 %08h", now(), kind,
+             index, $countones(set), set[47:32], set[31:0]);
+    return set;
+  endfunction
 
   // One MBIST run on an idle engine, or on one leaving reset with the start already written
   task automatic run_mbist(bit algorithm, string what, bit fault, bit written = 1'b0);
@@ -537,11 +600,7 @@
     longint last_running;
     bit started;
     logic [47:0] fail_bits;
-    fail_bits = 48'h0;
-    if (fault)
-      fail_bits[stuck_sram] = 1'b1;
-    if (fault && stuck0_sram >= 0)
-      fail_bits[stuck0_sram] = 1'b1;
+    fail_bits = fault ? stuck_srams | stuck0_srams : 48'h0;
     if (!written)
       ahb_write(REG_MBIST_CTRL, {30'h0, algorithm, 1'b1});
     start = fabric_cycle;
@@ -627,27 +686,22 @@
       $display("BENCH FAIL: +sram_stuck must be given with test mbist_fault only");
       $finish;
     end
-    if (fault) begin
-      stuck_sram = sram_number(stuck);
-      if (stuck_sram < 0) begin
-        $display("BENCH FAIL: +sram_stuck=%s names no SRAM of the engine", stuck);
-        $finish;
-      end
-      $display("[%s] fault in SRAM %0d", now(), stuck_sram);
-    end
-    // A second SRAM may hold a bit stuck at 0, so that a march that writes
-    // only one value misses one of the two faults
+    if (fault)
+      stuck_srams = fault_set("sram_stuck", stuck, "sram_stuck_bit");
+
+    // A second set of SRAMs may hold a bit stuck at 0. Each set must hold an
+    // SRAM that the other does not, so that a march writing only one value
+    // misses some of the faults.
     if ($value$plusargs("sram_stuck0=%s", stuck0)) begin
       if (!fault) begin
         $display("BENCH FAIL: +sram_stuck0 must be given with test mbist_fault only");
         $finish;
       end
-      stuck0_sram = sram_number(stuck0);
-      if (stuck0_sram < 0 || stuck0_sram == stuck_sram) begin
-        $display("BENCH FAIL: +sram_stuck0=%s names no other SRAM of the engine", stuck0);
+      stuck0_srams = fault_set("sram_stuck0", stuck0, "sram_stuck0_bit");
+      if ((stuck0_srams & ~stuck_srams) == '0 || (stuck_srams & ~stuck0_srams) == '0) begin
+        $display("BENCH FAIL: +sram_stuck and +sram_stuck0 must each name an SRAM that the other does not");
         $finish;
       end
-      $display("[%s] bit stuck at 0 in SRAM %0d", now(), stuck0_sram);
     end
 
     // A start written while the core is in reset runs after the release
@@ -819,6 +873,33 @@
 
   // Source blocks far ahead of the descriptors, then a core reset over a slow fabric
   localparam logic [7:0] LAMBDA_AHEAD = 8'd90;
+  localparam int SOURCE_SETTLE = 200;
+
+  // Port held at the fifth block of one lane
+  // Descriptor n is let in once lane n - 1 has used its first block, so after a
+  // settling time every lane holds four blocks and the port waits on lane n. The
+  // lanes are alike, so each must leave the same number of beats of its fifth
+  // block taken, at least the four of its input FIFO. Lane n cannot free a block
+  // before it has decoded a window and refined, well after the settling time.
+  int fifth_block_beats [0:7];
+
+  task automatic check_sources_held(int lane);
+    int taken;
+    repeat (SOURCE_SETTLE) core_step();
+    taken = src_count - 16 * (32 + lane);
+    fifth_block_beats[lane] = taken;
+    if (!w_src_valid || w_src_ready)
+      fail($sformatf("source_ahead: port not waiting on lane %0d after %0d source beats (valid %0b ready %0b)", lane,
+                     src_count, w_src_valid, w_src_ready));
+    else if (taken < 4)
+      fail($sformatf("source_ahead: %0d beats of lane %0d's fifth block taken, its input FIFO holds 4", taken, lane));
+    else if (taken != fifth_block_beats[0])
+      fail($sformatf("source_ahead: %0d beats of lane %0d's fifth block taken, %0d of lane 0's", taken, lane,
+                     fifth_block_beats[0]));
+    else
+      $display("[%s] source_ahead: port waits on lane %0d with %0d beats of its fifth block taken", now(), lane,
+               taken);
+  endtask
 
   task automatic test_source_ahead();
     longint release_cycle;
@@ -832,10 +913,12 @@
     source_head_start = 32;
     serial_descriptors = 8;
     start_traffic(0, case_blocks, 1'b0);
-    wait_descriptors(1);
-    $display("[%s] source_ahead: descriptor 0 accepted after %0d source beats", now(), src_count);
-    wait_descriptors(8);
-    $display("[%s] source_ahead: descriptor 7 accepted after %0d source beats", now(), src_count);
+    for (int lane = 0; lane < 8; lane++) begin
+      wait_descriptors(lane + 1);
+      if (lane == 0 || lane == 7)
+        $display("[%s] source_ahead: descriptor %0d accepted after %0d source beats", now(), lane, src_count);
+      check_sources_held(lane);
+    end
     finish_traffic("sources ahead");
     quiet_check("sources ahead", case_blocks, 100);
     source_head_start = 0;
