@@ -23,11 +23,12 @@ run = $(call orfs,$(1)) run RUN_SCRIPT=flow/$(2).tcl RUN_LOG_NAME_STEM=$(notdir 
 
 MODES = func mbist shift
 LANE_RESULTS = $(ROOT)/build/flow_fme_lane/results/asap7/fme_lane/base
+TOP_RESULTS = $(ROOT)/build/flow_aloft_fme/results/asap7/aloft_fme/base
 LANE_VIEWS = $(ROOT)/build/flow_fme_lane/results/asap7/fme_lane/views
 
 .PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-eco lane-final
 .PHONY: lane-views lane-report lane-check lane-picture
-.PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-report top-check top-picture
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-eco top-final top-report top-check top-picture
 .PHONY: clean-lane clean-top
 
 # Lane
@@ -111,8 +112,14 @@ top-cts: top-place
 top-route: top-cts
 	$(call orfs,aloft_fme) route NUM_CORES=$(ROUTE_THREADS_aloft_fme)
 
+# Routed ECO of the top, as for the lane
+top-eco: top-route
+	if [ ! $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_2_route.odb ]; then \
+	  $(call run,aloft_fme,eco) ECO_MODE=vt && $(call run,aloft_fme,eco_apply); \
+	fi
+
 # The bump table for sign-off follows the top's power grid
-top-final: top-route
+top-final: top-eco
 	$(call orfs,aloft_fme) finish
 	$(call run,aloft_fme,bumps) BUMPS_TOML=$(ROOT)/build/aloft_fme_bumps.toml
 	cmp -s $(ROOT)/build/aloft_fme_bumps.toml $(ROOT)/signoff/aloft_fme_bumps.toml || \

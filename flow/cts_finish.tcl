@@ -174,6 +174,13 @@ set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC)
 set_propagated_clock [all_clocks]
 
+# Take the hard macros' arcs faster for hold repair
+# The derate goes into the stage's SDC, so that repair after global routing
+# keeps it. Sign-off reads the constraints as written.
+if {[info exists ::env(HOLD_MACRO_EARLY_DERATE)]} {
+  set_timing_derate -cell_delay -early $::env(HOLD_MACRO_EARLY_DERATE) [get_lib_cells $::env(HOLD_MACRO_CELLS)]
+}
+
 # Time the scan shift paths too
 # The functional constraints hold scan_en and test_mode at 0, which would
 # leave every scan input of a flop untimed. Both are lifted for the flow's

@@ -67,8 +67,12 @@ export HOLD_BUFFER_CELLS = HB1xp67*
 export HOLD_MAX_BUFFER_PERCENT = 60
 # Hold is repaired on estimated parasitics. Routed and extracted, lane 7's
 # result pins into their relay lost 23.6 ps of hold at FF against global
-# routing (top-route-10), so the top repairs hold to 25 ps.
-export HOLD_SLACK_MARGIN = 25
+# routing (top-route-10). Repair therefore takes the lanes' own arcs 15%
+# early instead of 5%, about 24 ps on the 233 ps from a lane's clock pin to
+# its result pins at FF. A margin of 25 ps on every path instead put 10,929
+# hold buffers on the top, mostly on scan inputs.
+export HOLD_MACRO_CELLS = */fme_lane
+export HOLD_MACRO_EARLY_DERATE = 0.85
 
 # Routing
 # Repair aims 20% under each slew limit. Routed, 424 pins exceeded 320 ps,
