@@ -8,6 +8,11 @@ and hold is at FF before the clock tree. After the tree the clock is
 propagated, and after routing the parasitics are extracted. Area is
 standard cells only.
 
+The RTL is frozen at 08e30ea, once both levels had been through a whole
+sign-off run and the top's misses had come down to layout (top-route-11).
+A later RTL change needs a reason from a report, a review or a failing
+test, and its run record names it.
+
 .. list-table::
    :header-rows: 1
 
@@ -341,3 +346,47 @@ standard cells only.
      - 0 (router); DRC not run
      - 35,601
      - 6,611
+   * - `top-route-11 <top-route-11.rst>`_
+     - ``aloft_fme``
+     - bbc74c0 (RTL 08e30ea)
+     - global routing
+     - +10.2
+     - 0
+     - +8.0
+     - 0
+     - not routed
+     - 39,344
+     - not recorded
+   * - `top-route-11 <top-route-11.rst>`_
+     - ``aloft_fme``
+     - bbc74c0 (RTL 08e30ea)
+     - detailed routing and sign-off before the ECO (DRC stopped for time)
+     - -47.5 (sign-off)
+     - -0.59
+     - -18.7 (FF)
+     - 0
+     - 0 (router); DRC not judged
+     - 39,347
+     - not recorded
+   * - `top-route-11 <top-route-11.rst>`_
+     - ``aloft_fme``
+     - bbc74c0 (RTL 08e30ea)
+     - routed ECO of 398 threshold swaps, GDS and sign-off without drc: SIGNOFF FAIL, 24 passed (open: slack, clocks, electrical; failed: levels)
+     - +8.9 (sign-off)
+     - 0
+     - -18.7 (FF)
+     - 0
+     - 0 (router); DRC not run
+     - 39,347
+     - 7,072
+   * - `top-route-12 <top-route-12.rst>`_
+     - ``aloft_fme``
+     - bbc74c0 and the router's lane typing (RTL 08e30ea)
+     - global routing from top-route-11's clock tree stage
+     - +11.0
+     - 0
+     - +8.0
+     - 0
+     - not routed
+     - not recorded
+     - not recorded

@@ -1,0 +1,73 @@
+top-route-12: global routing over the lanes on M7
+=================================================
+
+top-route-11's worst slew (1.036 ns) sat on the core reset's copy from the
+south strip to the reset stages of lanes 1 and 5 in the centre channel. Its
+route ran 108 µm west along the south strip on M2, up the channel between
+lanes 5 and 6 on M5 and back east along the centre channel on M4, about
+350 µm for a crossing of 140 µm. Over all of top-route-11, no M7 segment
+crossed a lane, and M7 carried 1.34% of its capacity.
+
+The cause was isolated on top-route-11's clock tree database with every
+signal net removed but that one, each time from the same start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change before global routing
+     - route of the test net
+   * - none
+     - round lane 5, on M2 and M3
+   * - M7 straps removed
+     - round lane 5
+   * - every obstruction of the lane abstract removed
+     - round lane 5
+   * - signals allowed up to M8 (not a legal setting here)
+     - straight over lane 5 on M7
+   * - lane master typed as a core cell
+     - straight over lane 5 on M7
+
+So the global router keeps every wire off a block's footprint up to the
+top routing layer, whatever the abstract obstructs. ``flow/aloft_fme/
+global_route.tcl`` now types the lane master as a core cell for the
+length of each call of the router, and back to a block after it, so that a
+lane blocks the layers of its obstructions, M1 to M6, and nothing else.
+
+The clock tree database of top-route-11 was routed globally again with the
+change, at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-11
+     - top-route-12
+   * - M7 resource after reduction
+     - 1,415,373
+     - 5,166,593
+   * - M7 use
+     - 18,996 (1.34%)
+     - 61,487 (1.19%)
+   * - overflow
+     - 0
+     - 0
+   * - wire length
+     - 1,266,310 µm
+     - 1,237,167 µm
+   * - nets over the slew limit at repair
+     - 284 (412 buffers)
+     - 121 (148 buffers)
+   * - setup, hold after repair (flow's view)
+     - +10.2, +8.0 ps
+     - +11.0, +8.0 ps
+   * - the repaired database routed globally again in an analysis
+       session and timed on the sign-off constraints: setup, pins over the
+       slew limit
+     - -34.0 ps, 20 pins (worst 970 ps)
+     - -25.9 ps, none
+
+Detailed routing of this database was started twice beside the sign-off
+and flat timing runs of top-route-11, and both times the kernel stopped it
+for memory in its first pass (peak 19.1 GB). It was not routed, so the
+change is judged at global routing only, and the next build of the top
+from synthesis carries it.

@@ -11,26 +11,27 @@ level `aloft_fme`, with 48 SRAMs.
 
 ![aloft_fme routed](runs/aloft_fme_routed.png)
 
-*`aloft_fme` after detailed routing (run top-route-10): eight lanes in two
+*`aloft_fme` after detailed routing (run top-route-11): eight lanes in two
 rows, the tile bus in the centre channel, the feed and result buses in the
 north channel and south strip, the west, east and south strips around
 them; signal and clock wires on M2 to M7.*
 
-**Status: `fme_lane` signed off, `aloft_fme` not.** `fme_lane` was
-rebuilt again on a new machine with the same layout and its whole
+**Status: `fme_lane` signed off, `aloft_fme` not.** `fme_lane`'s whole
 sign-off run ends SIGNOFF PASS, 27 checks passed (run lane-final-4).
-`aloft_fme` was routed a second time with no router violation (run
-top-route-10), with a power grid that now reaches every channel rail and
-denser M8 and M9 straps, slew limits on the lane's pins, clock groups fed
-by tuned chains, repair after global routing and west port skids that
-load by enable. Its sign-off run without DRC (20 checks passed) leaves
-setup at -55.6 ps (50 endpoints), hold at -15.6 ps at FF, 424 pins over
-the slew limit, clock slew of 459 ps on 27 pins, IR drop of 2.33% on VDD
-and 2.14% on VSS against the top's share of 1.8%, and 32 scan outputs with
-two drivers, a flow fault that is fixed but not yet laid out. DRC was not
-run on this layout. Open items stand in `signoff/pending`, and the run
-records in `runs/` give each figure below with its cause. RTL is not
-frozen: the top's RTL changed in 9c35be3.
+`aloft_fme` was built from synthesis again and routed with no router
+violation (run top-route-11), with ungated feed relays, M7 straps at the
+lanes' M6 pitch and a routed ECO of 398 threshold swaps. Its sign-off run
+without DRC meets setup in every mode, the IR limit (1.38% on VDD and
+1.42% on VSS against the top's 1.8%), port skew, equivalence and the
+scan structure, and leaves hold at -18.7 ps at FF on 58 result pins of
+lanes 6 and 7, 65 pins over the slew limit and 13 clock pins over the
+60 ps clock slew limit. DRC was not run to its end on this layout. Since
+then the flow lets the global router cross the lanes on M7, which removed
+every slew miss at global routing (run top-route-12); that build has not
+been routed yet. Open
+items stand in `signoff/pending`, and the run records in `runs/` give
+each figure below with its cause. RTL is frozen at 08e30ea: a later RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -40,22 +41,22 @@ frozen: the top's RTL changed in 9c35be3.
 | tile latency, west port to decoder | at most 6 cycles | 5 (lanes 2, 3, 6 and 7, through a relay; 4 on the others) | `tests/latency` (11580fb) |
 | result latency, lane register to east port | at most 5 cycles | 4 | `tests/latency` (11580fb) |
 | lane size | about 27,000 cells | 76,208 routed, 5,758 of them hold buffers | lane-final-4 (lane RTL fd8cb72) |
-| top own size | about 14,000 cells | 35,601 placed (sign-off's count), mostly hold and repair buffers | top-route-10 (ced10c9) |
+| top own size | about 14,000 cells | 39,347 routed (sign-off's count), mostly hold and repair buffers | top-route-11 (bbc74c0) |
 | lane setup at SS, routed | met | +6.2 ps after a routed ECO of 34 threshold swaps | signoff PASS on lane-final-4 (9c35be3) |
 | lane hold at FF, routed | met | +2.5 ps | signoff PASS on lane-final-4 |
-| top setup at SS, hold at FF | met | routed: setup -55.6 ps (50 endpoints, TNS -0.94 ns), hold -15.6 ps at FF (33 endpoints) | signoff on top-route-10 (ced10c9) |
+| top setup at SS, hold at FF | met | routed: setup +8.9 ps after the routed ECO of 398 threshold swaps, hold -18.7 ps at FF (58 endpoints) | signoff on top-route-11 (bbc74c0) |
 | lane outline | 1.6:1 at 54% start | core 217.3 x 135.5 µm, 54.2% | lane-final-2 (fd8cb72) |
-| top outline | about 3:1, channels at most 12 µm | 958.5 x 329.6 µm, channels 11.9 µm | top-route-10 |
+| top outline | about 3:1, channels at most 12 µm | 958.5 x 329.6 µm, channels 11.9 µm | top-route-11 |
 | lane skew | at most 80 ps | 59.5 ps on timing paths, latency spread 74.1 ps, routed | `tests/flat --lane` on lane-final-2 |
-| skew across the hierarchy | at most 100 ps | top, routed: 145.1 ps among the top's own registers, 139.8 ps across the lane boundary, latency spread 159.1 ps (func, SS) | `tests/flat func slow` on top-route-10 |
-| SLVT share | at most 35% of cells | lane 20.9% routed (15,896 of 76,208), top 13.4% (4,763 of 35,587) | `tests/slvt` on lane-final-4 and top-route-10 |
-| virus against sustained cell power | at least 1.2 | 1.578 (lane, routed: 65.6 against 41.6 mW) | `tests/power` on lane-final-2 |
-| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist; top: 33 chains of 210 to 2,849 flops through the lanes, flushed in simulation on the routed netlists of both levels (4,768 bits, no mismatch) | `tests/scan` on lane-final-2 and on top-route-5 with lane-final-3; not run on top-route-10 |
-| mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | signoff mutants (11580fb) |
+| skew across the hierarchy | at most 100 ps | top, routed: 75.8 ps among the top's own registers, 98.8 ps across the lane boundary, latency spread 150.8 ps (func, SS, before the ECO) | `tests/flat` on top-route-11 |
+| SLVT share | at most 35% of cells | lane 20.9% routed (15,896 of 76,208), top 12.4% (4,870 of 39,333) | `tests/slvt` on lane-final-4 and top-route-11 |
+| virus against sustained cell power | at least 1.2 | lane 1.578 (65.6 against 41.6 mW), top 1.296 (22.9 against 17.7 mW of its own cells) | `tests/power` on lane-final-2 and top-route-11 |
+| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist; top: 33 chains of 210 to 2,851 flops through the lanes, flushed in simulation on the routed netlists of both levels (4,770 bits, no mismatch) | `tests/scan` on lane-final-2 and on top-route-11 with lane-final-4 |
+| mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants (219b7c5) |
 | mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff mutants in `make ci` (22a90ff) |
 | coverage, lines and branches | at least 90% | passes at both levels (lane: lines 100%, branches 99.4%) | signoff coverage in `make ci` (22a90ff), signoff on lane-final-2 |
-| IR drop | at most 3% per rail at 1.25 times virus power | lane 0.34% (2.40 mV) against its share of 0.6% (47.8 mW analysed; estimate, typical-only SRAM views); top 2.33% on VDD and 2.14% on VSS against its share of 1.8% (403.6 mW) | signoff on lane-final-4 and top-route-10 |
-| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 35,403 markers in 16 rules that stock blocks break too), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck); top: LVS passes on top-route-10, DRC not run on it (it passed on the windows drawn of top-route-5) | signoff on lane-final-4, top-route-10 and top-route-5 |
+| IR drop | at most 3% per rail at 1.25 times virus power | lane 0.34% (2.40 mV) against its share of 0.6% (47.8 mW analysed; estimate, typical-only SRAM views); top 1.38% on VDD and 1.42% on VSS against its share of 1.8% (405 mW) | signoff on lane-final-4 and top-route-11 |
+| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 35,403 markers in 16 rules that stock blocks break too), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck); top: LVS passes on top-route-11, DRC not judged on it (stopped for time after 104 of 634 windows, before the ECO; it passed on the windows drawn of top-route-5) | signoff on lane-final-4, top-route-11 and top-route-5 |
 
 ## Tools
 
