@@ -26,3 +26,14 @@ Setup +6.2 ps and hold +2.5 ps in every mode and corner, clock latency
 static drop 0.34% (2.40 mV), DRC with no violation on the windows drawn,
 LVS, bench (mb_cycles 531), gate-level runs, coverage and mutants all
 pass, as in lane-final-3.
+
+The top's RTL change of 08e30ea (ungated feed relays) and the bench change
+of 219b7c5 left the lane's layout as it was, but the lane's configuration
+reads the whole RTL and bench, so the top's levels check found the report
+above out of date. ``signoff run signoff/fme_lane.toml -j 10`` from 5fd7fd8,
+whole, on the same layout, in 20 min::
+
+    SIGNOFF PASS fme_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with the same figures (setup +6.2 ps, hold +2.5 ps, 47.8 mW). The top's
+``levels`` check passes against it.

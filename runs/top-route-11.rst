@@ -176,7 +176,8 @@ record), in 28 min::
 
 levels failed because the lane's sign-off report predates the top's RTL
 change of 08e30ea, which the lane's configuration also reads. The lane's
-layout is unchanged, and its sign-off was run again (lane-final-4).
+layout is unchanged, and its sign-off run from 5fd7fd8 passes again, after which
+``signoff run --only levels`` passes at the top (lane-final-4).
 
 Own checks after the ECO, with lane-final-4:
 

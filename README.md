@@ -17,7 +17,8 @@ north channel and south strip, the west, east and south strips around
 them; signal and clock wires on M2 to M7.*
 
 **Status: `fme_lane` signed off, `aloft_fme` not.** `fme_lane`'s whole
-sign-off run ends SIGNOFF PASS, 27 checks passed (run lane-final-4).
+sign-off run from 5fd7fd8 ends SIGNOFF PASS, 28 checks passed (run
+lane-final-4).
 `aloft_fme` was built from synthesis again and routed with no router
 violation (run top-route-11), with ungated feed relays, M7 straps at the
 lanes' M6 pitch and a routed ECO of 398 threshold swaps. Its sign-off run
@@ -42,7 +43,7 @@ change needs a reason from a report, a review or a failing test.
 | result latency, lane register to east port | at most 5 cycles | 4 | `tests/latency` (11580fb) |
 | lane size | about 27,000 cells | 76,208 routed, 5,758 of them hold buffers | lane-final-4 (lane RTL fd8cb72) |
 | top own size | about 14,000 cells | 39,347 routed (sign-off's count), mostly hold and repair buffers | top-route-11 (bbc74c0) |
-| lane setup at SS, routed | met | +6.2 ps after a routed ECO of 34 threshold swaps | signoff PASS on lane-final-4 (9c35be3) |
+| lane setup at SS, routed | met | +6.2 ps after a routed ECO of 34 threshold swaps | signoff PASS on lane-final-4 (9c35be3, again from 5fd7fd8) |
 | lane hold at FF, routed | met | +2.5 ps | signoff PASS on lane-final-4 |
 | top setup at SS, hold at FF | met | routed: setup +8.9 ps after the routed ECO of 398 threshold swaps, hold -18.7 ps at FF (58 endpoints) | signoff on top-route-11 (bbc74c0) |
 | lane outline | 1.6:1 at 54% start | core 217.3 x 135.5 µm, 54.2% | lane-final-2 (fd8cb72) |
