@@ -209,6 +209,10 @@ What stays open:
 - Slew on nets that the global router sent round the lanes, which
   top-route-12 addresses.
 - Clock slew over 60 ps at TT on 13 clock pins, worst 108.4 ps on the
-  status crossing's held registers behind their clock gate, whose cause is
-  not yet traced.
+  status crossing's held registers behind their clock gate. The tree
+  builder hung ``held_status[117]``, placed at x = 400.8 µm, on a leaf
+  buffer at x = 294.1 µm whose seven other registers stand at 264 to
+  277 µm. It stood there from placement on, so the clustering and not a
+  later move put it on that leaf. Why the builder did so, with its sink
+  clusters bounded to 50 µm by default, is not yet traced.
 - DRC of this layout.
