@@ -390,3 +390,14 @@ test, and its run record names it.
      - not routed
      - not recorded
      - not recorded
+   * - `top-route-12 <top-route-12.rst>`_
+     - ``aloft_fme``
+     - bbc74c0 and the router's lane typing (RTL 08e30ea)
+     - detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded

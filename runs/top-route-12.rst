@@ -68,6 +68,27 @@ change, at 4 threads:
 
 Detailed routing of this database was started twice beside the sign-off
 and flat timing runs of top-route-11, and both times the kernel stopped it
-for memory in its first pass (peak 19.1 GB). It was not routed, so the
-change is judged at global routing only, and the next build of the top
-from synthesis carries it.
+for memory in its first pass. The third start, at 8 threads, routed it in
+101 min beside other runs, at a peak of 19.9 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-11
+     - top-route-12
+   * - violations after each pass
+     - 14,078, 1,866, 1,232, 27, 0
+     - 14,383, 1,796, 1,207, 13, 1, 1, 0
+   * - wire
+     - 1,196.7 mm, 13.7 mm of it on M7
+     - 1,168.0 mm, 35.3 mm of it on M7
+   * - vias
+     - 426,785
+     - 420,554
+   * - antenna violations
+     - 0
+     - 0
+
+The change stays in the flow, and the next build of the top from synthesis
+carries it.
