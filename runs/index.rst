@@ -401,3 +401,14 @@ test, and its run record names it.
      - 0 (router)
      - not recorded
      - not recorded
+   * - `top-route-12 <top-route-12.rst>`_
+     - ``aloft_fme``
+     - c2a2379 (RTL 08e30ea)
+     - routed ECO of 213 threshold swaps, GDS and sign-off without drc: 25 passed (open: slack, clocks, electrical)
+     - +1.4 (sign-off)
+     - 0
+     - -13.1 (FF)
+     - 0
+     - 0 (router); DRC not run
+     - 38,988
+     - 6,981

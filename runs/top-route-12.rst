@@ -92,3 +92,55 @@ for memory in its first pass. The third start, at 8 threads, routed it in
 
 The change stays in the flow, and the next build of the top from synthesis
 carries it.
+
+Routed ECO and sign-off
+-----------------------
+
+The routed ECO (``flow/eco.tcl``, ``ECO_MODE=vt``) read setup -31.0 ps
+before and +10.8 ps after 213 threshold swaps, against -47.5 ps and 398
+swaps on top-route-11. The final stage and GDS followed, and the bump
+table came out equal to the committed one.
+
+``signoff run signoff/aloft_fme.toml -j 12 --only`` every check but drc
+(and record). size, equiv and gatesim first stopped on a synthesis netlist
+missing from this build's folder, which had been started from top-route-11's
+clock tree stage; with the netlist of that same synthesis in place they
+were run again (``--only size,equiv,gatesim``) and pass. Together::
+
+    SIGNOFF FAIL aloft_fme (not signed off): 22 passed; failed: gatesim, size, equiv; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults; not run: drc, record
+    PASS  size, PASS  equiv, PASS  gatesim (run again)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-11
+     - top-route-12
+   * - setup at SS
+     - +8.9 ps
+     - +1.4 ps
+   * - hold at FF
+     - -18.7 ps, 58 endpoints
+     - -13.1 ps, 49 endpoints (worst a shift path from lane 7's reset
+       stage into lane 6's relay)
+   * - hold at SS and TT
+     - met
+     - -1.0 ps (1 endpoint) and -1.7 ps (3), relay into result collector
+   * - pins over the slew limit at SS
+     - 65, worst 1.036 ns
+     - 24, worst 0.414 ns
+   * - clock slew at TT
+     - 108.4 ps on 13 pins
+     - 102.0 ps on 11 pins
+   * - static drop, VDD and VSS
+     - 1.38%, 1.42%
+     - 1.38%, 1.42%
+   * - standard cells, their area
+     - 39,347, 7,071.9 µm²
+     - 38,988, 6,980.8 µm²
+
+``tests/flat/run.sh func`` (func only): setup +1.4 ps flat against +3.0 ps
+on the lane's model, hold -1.0 ps at SS and -13.1 ps at FF flat and on the
+model alike, skew 71.4 ps among the top's registers and 87.1 ps across the
+lane boundary. mbist, shift, DRC, the scan flush and the power ratio were
+not run on this layout.

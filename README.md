@@ -29,7 +29,9 @@ lanes 6 and 7, 65 pins over the slew limit and 13 clock pins over the
 60 ps clock slew limit. DRC was not run to its end on this layout. Since
 then the flow lets the global router cross the lanes on M7, which removed
 every slew miss at global routing and routed with no violation on 2.4%
-less wire (run top-route-12); that layout is not yet signed off. Open
+less wire (run top-route-12). Its sign-off run without DRC leaves hold at
+-13.1 ps at FF and -1.0 ps at SS, 24 slew pins (worst 0.414 ns) and 11
+clock pins over 60 ps, with setup met (+1.4 ps). Open
 items stand in `signoff/pending`, and the run records in `runs/` give
 each figure below with its cause. RTL is frozen at 08e30ea: a later RTL
 change needs a reason from a report, a review or a failing test.
