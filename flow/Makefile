@@ -58,7 +58,7 @@ lane-route:
 # routing, and needs no new routing.
 lane-eco: lane-route
 	if [ ! $(LANE_RESULTS)/5_4_eco.odb -nt $(LANE_RESULTS)/5_2_route.odb ]; then \
-	  $(call run,fme_lane,eco) ECO_MODE=vt && $(call run,fme_lane,eco_apply); \
+	  $(call run,fme_lane,eco) && $(call run,fme_lane,eco_apply); \
 	fi
 
 lane-final: lane-eco
@@ -112,10 +112,15 @@ top-cts: top-place
 top-route: top-cts
 	$(call orfs,aloft_fme) route NUM_CORES=$(ROUTE_THREADS_aloft_fme)
 
-# Routed ECO of the top, as for the lane
+# Routed ECO of the top: the threshold swaps as for the lane, then buffers
+# for clock slew, slew and hold (flow/eco_buffers.tcl), which routes the nets
+# that they cut and saves 5_5_eco_buffers.odb in place of 5_route.odb
 top-eco: top-route
 	if [ ! $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_2_route.odb ]; then \
-	  $(call run,aloft_fme,eco) ECO_MODE=vt && $(call run,aloft_fme,eco_apply); \
+	  $(call run,aloft_fme,eco) && $(call run,aloft_fme,eco_apply); \
+	fi
+	if [ ! $(TOP_RESULTS)/5_5_eco_buffers.odb -nt $(TOP_RESULTS)/5_4_eco.odb ]; then \
+	  $(call run,aloft_fme,eco_buffers); \
 	fi
 
 # The bump table for sign-off follows the top's power grid

@@ -404,11 +404,11 @@ test, and its run record names it.
    * - `top-route-12 <top-route-12.rst>`_
      - ``aloft_fme``
      - c2a2379 (RTL 08e30ea)
-     - routed ECO of 213 threshold swaps, GDS and sign-off without drc: 25 passed (open: slack, clocks, electrical)
+     - routed ECO of 213 threshold swaps, GDS and sign-off without drc: 25 passed (open: slack, clocks, electrical); drc alone passes
      - +1.4 (sign-off)
      - 0
      - -13.1 (FF)
      - 0
-     - 0 (router); DRC not run
+     - 0 (router and sign-off's drc)
      - 38,988
      - 6,981

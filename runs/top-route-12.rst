@@ -142,5 +142,16 @@ were run again (``--only size,equiv,gatesim``) and pass. Together::
 ``tests/flat/run.sh func`` (func only): setup +1.4 ps flat against +3.0 ps
 on the lane's model, hold -1.0 ps at SS and -13.1 ps at FF flat and on the
 model alike, skew 71.4 ps among the top's registers and 87.1 ps across the
-lane boundary. mbist, shift, DRC, the scan flush and the power ratio were
-not run on this layout.
+lane boundary. mbist, shift, the scan flush and the power ratio were not
+run on this layout.
+
+DRC
+---
+
+``signoff run signoff/aloft_fme.toml --only drc -j 8`` on this GDS took
+52 min and passes::
+
+    PASS  drc  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+               gds/cells: 0 cells differ between the GDS and the database
+               deck: ran 258 rules
+    note: 929572 markers lie in 18 rules that stock blocks break too, and are not judged

@@ -84,3 +84,16 @@ export POST_GLOBAL_ROUTE_TCL = flow/aloft_fme/global_route_done.tcl
 
 # Reports
 export PRE_FINAL_REPORT_TCL = flow/aloft_fme/final_layer_rc.tcl
+
+# Routed ECO buffers (flow/eco_buffers.tcl), in ps at the flow's corners
+# Clock slew is judged at the slow corner, where it reads about 5% above the
+# typical corner that sign-off limits to 60 ps.
+export ECO_CLOCK_SLEW_TARGET = 55
+export ECO_SLEW_TARGET = 300
+export ECO_HOLD_TARGET = 5
+export ECO_SETUP_FLOOR = 10
+export ECO_HOLD_STEP_FAST = 10
+export ECO_HOLD_STEP_SLOW = 30
+export ECO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
+export ECO_HOLD_BUFFER = HB1xp67_ASAP7_75t_R

@@ -1,0 +1,364 @@
+# Routed ECO buffers for clock slew, slew and hold
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+# Read the SPEF of the same wires
+# flow/eco.tcl extracted it before the threshold swaps, which change no wire;
+# ECO_SPEF names another for a second pass. Never extract in this session:
+# extraction re-encodes the wires, and a database written after it lost M2
+# jogs on the way to the GDS (lane-final-2).
+set spef $::env(RESULTS_DIR)/5_3_route_pre_eco.spef
+if {[info exists ::env(ECO_SPEF)]} {
+  set spef $::env(ECO_SPEF)
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# Time hold on the project's derates alone
+# The early derate on the lane's views guards hold before routing, where the
+# clock wires are estimated. On extracted wires it would only add buffers
+# that sign-off does not ask for.
+if {[info exists ::env(HOLD_MACRO_CELLS)]} {
+  set_timing_derate -cell_delay -early 0.95 [get_lib_cells $::env(HOLD_MACRO_CELLS)]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_slew_target $::env(ECO_CLOCK_SLEW_TARGET)
+set slew_target $::env(ECO_SLEW_TARGET)
+set hold_target $::env(ECO_HOLD_TARGET)
+set setup_floor $::env(ECO_SETUP_FLOOR)
+set clock_buffer $::env(ECO_CLOCK_BUFFER)
+set slew_buffer $::env(ECO_SLEW_BUFFER)
+set hold_buffer $::env(ECO_HOLD_BUFFER)
+
+proc eco_report {label} {
+  puts "ECO $label:"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+}
+eco_report "before"
+
+# Macro outlines, kept clear of new cells by 2 um
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin [expr {2 * $dbu}]
+    lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+
+proc inside_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL"} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set bterm [sta::sta_to_db_port [$pin port]]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Find the point nearest to a fraction of the way from one point to another
+# that lies off every macro
+proc free_point {from to fraction} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  foreach step {0 -0.05 0.05 -0.1 0.1 -0.15 0.15 -0.2 0.2 -0.25 0.25 -0.3 0.3 -0.35 0.35 -0.4 0.4} {
+    set f [expr {$fraction + $step}]
+    if {$f < 0.0 || $f > 1.0} {
+      continue
+    }
+    set x [expr {round($x0 + $f * ($x1 - $x0))}]
+    set y [expr {round($y0 + $f * ($y1 - $y0))}]
+    if {![inside_macro $x $y]} {
+      return [list $x $y]
+    }
+  }
+  return $to
+}
+
+proc centroid {pins} {
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    lassign [pin_xy $pin] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set count [llength $pins]
+  return [list [expr {round($sx / double($count))}] [expr {round($sy / double($count))}]]
+}
+
+proc driver_of {net} {
+  return [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+}
+
+# Plan the clock slew fixes
+# A leaf whose far registers see a slow edge gets a buffer of the tree's
+# kind halfway to them, driving them alone. The lanes' clock pins are
+# left as they are, since a buffer there would move every path across the
+# lane's edge.
+set clock_plan {}
+set clock_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+    continue
+  }
+  if {[get_property $pin slew_max] > $clock_slew_target} {
+    set net [get_nets -of_objects $pin]
+    dict lappend clock_nets [get_full_name $net] $pin
+  }
+}
+dict for {name pins} $clock_nets {
+  set location [free_point [pin_xy [driver_of [get_nets $name]]] [centroid $pins] 0.5]
+  lappend clock_plan [list $name $pins $location]
+  puts [format "ECO plan: clock net %s, %d registers over %.0f ps, buffer at (%.1f %.1f)" $name [llength $pins] \
+    $clock_slew_target [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+}
+
+# Plan the slew fixes
+# Most misses are two-pin nets of 150 to 300 um with a small driver. A
+# buffer halfway, or at the nearest point off a lane, splits the wire.
+set slew_plan {}
+set slew_nets [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  if {[get_property $pin slew_max] <= $slew_target} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [dict exists $clock_nets [get_full_name $net]]} {
+    continue
+  }
+  dict lappend slew_nets [get_full_name $net] $pin
+}
+dict for {name pins} $slew_nets {
+  set driver [driver_of [get_nets $name]]
+  if {$driver eq ""} {
+    puts "ECO plan: net $name has no driver pin, left alone"
+    continue
+  }
+  set location [free_point [pin_xy $driver] [centroid $pins] 0.5]
+  lappend slew_plan [list $name $pins $location]
+  puts [format "ECO plan: net %s from %s, %d pins over %.0f ps, buffer at (%.1f %.1f)" $name [get_full_name $driver] \
+    [llength $pins] $slew_target [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+}
+
+# Plan the hold fixes
+# Each endpoint short of the target gets a chain of hold buffers beside it,
+# one buffer for each step of fast-corner delay missing, as far as its setup
+# slack at the slow corner allows.
+set hold_step $::env(ECO_HOLD_STEP_FAST)
+set hold_cost $::env(ECO_HOLD_STEP_SLOW)
+set hold_plan {}
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_target] {
+  lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+foreach endpoint $endpoints {
+  lassign $endpoint name slack
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "ECO plan: hold endpoint $name is a port, left alone"
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  set count [expr {int(ceil(($hold_target - $slack) / $hold_step))}]
+  while {$count > 0 && $setup - $count * $hold_cost < $setup_floor} {
+    incr count -1
+  }
+  if {$count == 0} {
+    puts [format "ECO plan: hold %.1f ps at %s, setup %.1f ps leaves no room" $slack $name $setup]
+    continue
+  }
+  lappend hold_plan [list $name $count]
+  puts [format "ECO plan: hold %.1f ps at %s, setup %.1f ps, %d buffers" $slack $name $setup $count]
+}
+# Stop here with ECO_REPORT_ONLY=1
+puts "ECO plan: [llength $clock_plan] clock nets, [llength $slew_plan] nets for slew, [llength $hold_plan] hold endpoints"
+if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
+  puts "ECO: report only, nothing changed"
+  exit
+}
+
+# Remember every instance's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+
+# Insert the buffers
+set serial 0
+proc eco_insert {cell loads location} {
+  incr ::serial
+  set name eco_$::serial
+  lassign $location x y
+  insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name ${name}_net \
+    -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+  return $name
+}
+foreach item $clock_plan {
+  lassign $item name pins location
+  eco_insert $clock_buffer $pins $location
+}
+foreach item $slew_plan {
+  lassign $item name pins location
+  eco_insert $slew_buffer $pins $location
+}
+foreach item $hold_plan {
+  lassign $item name count
+  set pin [get_pins $name]
+  set location [pin_xy $pin]
+  for {set i 0} {$i < $count} {incr i} {
+    eco_insert $hold_buffer $pin $location
+  }
+}
+
+# Legalize the new cells around the others, which stay put
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+eco_report "after insertion, on the wires left"
+
+# Take the wires off each net that a new cell cut or stands beside
+# The new cells sit on wires of their neighbours. The detailed router rips
+# those up, and then stopped on a neighbour's pin that it had no access
+# point for (DRT-1231), after 45 minutes. Each net on a cell within 3 um of
+# a new one is therefore routed again too.
+set touched [dict create]
+set windows [dict create]
+set reach [expr {3 * $dbu}]
+set bin [expr {5 * $dbu}]
+set added 0
+proc touch_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set ::touched [$net getName] $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  incr added
+  touch_nets $inst
+  set box [$inst getBBox]
+  set window [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                   [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  lassign $window x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend windows "$bx $by" $window
+    }
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]"
+  if {![dict exists $windows $key]} {
+    continue
+  }
+  foreach window [dict get $windows $key] {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      touch_nets $inst
+      incr neighbours
+      break
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: $added buffers and $neighbours cells beside them, [dict size $touched] nets to route again"
+
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_buffers_drc.rpt -verbose 1]
+foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
+                    VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if {[env_var_exists_and_non_empty $var]} {
+    lappend route_args $flag $::env($var)
+  }
+}
+
+# Route, and again without the wires of a net whose pin had no access point
+# The router names that pin only in the log.
+set log [file normalize $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  if {$attempt == 4 || ![string match *DRT-1231* $message]} {
+    error "ECO: detailed routing stopped: $message"
+  }
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {[llength $pins] == 0} {
+    error "ECO: DRT-1231 without a pin in $log"
+  }
+  set name [string map {\\ {}} [lindex $pins end]]
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error "ECO: no routed net on $name"
+  }
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+  puts "ECO: attempt $attempt stopped on $name, whose net is routed again"
+}
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets after detailed routing"
+}
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "ECO: $violations routing violations left"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_swapped.odb
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_buffers.odb
+file copy -force $::env(RESULTS_DIR)/5_5_eco_buffers.odb $::env(RESULTS_DIR)/5_route.odb
+puts "ECO: 5_5_eco_buffers.odb written and in place of 5_route.odb"
