@@ -238,6 +238,10 @@ foreach item $hold_plan {
 }
 
 # Legalize the new cells around the others, which stay put
+# A site of space on each side keeps a new cell off its neighbours' pins.
+# Abutted, one neighbour's scan input lost its access point in the third
+# pass of detailed routing (DRT-1231), twice, after 40 and 65 minutes.
+set_placement_padding -instances [get_cells eco_*] -left 1 -right 1
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
