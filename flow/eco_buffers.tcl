@@ -238,10 +238,6 @@ foreach item $hold_plan {
 }
 
 # Legalize the new cells around the others, which stay put
-# A site of space on each side keeps a new cell off its neighbours' pins.
-# Abutted, one neighbour's scan input lost its access point in the third
-# pass of detailed routing (DRT-1231), twice, after 40 and 65 minutes.
-set_placement_padding -instances [get_cells eco_*] -left 1 -right 1
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -255,56 +251,18 @@ foreach inst $held {
 }
 eco_report "after insertion, on the wires left"
 
-# Take the wires off each net that a new cell cut or stands beside
-# The new cells sit on wires of their neighbours. The detailed router rips
-# those up, and then stopped on a neighbour's pin that it had no access
-# point for (DRT-1231), after 45 minutes. Each net on a cell within 3 um of
-# a new one is therefore routed again too.
+# Take the wires off each net that a new cell cut
 set touched [dict create]
-set windows [dict create]
-set reach [expr {3 * $dbu}]
-set bin [expr {5 * $dbu}]
 set added 0
-proc touch_nets {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set ::touched [$net getName] $net
-    }
-  }
-}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
     continue
   }
   incr added
-  touch_nets $inst
-  set box [$inst getBBox]
-  set window [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                   [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  lassign $window x0 y0 x1 y1
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      dict lappend windows "$bx $by" $window
-    }
-  }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set key "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]"
-  if {![dict exists $windows $key]} {
-    continue
-  }
-  foreach window [dict get $windows $key] {
-    lassign $window x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      touch_nets $inst
-      incr neighbours
-      break
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
     }
   }
 }
@@ -314,7 +272,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: $added buffers and $neighbours cells beside them, [dict size $touched] nets to route again"
+puts "ECO: $added buffers, [dict size $touched] nets to route again"
 
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_buffers_drc.rpt -verbose 1]
@@ -326,7 +284,28 @@ foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
 }
 
 # Route, and again without the wires of a net whose pin had no access point
-# The router names that pin only in the log.
+# The router stops on such a pin (DRT-1231) in its third pass, on a net that
+# the ECO did not touch, and names it only in the log. ECO_REROUTE_PINS
+# lists the pins that earlier attempts stopped on, so that their nets are
+# routed again from the start.
+proc reroute_pin {name} {
+  set iterm [$::block findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO: no pin $name"
+  }
+  set wire [[$iterm getNet] getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+if {[info exists ::env(ECO_REROUTE_PINS)]} {
+  foreach name [split $::env(ECO_REROUTE_PINS)] {
+    reroute_pin $name
+    puts "ECO: the net on $name is routed again"
+  }
+}
 set log [file normalize $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route {*}$route_args} message]} {
@@ -342,12 +321,10 @@ for {set attempt 1} {1} {incr attempt} {
   if {[llength $pins] == 0} {
     error "ECO: DRT-1231 without a pin in $log"
   }
-  set name [string map {\\ {}} [lindex $pins end]]
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-    error "ECO: no routed net on $name"
+  set name [lindex $pins end]
+  if {![reroute_pin $name]} {
+    error "ECO: the net on $name was already routed again"
   }
-  odb::dbWire_destroy [[$iterm getNet] getWire]
   puts "ECO: attempt $attempt stopped on $name, whose net is routed again"
 }
 if {![design_is_routed]} {

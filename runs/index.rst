@@ -412,3 +412,14 @@ test, and its run record names it.
      - 0 (router and sign-off's drc)
      - 38,988
      - 6,981
+   * - `top-route-13 <top-route-13.rst>`_
+     - ``aloft_fme``
+     - 3b89e3d and the retry fix after it (RTL 08e30ea), on top-route-12's routed ECO
+     - routed ECO buffers (235 planned): detailed routing stopped three times on DRT-1231, fourth attempt running
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not routed to the end
+     - not recorded
+     - not recorded

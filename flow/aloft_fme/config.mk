@@ -97,3 +97,5 @@ export ECO_HOLD_STEP_SLOW = 30
 export ECO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
 export ECO_HOLD_BUFFER = HB1xp67_ASAP7_75t_R
+# The detailed router stopped on this scan input three times (top-route-13)
+export ECO_REROUTE_PINS = g_feed_relay\[0\].u_relay/out_data\[56\]$$_DFF_P_/SI

@@ -31,7 +31,10 @@ then the flow lets the global router cross the lanes on M7, which removed
 every slew miss at global routing and routed with no violation on 2.4%
 less wire (run top-route-12). Its sign-off run without DRC leaves hold at
 -13.1 ps at FF and -1.0 ps at SS, 24 slew pins (worst 0.414 ns) and 11
-clock pins over 60 ps, with setup met (+1.4 ps). Open
+clock pins over 60 ps, with setup met (+1.4 ps), and its DRC passes. A
+routed ECO step that buffers those misses (`flow/eco_buffers.tcl`, run
+top-route-13) has not yet routed to its end: the detailed router stopped
+three times on one scan input's access point (DRT-1231). Open
 items stand in `signoff/pending`, and the run records in `runs/` give
 each figure below with its cause. RTL is frozen at 08e30ea: a later RTL
 change needs a reason from a report, a review or a failing test.
@@ -59,7 +62,7 @@ change needs a reason from a report, a review or a failing test.
 | mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff mutants in `make ci` (22a90ff) |
 | coverage, lines and branches | at least 90% | passes at both levels (lane: lines 100%, branches 99.4%) | signoff coverage in `make ci` (22a90ff), signoff on lane-final-2 |
 | IR drop | at most 3% per rail at 1.25 times virus power | lane 0.34% (2.40 mV) against its share of 0.6% (47.8 mW analysed; estimate, typical-only SRAM views); top 1.38% on VDD and 1.42% on VSS against its share of 1.8% (405 mW) | signoff on lane-final-4 and top-route-11 |
-| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 35,403 markers in 16 rules that stock blocks break too), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck); top: LVS passes on top-route-11, DRC not judged on it (stopped for time after 104 of 634 windows, before the ECO; it passed on the windows drawn of top-route-5) | signoff on lane-final-4, top-route-11 and top-route-5 |
+| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 35,403 markers in 16 rules that stock blocks break too), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck); top: DRC passes on top-route-12 (258 rules; 929,572 markers in 18 rules that stock blocks break too), LVS passes on top-route-11 | signoff on lane-final-4, top-route-12 (3b89e3d) and top-route-11 |
 
 ## Tools
 
