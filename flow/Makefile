@@ -11,10 +11,13 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Thread counts are pinned, so that runs repeat. The top's global placement
 # has converged at 8 threads every time and circled at 14 (top-cts-4). The
-# top routes at 8 threads, beside the lane's routing at 7.
+# top routes at 8 threads, beside the lane's routing at 7. The routed ECO
+# buffers are routed at 12, the count at which they first routed clean
+# (top-route-13).
 THREADS_fme_lane = $(NUM_CORES)
 THREADS_aloft_fme = 8
 ROUTE_THREADS_aloft_fme = 8
+ECO_THREADS_aloft_fme = 12
 
 orfs = cd $(ROOT) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(ROOT)/build/flow_$(1) \
@@ -120,7 +123,7 @@ top-eco: top-route
 	  $(call run,aloft_fme,eco) && $(call run,aloft_fme,eco_apply); \
 	fi
 	if [ ! $(TOP_RESULTS)/5_5_eco_buffers.odb -nt $(TOP_RESULTS)/5_4_eco.odb ]; then \
-	  $(call run,aloft_fme,eco_buffers); \
+	  $(call run,aloft_fme,eco_buffers) NUM_CORES=$(ECO_THREADS_aloft_fme); \
 	fi
 
 # The bump table for sign-off follows the top's power grid
