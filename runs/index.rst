@@ -415,11 +415,11 @@ test, and its run record names it.
    * - `top-route-13 <top-route-13.rst>`_
      - ``aloft_fme``
      - 3b89e3d and the retry fix after it (RTL 08e30ea), on top-route-12's routed ECO
-     - routed ECO buffers (235 planned): detailed routing stopped three times on DRT-1231, fourth attempt running
+     - routed ECO buffers (235): attempts 1 to 3 stopped on DRT-1231, attempt 4 routed clean; lost with the machine before extraction
      - not timed
      - not timed
      - not timed
      - 0
-     - not routed to the end
+     - 0 (router)
      - not recorded
      - not recorded

@@ -91,6 +91,33 @@ for this error missed the net in attempts 2 and 3, because the database
 keeps the backslashes in the escaped name and the retry took them out.
 The retry now uses the name as printed, and ``ECO_REROUTE_PINS`` in
 ``flow/aloft_fme/config.mk`` names this pin, so that its net is routed
-again from the start. Attempt 4, with 447 nets and that net, was started
-at 17:31 and had not ended when this record was written. top-route-12
-stays the best routed database of the top.
+again from the start.
+
+Attempt 4
+---------
+
+Attempt 4 (90a32c9, 12 threads) routed the 447 cut nets and that net with
+no violation left and needed no retry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - buffers inserted
+     - 235: 8 clock leaf nets, 41 slew nets, 186 HB1xp67 on 167 hold
+       endpoints
+   * - violations after each pass
+     - 3,470, 759, 725, 3, 1, 1, 0
+   * - wire, vias
+     - 1,168,041 µm, 423,154
+   * - time, peak memory
+     - 70 min, 23.5 GB
+
+The ECO session's own estimate after insertion, with the cut nets still
+without parasitics, read setup +5.6 ps and hold -20.9 ps. That estimate
+misses the new wires, so it was to be judged on the final stage's
+extraction and by sign-off. The machine was replaced while the final
+stage ran, and the routed database was lost with it, so attempt 4 was
+never extracted or signed off. top-route-14 builds the same flow again
+from synthesis.
