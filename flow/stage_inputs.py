@@ -4,10 +4,12 @@
 
     stage_inputs.py STAMP --results FILE... --inputs FILE...
 
-When the hash of the inputs equals STAMP's, the results are touched in the
-order given, so that make's date test sees them as current even after a fresh
-checkout. Otherwise every result is deleted and the new hash is written, so the
-stage runs again.
+When the hash of the inputs equals STAMP's, the inputs are dated a second
+before the oldest result, so that make's date test sees the results as current
+even after a fresh checkout. The results keep their dates, since touching them
+would put a stage's results after those of the stages that follow it, and make
+would run those stages again. Otherwise every result is deleted and the new
+hash is written, so the stage runs again.
 """
 
 import argparse
@@ -45,11 +47,12 @@ def main():
     previous = stamp.read_text().strip() if stamp.is_file() else ""
     present = [Path(path) for path in arguments.results if Path(path).exists()]
 
-    # Refresh dates of unchanged results
+    # Date unchanged inputs before their results
     if current == previous and len(present) == len(arguments.results):
-        now = time.time()
-        for offset, path in enumerate(present):
-            os.utime(path, (now + offset, now + offset))
+        oldest = min((path.stat().st_mtime for path in present), default=time.time())
+        for path in arguments.inputs:
+            if Path(path).stat().st_mtime >= oldest:
+                os.utime(path, (oldest - 1, oldest - 1))
         print(f"{stamp.stem}: inputs unchanged, {len(present)} results kept")
         return 0
 
