@@ -423,3 +423,14 @@ test, and its run record names it.
      - 0 (router)
      - not recorded
      - not recorded
+   * - `lane-final-5 <lane-final-5.rst>`_
+     - ``fme_lane``
+     - 90a32c9 (lane RTL as lane-final-3)
+     - rebuilt from synthesis, whole sign-off: SIGNOFF PASS, 27 passed; same layout as lane-final-4
+     - +6.2 (sign-off)
+     - 0
+     - +2.5
+     - 0
+     - 0 (router); DRC passes
+     - 76,208
+     - 10,698
