@@ -17,8 +17,9 @@ north channel and south strip, the west, east and south strips around
 them; signal and clock wires on M2 to M7.*
 
 **Status: `fme_lane` signed off, `aloft_fme` not.** `fme_lane`'s whole
-sign-off run from 5fd7fd8 ends SIGNOFF PASS, 28 checks passed (run
-lane-final-4).
+sign-off run ends SIGNOFF PASS, 28 checks passed (run lane-final-4), and
+again, 27 passed, when the lane was rebuilt from synthesis at 90a32c9 to
+the same layout (run lane-final-5).
 `aloft_fme` was built from synthesis again and routed with no router
 violation (run top-route-11), with ungated feed relays, M7 straps at the
 lanes' M6 pitch and a routed ECO of 398 threshold swaps. Its sign-off run
@@ -48,16 +49,16 @@ change needs a reason from a report, a review or a failing test.
 | result latency, lane register to east port | at most 5 cycles | 4 | `tests/latency` (11580fb) |
 | lane size | about 27,000 cells | 76,208 routed, 5,758 of them hold buffers | lane-final-4 (lane RTL fd8cb72) |
 | top own size | about 14,000 cells | 39,347 routed (sign-off's count), mostly hold and repair buffers | top-route-11 (bbc74c0) |
-| lane setup at SS, routed | met | +6.2 ps after a routed ECO of 34 threshold swaps | signoff PASS on lane-final-4 (9c35be3, again from 5fd7fd8) |
-| lane hold at FF, routed | met | +2.5 ps | signoff PASS on lane-final-4 |
+| lane setup at SS, routed | met | +6.2 ps after a routed ECO of 34 threshold swaps | signoff PASS on lane-final-4 (9c35be3, again from 5fd7fd8) and lane-final-5 (90a32c9) |
+| lane hold at FF, routed | met | +2.5 ps | signoff PASS on lane-final-4 and lane-final-5 |
 | top setup at SS, hold at FF | met | routed: setup +8.9 ps after the routed ECO of 398 threshold swaps, hold -18.7 ps at FF (58 endpoints) | signoff on top-route-11 (bbc74c0) |
 | lane outline | 1.6:1 at 54% start | core 217.3 x 135.5 µm, 54.2% | lane-final-2 (fd8cb72) |
 | top outline | about 3:1, channels at most 12 µm | 958.5 x 329.6 µm, channels 11.9 µm | top-route-11 |
-| lane skew | at most 80 ps | 59.5 ps on timing paths, latency spread 74.1 ps, routed | `tests/flat --lane` on lane-final-2 |
+| lane skew | at most 80 ps | 37.9 ps on timing paths, latency spread 57.4 ps, routed | `tests/flat --lane` on lane-final-5 (583c15b) |
 | skew across the hierarchy | at most 100 ps | top, routed: 75.8 ps among the top's own registers, 98.8 ps across the lane boundary, latency spread 150.8 ps (func, SS, before the ECO) | `tests/flat` on top-route-11 |
 | SLVT share | at most 35% of cells | lane 20.9% routed (15,896 of 76,208), top 12.4% (4,870 of 39,333) | `tests/slvt` on lane-final-4 and top-route-11 |
-| virus against sustained cell power | at least 1.2 | lane 1.578 (65.6 against 41.6 mW), top 1.296 (22.9 against 17.7 mW of its own cells) | `tests/power` on lane-final-2 and top-route-11 |
-| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist; top: 33 chains of 210 to 2,851 flops through the lanes, flushed in simulation on the routed netlists of both levels (4,770 bits, no mismatch) | `tests/scan` on lane-final-2 and on top-route-11 with lane-final-4 |
+| virus against sustained cell power | at least 1.2 | lane 1.581 (64.4 against 40.7 mW), top 1.296 (22.9 against 17.7 mW of its own cells) | `tests/power` on lane-final-5 and top-route-11 |
+| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist (lane-final-5); top: 33 chains of 210 to 2,851 flops through the lanes, flushed in simulation on the routed netlists of both levels (4,770 bits, no mismatch) | `tests/scan` on lane-final-5 and on top-route-11 with lane-final-4 |
 | mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants (219b7c5) |
 | mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff mutants in `make ci` (22a90ff) |
 | coverage, lines and branches | at least 90% | passes at both levels (lane: lines 100%, branches 99.4%) | signoff coverage in `make ci` (22a90ff), signoff on lane-final-2 |
