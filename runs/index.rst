@@ -434,3 +434,14 @@ test, and its run record names it.
      - 0 (router); DRC passes
      - 76,208
      - 10,698
+   * - `top-route-14 <top-route-14.rst>`_
+     - ``aloft_fme``
+     - 7d60086 (RTL 08e30ea), lane-final-5's views
+     - rebuilt from synthesis by ``make top-final``: routed, threshold swaps and routed ECO buffers, GDS
+     - pending
+     - pending
+     - pending
+     - 0
+     - 0 (router)
+     - pending
+     - pending
