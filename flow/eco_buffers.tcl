@@ -112,9 +112,11 @@ proc driver_of {net} {
 
 # Plan the clock slew fixes
 # A leaf whose far registers see a slow edge gets a buffer of the tree's
-# kind halfway to them, driving them alone. The lanes' clock pins are
-# left as they are, since a buffer there would move every path across the
-# lane's edge.
+# kind for each group of them, halfway from the leaf driver, driving that
+# group alone. One buffer between two groups 170 um apart left both on long
+# wires at 152 ps (top-route-14). The lanes' clock pins are left as they
+# are, since a buffer there would move every path across the lane's edge.
+set clock_group_span [expr {$::env(ECO_CLOCK_GROUP_SPAN) * $dbu}]
 set clock_plan {}
 set clock_nets [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -127,15 +129,38 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 dict for {name pins} $clock_nets {
-  set location [free_point [pin_xy [driver_of [get_nets $name]]] [centroid $pins] 0.5]
-  lappend clock_plan [list $name $pins $location]
-  puts [format "ECO plan: clock net %s, %d registers over %.0f ps, buffer at (%.1f %.1f)" $name [llength $pins] \
-    $clock_slew_target [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+  set groups {}
+  foreach pin $pins {
+    lassign [pin_xy $pin] x y
+    set joined 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] seed members
+      lassign $seed sx sy
+      if {abs($x - $sx) + abs($y - $sy) <= $clock_group_span} {
+        lset groups $i [list $seed [concat $members [list $pin]]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list [list $x $y] [list $pin]]
+    }
+  }
+  foreach group $groups {
+    set members [lindex $group 1]
+    set location [free_point [pin_xy [driver_of [get_nets $name]]] [centroid $members] 0.5]
+    lappend clock_plan [list $name $members $location]
+    puts [format "ECO plan: clock net %s, %d registers over %.0f ps, buffer at (%.1f %.1f)" $name [llength $members] \
+      $clock_slew_target [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+  }
 }
 
 # Plan the slew fixes
-# Most misses are two-pin nets of 150 to 300 um with a small driver. A
-# buffer halfway, or at the nearest point off a lane, splits the wire.
+# Most misses are two-pin nets of 150 to 350 um with a small driver. Buffers
+# split the wire into spans of at most ECO_SLEW_SPAN, placed off the lanes.
+# A single buffer halfway along 330 um still left 386 ps at its own input
+# (top-route-14).
+set slew_span [expr {$::env(ECO_SLEW_SPAN) * $dbu}]
 set slew_plan {}
 set slew_nets [dict create]
 foreach pin [get_pins -hierarchical *] {
@@ -157,10 +182,17 @@ dict for {name pins} $slew_nets {
     puts "ECO plan: net $name has no driver pin, left alone"
     continue
   }
-  set location [free_point [pin_xy $driver] [centroid $pins] 0.5]
-  lappend slew_plan [list $name $pins $location]
-  puts [format "ECO plan: net %s from %s, %d pins over %.0f ps, buffer at (%.1f %.1f)" $name [get_full_name $driver] \
-    [llength $pins] $slew_target [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+  set from [pin_xy $driver]
+  set to [centroid $pins]
+  set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  set count [expr {max(1, int(ceil($length / double($slew_span))) - 1)}]
+  set locations {}
+  for {set i $count} {$i >= 1} {incr i -1} {
+    lappend locations [free_point $from $to [expr {double($i) / ($count + 1)}]]
+  }
+  lappend slew_plan [list $name $pins $locations]
+  puts [format "ECO plan: net %s from %s, %d pins over %.0f ps, %.0f um, %d buffers" $name [get_full_name $driver] \
+    [llength $pins] $slew_target [expr {$length / double($dbu)}] $count]
 }
 
 # Plan the hold fixes
@@ -225,8 +257,12 @@ foreach item $clock_plan {
   eco_insert $clock_buffer $pins $location
 }
 foreach item $slew_plan {
-  lassign $item name pins location
-  eco_insert $slew_buffer $pins $location
+  lassign $item name pins locations
+  set loads $pins
+  foreach location $locations {
+    set buffer [eco_insert $slew_buffer $loads $location]
+    set loads [get_pins $buffer/A]
+  }
 }
 foreach item $hold_plan {
   lassign $item name count
