@@ -146,10 +146,19 @@ dict for {name pins} $clock_nets {
       lappend groups [list [list $x $y] [list $pin]]
     }
   }
+  # Drive the groups from the leaf itself where an earlier ECO pass put a
+  # clock buffer on this net, so that no second buffer stacks behind it
+  set driver [driver_of [get_nets $name]]
+  set parent ""
+  set driver_inst [[sta::sta_to_db_pin $driver] getInst]
+  if {[string match eco_* [$driver_inst getName]] && [[$driver_inst getMaster] getName] eq $clock_buffer} {
+    set parent [[[$driver_inst findITerm A] getNet] getName]
+    set driver [driver_of [get_nets $parent]]
+  }
   foreach group $groups {
     set members [lindex $group 1]
-    set location [free_point [pin_xy [driver_of [get_nets $name]]] [centroid $members] 0.5]
-    lappend clock_plan [list $name $members $location]
+    set location [free_point [pin_xy $driver] [centroid $members] 0.5]
+    lappend clock_plan [list $name $members $location $parent]
     puts [format "ECO plan: clock net %s, %d registers over %.0f ps, buffer at (%.1f %.1f)" $name [llength $members] \
       $clock_slew_target [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
   }
@@ -198,36 +207,44 @@ dict for {name pins} $slew_nets {
 # Plan the hold fixes
 # Each endpoint short of the target gets a chain of hold buffers beside it,
 # one buffer for each step of fast-corner delay missing, as far as its setup
-# slack at the slow corner allows.
+# slack at the slow corner allows. Hold is planned again once the clock and
+# slew buffers stand, since a clock buffer delays its registers' capture
+# edge (top-route-14).
 set hold_step $::env(ECO_HOLD_STEP_FAST)
 set hold_cost $::env(ECO_HOLD_STEP_SLOW)
-set hold_plan {}
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_target] {
-  lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+proc plan_hold {} {
+  set plan {}
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $::hold_target] {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  foreach endpoint $endpoints {
+    lassign $endpoint name slack
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "ECO plan: hold endpoint $name is a port, left alone"
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    set count [expr {int(ceil(($::hold_target - $slack) / $::hold_step))}]
+    while {$count > 0 && $setup - $count * $::hold_cost < $::setup_floor} {
+      incr count -1
+    }
+    if {$count == 0} {
+      puts [format "ECO plan: hold %.1f ps at %s, setup %.1f ps leaves no room" $slack $name $setup]
+      continue
+    }
+    lappend plan [list $name $count]
+    puts [format "ECO plan: hold %.1f ps at %s, setup %.1f ps, %d buffers" $slack $name $setup $count]
+  }
+  puts "ECO plan: [llength $plan] hold endpoints"
+  return $plan
 }
-foreach endpoint $endpoints {
-  lassign $endpoint name slack
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    puts "ECO plan: hold endpoint $name is a port, left alone"
-    continue
-  }
-  set setup [get_property $pin slack_max]
-  set count [expr {int(ceil(($hold_target - $slack) / $hold_step))}]
-  while {$count > 0 && $setup - $count * $hold_cost < $setup_floor} {
-    incr count -1
-  }
-  if {$count == 0} {
-    puts [format "ECO plan: hold %.1f ps at %s, setup %.1f ps leaves no room" $slack $name $setup]
-    continue
-  }
-  lappend hold_plan [list $name $count]
-  puts [format "ECO plan: hold %.1f ps at %s, setup %.1f ps, %d buffers" $slack $name $setup $count]
-}
+
 # Stop here with ECO_REPORT_ONLY=1
-puts "ECO plan: [llength $clock_plan] clock nets, [llength $slew_plan] nets for slew, [llength $hold_plan] hold endpoints"
+puts "ECO plan: [llength $clock_plan] clock groups, [llength $slew_plan] nets for slew"
 if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
+  plan_hold
   puts "ECO: report only, nothing changed"
   exit
 }
@@ -242,7 +259,8 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 
-# Insert the buffers
+# Insert a buffer and return the instance that now drives the loads
+# The resizer makes the name unique, so the name asked for may not be it.
 set serial 0
 proc eco_insert {cell loads location} {
   incr ::serial
@@ -250,10 +268,42 @@ proc eco_insert {cell loads location} {
   lassign $location x y
   insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name ${name}_net \
     -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
-  return $name
+  set driver [driver_of [get_nets -of_objects [lindex $loads 0]]]
+  return [[[sta::sta_to_db_pin $driver] getInst] getName]
 }
+
+# Legalize the new cells around the others, which stay put
+set settled $before
+proc legalize {} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::settled [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$::block getInsts] {
+    dict set ::settled [$inst getName] 1
+  }
+}
+
+# Insert the clock and slew buffers
+set regrouped [dict create]
 foreach item $clock_plan {
-  lassign $item name pins location
+  lassign $item name pins location parent
+  if {$parent ne ""} {
+    set parent_net [$block findNet $parent]
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $parent_net
+    }
+    dict set regrouped $name 1
+  }
   eco_insert $clock_buffer $pins $location
 }
 foreach item $slew_plan {
@@ -264,7 +314,33 @@ foreach item $slew_plan {
     set loads [get_pins $buffer/A]
   }
 }
-foreach item $hold_plan {
+
+# Remove an earlier clock buffer left without registers
+set rerouted {}
+dict for {name flag} $regrouped {
+  set net [$block findNet $name]
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr loads
+    } else {
+      set driver $iterm
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    puts "ECO: clock buffer on $name removed, its registers regrouped"
+  } else {
+    lappend rerouted $net
+  }
+}
+legalize
+eco_report "after the clock and slew buffers, on the wires left"
+
+# Insert the hold buffers
+foreach item [plan_hold] {
   lassign $item name count
   set pin [get_pins $name]
   set location [pin_xy $pin]
@@ -272,19 +348,7 @@ foreach item $hold_plan {
     eco_insert $hold_buffer $pin $location
   }
 }
-
-# Legalize the new cells around the others, which stay put
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+legalize
 eco_report "after insertion, on the wires left"
 
 # Take the wires off each net that a new cell cut
@@ -301,6 +365,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $rerouted {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]
