@@ -117,13 +117,21 @@ top-route: top-cts
 
 # Routed ECO of the top: the threshold swaps as for the lane, then buffers
 # for clock slew, slew and hold (flow/eco_buffers.tcl), which routes the nets
-# that they cut and saves 5_5_eco_buffers.odb in place of 5_route.odb
+# that they cut and saves 5_5_eco_buffers.odb in place of 5_route.odb. A
+# second pass of buffers, planned on the first pass's extracted wires, saves
+# 5_6_eco_buffers.odb. The first pass's own buffers left misses of their
+# own (top-route-14).
 top-eco: top-route
 	if [ ! $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_2_route.odb ]; then \
 	  $(call run,aloft_fme,eco) && $(call run,aloft_fme,eco_apply); \
 	fi
 	if [ ! $(TOP_RESULTS)/5_5_eco_buffers.odb -nt $(TOP_RESULTS)/5_4_eco.odb ]; then \
 	  $(call run,aloft_fme,eco_buffers) NUM_CORES=$(ECO_THREADS_aloft_fme); \
+	fi
+	if [ ! $(TOP_RESULTS)/5_6_eco_buffers.odb -nt $(TOP_RESULTS)/5_5_eco_buffers.odb ]; then \
+	  $(call run,aloft_fme,extract) EXTRACT_STEM=5_5_eco_buffers && \
+	  $(call run,aloft_fme,eco_buffers) NUM_CORES=$(ECO_THREADS_aloft_fme) \
+	    ECO_SPEF=$(TOP_RESULTS)/5_5_eco_buffers.spef ECO_RESULT=5_6_eco_buffers; \
 	fi
 
 # The bump table for sign-off follows the top's power grid

@@ -6,7 +6,7 @@ set_propagated_clock [all_clocks]
 
 # Read the SPEF of the same wires
 # flow/eco.tcl extracted it before the threshold swaps, which change no wire;
-# ECO_SPEF names another for a second pass. Never extract in this session:
+# ECO_SPEF names another for a second pass (flow/extract.tcl). Never extract in this session:
 # extraction re-encodes the wires, and a database written after it lost M2
 # jogs on the way to the GDS (lane-final-2).
 set spef $::env(RESULTS_DIR)/5_3_route_pre_eco.spef
@@ -241,11 +241,22 @@ proc plan_hold {} {
   return $plan
 }
 
-# Stop here with ECO_REPORT_ONLY=1
+# Stop here with ECO_REPORT_ONLY=1, or when nothing is to be done
+# A later pass names its database ECO_RESULT, and keeps the one it read
+# as it was when it has nothing to change.
+set result 5_5_eco_buffers
+if {[info exists ::env(ECO_RESULT)]} {
+  set result $::env(ECO_RESULT)
+}
 puts "ECO plan: [llength $clock_plan] clock groups, [llength $slew_plan] nets for slew"
 if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
   plan_hold
   puts "ECO: report only, nothing changed"
+  exit
+}
+if {[llength $clock_plan] == 0 && [llength $slew_plan] == 0 && [llength [plan_hold]] == 0} {
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/$result.odb
+  puts "ECO: nothing to change, $result.odb is 5_route.odb as read"
   exit
 }
 
@@ -378,7 +389,7 @@ dict for {name net} $touched {
 puts "ECO: $added buffers, [dict size $touched] nets to route again"
 
 global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_buffers_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${result}_drc.rpt -verbose 1]
 foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
                     VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
   if {[env_var_exists_and_non_empty $var]} {
@@ -442,7 +453,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_swapped.odb
-orfs_write_db $::env(RESULTS_DIR)/5_5_eco_buffers.odb
-file copy -force $::env(RESULTS_DIR)/5_5_eco_buffers.odb $::env(RESULTS_DIR)/5_route.odb
-puts "ECO: 5_5_eco_buffers.odb written and in place of 5_route.odb"
+if {$result eq "5_5_eco_buffers"} {
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_swapped.odb
+}
+orfs_write_db $::env(RESULTS_DIR)/$result.odb
+file copy -force $::env(RESULTS_DIR)/$result.odb $::env(RESULTS_DIR)/5_route.odb
+puts "ECO: $result.odb written and in place of 5_route.odb"
