@@ -437,11 +437,11 @@ test, and its run record names it.
    * - `top-route-14 <top-route-14.rst>`_
      - ``aloft_fme``
      - 7d60086 (RTL 08e30ea), lane-final-5's views
-     - rebuilt from synthesis by ``make top-final``: routed, threshold swaps and routed ECO buffers, GDS
-     - pending
-     - pending
-     - pending
+     - rebuilt from synthesis by ``make top-final``, routed ECO of swaps and buffers, GDS, whole sign-off: 26 passed, open slack, clocks, electrical
+     - -7.0 (sign-off)
+     - -0.03
+     - -20.7 (FF)
      - 0
-     - 0 (router)
-     - pending
-     - pending
+     - 0 (router and sign-off's drc)
+     - 39,209
+     - 7,000

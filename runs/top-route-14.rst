@@ -56,5 +56,122 @@ The whole build took 3 h 48 min, 105 min of it in detailed routing and
 Sign-off
 --------
 
-``signoff run signoff/aloft_fme.toml -j 11 --record``, whole, was started
-at 01:04 on this layout, with the project's own checks beside it.
+``signoff run signoff/aloft_fme.toml -j 11 --record``, whole, on this
+layout, with the project's own checks beside it, in 55 min::
+
+    SIGNOFF OPEN aloft_fme (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-12 (threshold swaps only)
+     - top-route-14 (swaps and ECO buffers)
+   * - setup at SS
+     - +1.4 ps
+     - -7.0 ps, 9 of 10,116 endpoints, TNS -26.3 ps
+   * - hold at FF
+     - -13.1 ps, 49 endpoints
+     - -20.7 ps, 7 of 17,091 endpoints, TNS -69.5 ps
+   * - hold at SS and TT
+     - -1.0 ps (1), -1.7 ps (3)
+     - -7.0 ps (1), -9.0 ps (3)
+   * - pins over the slew limit at SS
+     - 24, worst 0.414 ns
+     - 1, 0.387 ns
+   * - clock slew at TT (limit 60 ps)
+     - 102.0 ps on 11 pins
+     - 145.7 ps on 8 pins
+   * - static drop, VDD and VSS (limit 1.8%)
+     - 1.38%, 1.42%
+     - 1.38%, 1.42%
+
+Every other check passes, among them equivalence, gate-level simulation,
+crossings, the scan structure, the power grid, routing, LVS and DRC. DRC
+ran on 634 of the die's 3,168 windows, and 929,821 markers lie in 18 rules
+that stock blocks break too. The top's power on the virus workload is
+404.9 mW, and its standard cells cover 6,999.5 µm².
+
+The buffers removed 23 of the 24 slew pins and every hold miss but 7, and
+the status crossing's held registers (102.0 ps of clock slew before) now
+meet 60 ps. Three of their own rules caused the misses that are left:
+
+- Clock slew. The leaf net ``clknet_leaf_26_clock_spine_east_net_8_regs``
+  had 9 registers over the target in two groups, 6 of the result
+  collector's output skid registers at y = 142 to 159 µm and 3 of its
+  input registers at y = 318 to 320 µm. The rule put one BUFx12
+  (``eco_541703``) halfway to their centroid, at y = 205 µm, where it
+  drives both groups on long wires: 152 ps at SS on the input registers
+  and 69 to 73 ps on the skid registers.
+- Hold. The same buffer delays the clock of those 9 registers, so the
+  scan paths into them from registers on the old leaf now miss hold at FF
+  (``input_data[94]``/SI -20.7 ps, ``input_data[103]``/SI -19.9 ps,
+  ``skid_data[38]``/SI -7.0 ps). Hold was planned before the buffers went
+  in.
+- Setup. The hold buffer on ``u_output/out_data[30]``/D takes 42.8 ps at
+  SS against the 30 ps that the plan allowed for, on a path from
+  ``e_res_ready``.
+- Slew. The one pin left is the input of the slew buffer ``eco_941707``
+  in lane 2's control block, 166 µm from its driver ``place28588``: the
+  net was 330 µm long, and one buffer halfway left each half too long
+  for the small driver.
+
+The project's own checks on the final netlists of this run and
+lane-final-5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``tests/flat/run.sh func``
+     - FAIL: setup -7.0 ps flat (-7.9 ps on the lane's model), hold
+       -7.0 ps at SS and -20.7 ps at FF flat and on the model alike; skew
+       98.4 ps among the top's registers (limit 100 ps), 86.4 ps across the
+       lane boundary, 37.9 ps in a lane (361 s)
+   * - ``tests/flat/run.sh "mbist shift"``
+     - FAIL: mbist as func; shift setup met, hold -7.0 ps at SS and
+       -20.7 ps at FF on the same scan inputs (1,065 s for both modes)
+   * - ``tests/scan``
+     - PASS: 33 chains of 210 to 2,851 flops through the lanes, 4,770 bits
+       compared, no mismatch (333 s)
+   * - ``tests/slvt``
+     - PASS: 4,833 SLVT of 39,209 cells at the top, 12.3%
+   * - ``tests/power``
+     - PASS: virus 22.7 mW against sustained 17.5 mW of the top's own
+       cells, ratio 1.297
+
+Next pass
+---------
+
+The routed ECO step now differs in four ways, each from a miss above:
+
+- Each group of far clock registers within 40 µm of one another
+  (``ECO_CLOCK_GROUP_SPAN``) gets its own buffer. Where a leaf's driver is
+  already an ECO clock buffer, the groups are driven from the leaf itself
+  and that buffer is removed, so that no buffer stacks behind another.
+- A slew net is split into spans of at most 110 µm (``ECO_SLEW_SPAN``).
+- Each hold buffer counts 45 ps of setup at SS (``ECO_HOLD_STEP_SLOW``).
+- Hold is planned once the clock and slew buffers stand, and a second
+  pass of the step, planned on the first pass's extracted wires
+  (``flow/extract.tcl``), follows the first in ``make top-final``.
+
+A second pass with these rules was tried on a copy of this run's routed
+database, planned from its final SPEF::
+
+    ECO before: worst slack max 3.5, worst slack min -20.7
+    ECO plan: 2 clock groups, 4 nets for slew
+    ECO: clock buffer on eco_5_net41702 removed, its registers regrouped
+    ECO after the clock and slew buffers, on the wires left: worst slack min -8.2
+    ECO plan: 17 hold endpoints
+    ECO: 26 buffers, 48 nets to route again
+
+The nets that a change touches lose their parasitics in this session, so
+its figures after insertion are estimates; the hold figure after the hold
+buffers (-18.4 ps) is of that kind. The copy's detailed routing was
+stopped after 3 minutes to leave the cores to sign-off's DRC, so this
+pass has not been routed, extracted or signed off.
+
+The new ECO settings stand in ``flow/aloft_fme/config.mk``, which is an
+input of the top's synthesis stage, so the next ``make top-final`` builds
+the top again from synthesis and runs both passes.
