@@ -61,6 +61,13 @@ LANE_RTL = rtl/fme_lane.sv $(wildcard rtl/lane_*.sv) rtl/fme_sram_64x256.sv \
 TOP_RTL = rtl/aloft_fme.sv $(filter-out rtl/fme_lane.sv rtl/fme_sram_%.sv,$(wildcard rtl/fme_*.sv))
 STAGE = python3 flow/stage_inputs.py
 
+# The routed ECO writes 5_route.odb in place, so its stamp also removes that
+# copy, and the flow takes it again from 5_3_fillcell.odb before the ECO reruns
+LANE_ECO = flow/eco.tcl flow/eco_apply.tcl
+LANE_ECO_RESULTS = 5_3_route_pre_eco.odb 5_3_route_pre_eco.spef 5_4_eco.odb 5_4_eco_swaps.tcl 5_route.odb
+TOP_ECO = $(LANE_ECO) flow/eco_buffers.tcl flow/extract.tcl flow/aloft_fme/eco.mk
+TOP_ECO_RESULTS = $(LANE_ECO_RESULTS) 5_5_eco_buffers.odb 5_5_eco_buffers.spef 5_6_eco_buffers.odb
+
 lane-stamps:
 	$(STAGE) $(LANE_BASE)/../stamps/synth.sha \
 	  --inputs $(LANE_RTL) flow/common.mk flow/fme_lane/config.mk $(wildcard constraints/fme_lane*.sdc) \
@@ -74,6 +81,9 @@ lane-stamps:
 	$(STAGE) $(LANE_BASE)/../stamps/cts.sha \
 	  --inputs flow/cts_prepare.tcl flow/cts_finish.tcl \
 	  --results $(addprefix $(LANE_BASE)/,4_1_cts.odb 4_cts.odb 4_cts.sdc)
+	$(STAGE) $(LANE_BASE)/../stamps/eco.sha \
+	  --inputs $(LANE_ECO) \
+	  --results $(addprefix $(LANE_BASE)/,$(LANE_ECO_RESULTS))
 
 top-stamps: lane-views
 	$(STAGE) $(TOP_BASE)/../stamps/synth.sha \
@@ -86,6 +96,9 @@ top-stamps: lane-views
 	$(STAGE) $(TOP_BASE)/../stamps/place.sha \
 	  --inputs flow/supplies.tcl \
 	  --results $(addprefix $(TOP_BASE)/,3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc)
+	$(STAGE) $(TOP_BASE)/../stamps/eco.sha \
+	  --inputs $(TOP_ECO) \
+	  --results $(addprefix $(TOP_BASE)/,$(TOP_ECO_RESULTS))
 
 # Lane through placement
 lane-place: lane-stamps

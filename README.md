@@ -78,8 +78,10 @@ pytest.
 | `make top-place`, `make top-check` | `aloft_fme` through placement on the lane's views |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks on the final netlists (`make final-checks`: scan shift, SLVT, power ratio, flat timing and skew) |
 
-Make `build/` a link to a folder outside the checkout before a long run. A
-stage reruns when the content of its inputs changes (`flow/stage_inputs.py`).
+Make `build/` a link to a folder outside the checkout before a long run. Synthesis,
+floorplan, placement, the lane's clock tree and the routed ECO rerun when the
+content of their inputs changes (`flow/stage_inputs.py`); the ECO's settings
+for the top are in `flow/aloft_fme/eco.mk` for that reason.
 
 ## Contents
 
