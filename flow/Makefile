@@ -120,7 +120,9 @@ top-route: top-cts
 # that they cut and saves 5_5_eco_buffers.odb in place of 5_route.odb. A
 # second pass of buffers, planned on the first pass's extracted wires, saves
 # 5_6_eco_buffers.odb. The first pass's own buffers left misses of their
-# own (top-route-14).
+# own (top-route-14). Last, threshold swaps on the final wires, with port
+# budgets measured again as sign-off measures them (top-route-15), save
+# 5_7_eco_swaps.odb.
 top-eco: top-route
 	if [ ! $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_2_route.odb ]; then \
 	  $(call run,aloft_fme,eco) && $(call run,aloft_fme,eco_apply); \
@@ -132,6 +134,12 @@ top-eco: top-route
 	  $(call run,aloft_fme,extract) EXTRACT_STEM=5_5_eco_buffers && \
 	  $(call run,aloft_fme,eco_buffers) NUM_CORES=$(ECO_THREADS_aloft_fme) \
 	    ECO_SPEF=$(TOP_RESULTS)/5_5_eco_buffers.spef ECO_RESULT=5_6_eco_buffers; \
+	fi
+	if [ ! $(TOP_RESULTS)/5_7_eco_swaps.odb -nt $(TOP_RESULTS)/5_6_eco_buffers.odb ]; then \
+	  $(call run,aloft_fme,eco) RUN_LOG_NAME_STEM=eco_final ECO_FINAL=1 \
+	    ECO_SPEF_STEM=5_6_eco_buffers ECO_SWAPS=5_7_eco_swaps && \
+	  $(call run,aloft_fme,eco_apply) RUN_LOG_NAME_STEM=eco_apply_final \
+	    ECO_SWAPS=5_7_eco_swaps ECO_RESULT=5_7_eco_swaps; \
 	fi
 
 # The bump table for sign-off follows the top's power grid

@@ -1,8 +1,16 @@
 # Routed ECO: threshold swaps on extracted parasitics
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+set final_pass [env_var_equals ECO_FINAL 1]
+if {$final_pass} {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/5_route.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+} else {
+  load_design 5_route.odb 5_route.sdc
+  set_propagated_clock [all_clocks]
+}
 set block [ord::get_db_block]
 
 # Extract, and read the parasitics once for each corner
@@ -24,7 +32,21 @@ proc eco_report {label} {
   puts "ECO $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 
-eco_extract 5_3_route_pre_eco
+set spef_stem 5_3_route_pre_eco
+if {[info exists ::env(ECO_SPEF_STEM)]} {
+  set spef_stem $::env(ECO_SPEF_STEM)
+}
+eco_extract $spef_stem
+
+# Read the constraints again on the final wires
+# The stage's SDC measures port budgets from the register that stood nearest
+# the mean clock arrival after the tree. The routed ECO's clock buffers move
+# that mean, and sign-off measures it again on the final wires (top-route-15).
+if {$final_pass} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
 eco_report "before"
 
 # Remember every instance's master and place
@@ -52,16 +74,70 @@ set before_count [llength [$block getInsts]]
 # RVT to LVT to SLVT, until the paths meet the margin. Flops and clock
 # gates keep their flavour.
 set margin [expr {$::env(SETUP_SLACK_MARGIN) / 1000.0}]
-for {set round 1} {$round <= 8} {incr round} {
+
+# Keep hold in the final pass, after which no hold buffer follows
+# It leaves a cell alone when the hold slack through it is below
+# ECO_SWAP_HOLD_FLOOR.
+set hold_floor ""
+if {$final_pass} {
+  set hold_floor $::env(ECO_SWAP_HOLD_FLOOR)
+}
+
+# List the pins on the data path of each failing path
+# With port budgets measured on the final wires, reading a path's points
+# crashed OpenSTA (signal 11, in PathExpanded::expand) on paths from ports
+# whose input delay has a reference pin, so the final pass reads the pins
+# from the report instead.
+proc failing_paths {slack_max} {
   set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-               -slack_max [expr {$margin * 1000.0}]]
+               -slack_max $slack_max]
+  if {!$::final_pass} {
+    set found {}
+    foreach path $paths {
+      set pins {}
+      foreach point [get_property $path points] {
+        lappend pins [get_property $point pin]
+      }
+      lappend found $pins
+    }
+    return $found
+  }
+  set report $::env(REPORTS_DIR)/$::env(ECO_SWAPS)_paths.rpt
+  report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $slack_max -format full -digits 1 > $report
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set found {}
+  set pins {}
+  set inside 0
+  foreach line [split $text "\n"] {
+    if {[string match "Startpoint:*" $line]} {
+      set pins {}
+      set inside 1
+    } elseif {$inside && [regexp {^\s*-?[0-9.]+\s+-?[0-9.]+\s+[v^]\s+(\S+)\s+\((\S+)\)$} $line -> name kind]} {
+      if {$kind ni {in out}} {
+        lappend pins [get_pins $name]
+      }
+    } elseif {$inside && [string match "*data arrival time*" $line]} {
+      lappend found $pins
+      set inside 0
+    }
+  }
+  if {[llength $found] != [llength $paths]} {
+    error "ECO: [llength $found] paths read from the report, [llength $paths] found"
+  }
+  return $found
+}
+
+for {set round 1} {$round <= 8} {incr round} {
+  set paths [failing_paths [expr {$margin * 1000.0}]]
   if {[llength $paths] == 0} {
     break
   }
   set changed 0
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
+  foreach path_pins $paths {
+    foreach pin $path_pins {
       if {[get_property $pin direction] ne "output"} {
         continue
       }
@@ -80,6 +156,9 @@ for {set round 1} {$round <= 8} {incr round} {
       }
       set inst [sta::sta_to_db_inst $cell]
       if {[[$inst getMaster] getName] ne $master_name} {
+        continue
+      }
+      if {$hold_floor ne "" && [get_property $pin slack_min] < $hold_floor} {
         continue
       }
       $inst swapMaster $master
@@ -124,7 +203,11 @@ foreach inst [$block getInsts] {
     lappend swaps [list [$inst getName] [[$inst getMaster] getName]]
   }
 }
-set stream [open $::env(RESULTS_DIR)/5_4_eco_swaps.tcl w]
+set swaps_stem 5_4_eco_swaps
+if {[info exists ::env(ECO_SWAPS)]} {
+  set swaps_stem $::env(ECO_SWAPS)
+}
+set stream [open $::env(RESULTS_DIR)/$swaps_stem.tcl w]
 puts $stream "# Threshold swaps of the routed ECO, written by flow/eco.tcl"
 puts $stream "set eco_swaps \{"
 foreach swap $swaps {
@@ -132,4 +215,4 @@ foreach swap $swaps {
 }
 puts $stream "\}"
 close $stream
-puts "ECO: [llength $swaps] swaps written to 5_4_eco_swaps.tcl"
+puts "ECO: [llength $swaps] swaps written to $swaps_stem.tcl"

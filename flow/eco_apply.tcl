@@ -6,9 +6,17 @@
 # two share a footprint, and saves 5_4_eco.odb in place of 5_route.odb
 # (kept as 5_3_route_pre_eco.odb).
 
+# A later pass names its swaps ECO_SWAPS and its database ECO_RESULT
+set swaps_stem 5_4_eco_swaps
+set result 5_4_eco
+if {[info exists ::env(ECO_SWAPS)]} {
+  set swaps_stem $::env(ECO_SWAPS)
+  set result $::env(ECO_RESULT)
+}
+
 read_db $::env(RESULTS_DIR)/5_route.odb
 set block [ord::get_db_block]
-source $::env(RESULTS_DIR)/5_4_eco_swaps.tcl
+source $::env(RESULTS_DIR)/$swaps_stem.tcl
 set count 0
 foreach swap $eco_swaps {
   lassign $swap name master_name
@@ -26,7 +34,9 @@ foreach swap $eco_swaps {
   $inst swapMaster $master
   incr count
 }
-file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_3_route_pre_eco.odb
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
-puts "ECO apply: $count threshold swaps, 5_4_eco.odb in place of 5_route.odb"
+if {$result eq "5_4_eco"} {
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_3_route_pre_eco.odb
+}
+write_db $::env(RESULTS_DIR)/$result.odb
+file copy -force $::env(RESULTS_DIR)/$result.odb $::env(RESULTS_DIR)/5_route.odb
+puts "ECO apply: $count threshold swaps, $result.odb in place of 5_route.odb"
