@@ -64,8 +64,14 @@ lane-eco: lane-route
 	  $(call run,fme_lane,eco) && $(call run,fme_lane,eco_apply); \
 	fi
 
+# The flow merges the GDS again on every call, and each merge stamps a new
+# date into the file, which a level's sign-off run has then not judged. The
+# final stage therefore runs only when its GDS is older than the routed
+# database (or, at the top, than the lane's GDS).
 lane-final: lane-eco
-	$(call orfs,fme_lane) finish
+	if [ ! $(LANE_RESULTS)/6_final.gds -nt $(LANE_RESULTS)/5_route.odb ]; then \
+	  $(call orfs,fme_lane) finish; \
+	fi
 
 # Lane views, one corner a session
 # The hand-off takes them from the routed lane. With LANE_VIEWS_FROM=place
@@ -132,7 +138,7 @@ top-eco: top-route
 	fi
 	if [ ! $(TOP_RESULTS)/5_6_eco_buffers.odb -nt $(TOP_RESULTS)/5_5_eco_buffers.odb ]; then \
 	  $(call run,aloft_fme,extract) EXTRACT_STEM=5_5_eco_buffers && \
-	  $(call run,aloft_fme,eco_buffers) NUM_CORES=$(ECO_THREADS_aloft_fme) \
+	  $(call run,aloft_fme,eco_buffers) NUM_CORES=$(ECO_THREADS_aloft_fme) RUN_LOG_NAME_STEM=eco_buffers_second \
 	    ECO_SPEF=$(TOP_RESULTS)/5_5_eco_buffers.spef ECO_RESULT=5_6_eco_buffers; \
 	fi
 	if [ ! $(TOP_RESULTS)/5_7_eco_swaps.odb -nt $(TOP_RESULTS)/5_6_eco_buffers.odb ]; then \
@@ -144,7 +150,10 @@ top-eco: top-route
 
 # The bump table for sign-off follows the top's power grid
 top-final: top-eco
-	$(call orfs,aloft_fme) finish
+	if [ ! $(TOP_RESULTS)/6_final.gds -nt $(TOP_RESULTS)/5_route.odb ] || \
+	   [ $(LANE_RESULTS)/6_final.gds -nt $(TOP_RESULTS)/6_final.gds ]; then \
+	  $(call orfs,aloft_fme) finish; \
+	fi
 	$(call run,aloft_fme,bumps) BUMPS_TOML=$(ROOT)/build/aloft_fme_bumps.toml
 	cmp -s $(ROOT)/build/aloft_fme_bumps.toml $(ROOT)/signoff/aloft_fme_bumps.toml || \
 	  { echo "signoff/aloft_fme_bumps.toml differs from the grid: copy build/aloft_fme_bumps.toml"; exit 1; }
