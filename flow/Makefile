@@ -85,13 +85,16 @@ VIEW_STAGE_final = 6_final
 VIEW_STAGE_cts = 4_cts
 VIEW_STAGE_place = 3_place
 
+# The views' date is kept by a file of its own, because the top's stamps
+# date the views back whenever their content is unchanged.
 lane-views: lane-$(LANE_VIEWS_FROM)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LANE_VIEWS)/fme_lane_fast.lib
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LANE_VIEWS)/written
 
-$(LANE_VIEWS)/fme_lane_fast.lib: $(LANE_RESULTS)/$(VIEW_STAGE_$(LANE_VIEWS_FROM)).odb
+$(LANE_VIEWS)/written: $(LANE_RESULTS)/$(VIEW_STAGE_$(LANE_VIEWS_FROM)).odb
 	$(call run,fme_lane,views) VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_STAGE_$(LANE_VIEWS_FROM))
 	$(call run,fme_lane,views) VIEW_CORNER=typical VIEW_SOURCE=$(VIEW_STAGE_$(LANE_VIEWS_FROM))
 	$(call run,fme_lane,views) VIEW_CORNER=fast VIEW_SOURCE=$(VIEW_STAGE_$(LANE_VIEWS_FROM))
+	touch $@
 
 lane-report: lane-place
 	$(call run,fme_lane,report_placed)
