@@ -445,3 +445,25 @@ test, and its run record names it.
      - 0 (router and sign-off's drc)
      - 39,209
      - 7,000
+   * - `top-route-15 <top-route-15.rst>`_
+     - ``aloft_fme``
+     - 157c483 (RTL 08e30ea), lane-final-5's views
+     - top-route-14 through routing, routed ECO again with two passes of buffers, GDS, whole sign-off: 25 passed, failed clocks (stale pending row) and levels (lane GDS merged again), open slack, electrical
+     - -4.0 (sign-off)
+     - -0.01
+     - +2.6 (FF)
+     - 0
+     - 0 (router and sign-off's drc)
+     - 39,245
+     - 7,002
+   * - `top-route-16 <top-route-16.rst>`_
+     - ``aloft_fme``
+     - 9f9cc7b (RTL 08e30ea), lane-final-5's views
+     - top-route-15 with the routed ECO's final threshold swaps, GDS, whole sign-off: open electrical (2 slew pins) only
+     - +13.9 (sign-off)
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0 (router and sign-off's drc)
+     - 39,245
+     - 7,002

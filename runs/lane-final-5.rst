@@ -63,3 +63,13 @@ was then made again at 13 threads in a separate folder, where detailed
 placement read the same HPWL as the first run (414,552.1 µm before and
 426,554.0 µm after legalization), and copied back, so the stage
 databases of this build are the ones the routed lane came from.
+
+Rerun at 9f9cc7b
+----------------
+
+``flow/eco.tcl`` changed at 9f9cc7b, so make ran the lane's routed ECO and
+final stage again: the same 34 threshold swaps, and the same netlist,
+abstract and timing views byte for byte (the SPEF differs only in its
+date line). The new GDS was signed off whole again::
+
+    SIGNOFF PASS fme_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
