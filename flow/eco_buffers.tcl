@@ -76,10 +76,16 @@ proc pin_xy {pin} {
 }
 
 # Find the point nearest to a fraction of the way from one point to another
-# that lies off every macro
+# that lies off every macro, on the straight line or on either L-shaped path
+# between them. The router takes a net round a lane along a channel, and a
+# buffer placed off the straight line near the far end left 165 um of wire
+# before it (top-route-15).
 proc free_point {from to fraction} {
   lassign $from x0 y0
   lassign $to x1 y1
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  set length [expr {max($dx + $dy, 1)}]
   foreach step {0 -0.05 0.05 -0.1 0.1 -0.15 0.15 -0.2 0.2 -0.25 0.25 -0.3 0.3 -0.35 0.35 -0.4 0.4} {
     set f [expr {$fraction + $step}]
     if {$f < 0.0 || $f > 1.0} {
@@ -87,8 +93,30 @@ proc free_point {from to fraction} {
     }
     set x [expr {round($x0 + $f * ($x1 - $x0))}]
     set y [expr {round($y0 + $f * ($y1 - $y0))}]
-    if {![inside_macro $x $y]} {
-      return [list $x $y]
+    set candidates [list [list $x $y]]
+    set run [expr {$f * $length}]
+    foreach first {vertical horizontal} {
+      set leg [expr {$first eq "vertical" ? $dy : $dx}]
+      if {$run <= $leg} {
+        set along $run
+        set across 0
+      } else {
+        set along $leg
+        set across [expr {$run - $leg}]
+      }
+      if {$first eq "vertical"} {
+        lassign [list $across $along] step_x step_y
+      } else {
+        lassign [list $along $across] step_x step_y
+      }
+      set x [expr {round($x0 + ($x1 >= $x0 ? 1 : -1) * $step_x)}]
+      set y [expr {round($y0 + ($y1 >= $y0 ? 1 : -1) * $step_y)}]
+      lappend candidates [list $x $y]
+    }
+    foreach point $candidates {
+      if {![inside_macro {*}$point]} {
+        return $point
+      }
     }
   }
   return $to
