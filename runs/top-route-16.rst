@@ -98,10 +98,13 @@ What is left
 ------------
 
 - Two slew pins. The buffers of the routed ECO are now also placed along
-  either L-shaped path between driver and loads, which puts the buffer of
-  ``g_control[2].u_control/net28587`` in the channel between lanes 5 and
-  6, halfway along the wire; this is planned but not yet routed. A rebuild
-  of the ECO with it reruns both buffer passes.
+  either L-shaped path between driver and loads. For
+  ``g_control[2].u_control/net28587`` the vertical-first path runs up the
+  channel between lanes 5 and 6, so its halfway point lies off the lanes.
+  The rule has been run through planning on this database (2 slew nets, 3
+  hold endpoints), but the buffer places it chose were not printed, and
+  nothing has been routed with it. A rebuild of the ECO with it reruns
+  both buffer passes.
 - Flat hold at FF, -0.9 ps on one lane output, where the lane's model reads
   3.5 ps more. The buffer passes aim at 5 ps on the model, and this
   endpoint reached +2.6 ps after the second pass's routing.
