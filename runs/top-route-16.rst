@@ -108,3 +108,10 @@ What is left
 - Flat hold at FF, -0.9 ps on one lane output, where the lane's model reads
   3.5 ps more. The buffer passes aim at 5 ps on the model, and this
   endpoint reached +2.6 ps after the second pass's routing.
+- The buffer passes still read the routing stage's SDC. Planned again on
+  this database (a copy, ``ECO_SPEF`` its final SPEF), they read hold of
+  -0.2 to +2.0 ps on 13 of the result collector's output registers, on
+  paths from ``e_res_ready``, whose budgets sign-off measures from the
+  routed mean arrival and finds met. Reading the constraints again on the
+  extracted wires, as the final swaps do, belongs in the buffer passes
+  too.
