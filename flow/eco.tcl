@@ -3,10 +3,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set final_pass [env_var_equals ECO_FINAL 1]
 if {$final_pass} {
-  source_env_var_if_exists PLATFORM_TCL
-  source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  read_db $::env(RESULTS_DIR)/5_route.odb
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source flow/eco_constraints.tcl
+  eco_read_design
 } else {
   load_design 5_route.odb 5_route.sdc
   set_propagated_clock [all_clocks]
@@ -38,14 +36,8 @@ if {[info exists ::env(ECO_SPEF_STEM)]} {
 }
 eco_extract $spef_stem
 
-# Read the constraints again on the final wires
-# The stage's SDC measures port budgets from the register that stood nearest
-# the mean clock arrival after the tree. The routed ECO's clock buffers move
-# that mean, and sign-off measures it again on the final wires (top-route-15).
 if {$final_pass} {
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
+  eco_read_constraints
 }
 eco_report "before"
 

@@ -1,8 +1,8 @@
 # Routed ECO buffers for clock slew, slew and hold
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+source flow/eco_constraints.tcl
+eco_read_design
 
 # Read the SPEF of the same wires
 # flow/eco.tcl extracted it before the threshold swaps, which change no wire;
@@ -16,6 +16,7 @@ if {[info exists ::env(ECO_SPEF)]} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+eco_read_constraints
 
 # Time hold on the project's derates alone
 # The early derate on the lane's views guards hold before routing, where the

@@ -112,6 +112,9 @@ What is left
   this database (a copy, ``ECO_SPEF`` its final SPEF), they read hold of
   -0.2 to +2.0 ps on 13 of the result collector's output registers, on
   paths from ``e_res_ready``, whose budgets sign-off measures from the
-  routed mean arrival and finds met. Reading the constraints again on the
-  extracted wires, as the final swaps do, belongs in the buffer passes
-  too.
+  routed mean arrival and finds met. The buffer passes now read the
+  constraints again on the extracted wires too (``flow/eco_constraints.tcl``).
+  Planned that way on the same copy, the session reads setup +12.1 ps and
+  hold +2.6 ps, as sign-off does, and plans buffers for 3 hold endpoints
+  (``g_relay[6].u_relay/data[36]`` among them, the flat check's miss) and
+  the 2 slew nets. Nothing has been routed with it.
