@@ -6,7 +6,8 @@
 
 When the hash of the inputs equals STAMP's, the inputs are dated a second
 before the oldest result, so that make's date test sees the results as current
-even after a fresh checkout. The results keep their dates, since touching them
+even after a fresh checkout. Results that are missing are left to make, which
+then resumes a stage that stopped part way. The results keep their dates, since touching them
 would put a stage's results after those of the stages that follow it, and make
 would run those stages again. Otherwise every result is deleted and the new
 hash is written, so the stage runs again.
@@ -48,12 +49,12 @@ def main():
     present = [Path(path) for path in arguments.results if Path(path).exists()]
 
     # Date unchanged inputs before their results
-    if current == previous and len(present) == len(arguments.results):
+    if current == previous:
         oldest = min((path.stat().st_mtime for path in present), default=time.time())
         for path in arguments.inputs:
             if Path(path).stat().st_mtime >= oldest:
                 os.utime(path, (oldest - 1, oldest - 1))
-        print(f"{stamp.stem}: inputs unchanged, {len(present)} results kept")
+        print(f"{stamp.stem}: inputs unchanged, {len(present)} of {len(arguments.results)} results kept")
         return 0
 
     # Drop results of changed inputs
