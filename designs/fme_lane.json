@@ -69,7 +69,7 @@
       "+test=backpressure",
       "+test=registers",
       "+test=mbist",
-      "+test=mbist_fault +sram_stuck=aloft_fme_tb.dut.u_lane5.u_window_banks.g_bank[3].u_sram.u_ram +sram_stuck_bit=187 +sram_stuck0=aloft_fme_tb.dut.u_lane2.u_source_buffer.g_bank[1].u_sram.u_ram +sram_stuck0_bit=41",
+      "+test=mbist_fault +sram_stuck=aloft_fme_tb.dut.u_lane5.u_window_banks.g_bank[3].u_sram.u_ram +sram_stuck_bit=187 +sram_stuck0=aloft_fme_tb.dut.u_lane2.u_source_buffer.g_bank[1].u_sram.u_ram +sram_stuck0_bit=41 +sram_alias=aloft_fme_tb.dut..u_source_buffer.[1].u_sram.u_ram",
       "+test=one_ahead",
       "+test=short_batch",
       "+test=random +seed=1",

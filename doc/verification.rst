@@ -31,7 +31,9 @@ Runs
      - every register, and lambda written in mid-traffic
    * - ``mbist``, ``mbist_fault``
      - both algorithms on all 48 SRAMs, clean and with a fault in every
-       SRAM, so that each of the 48 fail bits must read 0 and then 1
+       SRAM. Each of the 48 fail bits must read 0 clean and 1 after March
+       C- with the faults, while the solid algorithm must pass the eight
+       SRAMs whose only fault is two addresses sharing a word
    * - ``one_ahead``, ``source_ahead``
      - a search stage one block ahead, and core resets around a lane's
        block end, each followed by an MBIST start that must be taken. Each
@@ -46,15 +48,27 @@ rising edge of their clock, no transfer after edge A of a core reset, and
 the AHB-Lite rules. The tile and result latencies are measured by a bench
 of their own, ``tests/latency``.
 
-The SRAM models take two injected faults. ``+sram_stuck`` holds one read
-bit at 1 and ``+sram_stuck0`` one read bit at 0. Each takes every SRAM
-whose path names each end with the name given at the same place, so an
-empty name stands for every lane and ``]`` for every bank. ``mbist_fault`` holds bit 187 of every window
-bank at 1 and bit 41 of every source buffer at 0. Every fail bit must then
-read 1, while a march writing a single value misses one of the two kinds.
-With every fail bit at 1, a fail bit wired to another SRAM's compare no
-longer shows, as it did while the run held a fault in one SRAM only. No
-run checks that mapping now, which is a weakness of the bench.
+The SRAM models take three injected faults. ``+sram_stuck`` holds one read
+bit at 1 and ``+sram_stuck0`` one read bit at 0. ``+sram_alias`` makes the
+address decoder ignore one address bit (``+sram_alias_bit``, 0 by default)
+on reads and writes, so that each word with that bit set is the same
+storage as the word with it clear. Each takes every SRAM whose path names
+each end with the name given at the same place, so an empty name stands
+for every lane and ``]`` for every bank. The bench rejects a fault name
+that matches no SRAM and a bit outside the word or the address.
+
+``mbist_fault`` holds bit 187 of every window bank at 1, bit 41 of source
+buffer 0 in every lane at 0, and lets source buffer 1 in every lane ignore
+address bit 0. A march writing a single value misses one of the two stuck
+kinds. The solid algorithm writes one value to every word before it reads
+any, so it misses the shared words, which March C- finds in its first
+ascending read. The bench predicts the fail bits from the algorithm and
+the faults, and requires the address fault in an SRAM that holds no stuck
+bit. After March C- every fail bit must read 1. After the solid algorithm
+the fail bits of source buffer 1 must read 0 and all others 1, so that run
+also shows a fail bit wired to another SRAM's compare when one of the two
+is a source buffer 1. A swap among the other 40 SRAMs shows in no run,
+which is a weakness of the bench.
 
 In ``source_ahead`` the first eight descriptors go one result apart while
 the source port runs 32 blocks ahead. Each lane in turn then holds four
@@ -66,8 +80,8 @@ input registers hold two more.
 Gate-level runs start from random and all-ones states. From power-on the
 bench judges a port only once its reset has acted, as ``interface.rst``
 states under Resets. The SRAM models find the SRAMs named by
-``+sram_stuck`` and ``+sram_stuck0`` in a flattened netlist too, where the
-names inside the lane may carry a prefix.
+``+sram_stuck``, ``+sram_stuck0`` and ``+sram_alias`` in a flattened
+netlist too, where the names inside the lane may carry a prefix.
 
 Mutants
 -------
@@ -116,9 +130,10 @@ were each followed to the ports:
        every other lane's
    * - ``lane_bist.sv`` line 93, ``operation_value`` stuck at 0
      - caught now: the march then writes and expects zeros only, which
-       still finds the bits stuck at 1 but not the bits stuck at 0 that
-       ``mbist_fault`` holds in every source buffer. With the mutant planted
-       by hand in every lane, MBIST_FAIL0 read cf3cf3cf against ffffffff
+       still finds the bits stuck at 1 but neither the bits stuck at 0 nor
+       the shared words that ``mbist_fault`` holds in the source buffers.
+       With the mutant planted by hand in every lane, MBIST_FAIL0 read
+       cf3cf3cf against ffffffff after March C-
    * - ``fme_source_router.sv`` line 73, ``favor_source`` held in reset
      - not caught: under contention in a row the descriptor then always
        wins, and the source beat waits one cycle more. Results and their
@@ -131,24 +146,27 @@ were each followed to the ports:
 
    * - ``fme_lane_control.sv`` line 30, lane 1's registered
        ``bist_algorithm`` stuck at 1
-     - not caught: lane 1 then runs the solid algorithm whenever MBIST
-       runs. Both algorithms find every fault that the SRAM models can
-       hold, a read bit stuck at 1 or at 0, and a run ends with the
-       slowest lane, so the fail bits and the run's length are the same.
-       ``mbist_fault`` now faults lane 1 too, and with the mutant planted
-       by hand it still passed. An SRAM model fault that only March C-
-       finds, such as two addresses sharing one word, would catch it
+     - caught now: lane 1 then runs the solid algorithm whenever MBIST
+       runs, and a run ends with the slowest lane, so the run's length
+       does not change. Both algorithms find a read bit stuck at 1 or at
+       0, but only March C- finds the words that source buffer 1 shares
+       in ``mbist_fault``. With the mutant planted by hand, MBIST_FAIL0
+       read fffff7ff against ffffffff after March C-, lane 1's source
+       buffer 1 passing
    * - ``fme_lane_control.sv`` line 45, lane 5's registered ``bist_fail``
        bit 1 stuck at 0
      - caught now: ``mbist_fault`` holds a fault in every SRAM, so every
-       fail bit must read 1. With the mutant planted by hand, MBIST_FAIL0
-       read 7fffffff against ffffffff after both algorithms
+       fail bit must read 1 after March C-. With the mutant planted by
+       hand, MBIST_FAIL0 read 7fffffff against ffffffff after March C- and
+       5f7df7df against df7df7df after the solid algorithm
 
 The equivalent cases were followed by reasoning and by probes over all
 twelve runs, which never saw a difference at a port. They are not proved
 formally. The survivors marked not caught are weaknesses of the bench, from
 the draws at a216b71 and at the far-lane relay change (top) and at bf0c8c2
-and 22a90ff (lane), and stay listed until a run catches them. With the runs
-as described here, the top's draw caught 28 of 30 over all modules and 18
+and 22a90ff (lane), and stay listed until a run catches them. Only
+``favor_source`` is still marked not caught. The draws were not repeated
+after ``mbist_fault`` gained the address fault. With the runs as they
+stood before that, the top's draw caught 28 of 30 over all modules and 18
 of 20 in control logic. Its survivors were ``favor_source`` and three of
 those found equivalent.

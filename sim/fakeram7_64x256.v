@@ -15,6 +15,9 @@ module fakeram7_64x256 (
   string      stuck0_path;
   integer     stuck_bit;
   string      stuck_path;
+  reg [5:0]   alias_mask;
+  integer     alias_bit;
+  string      alias_path;
 
   // Match the plusarg's path name by name, from the end
   // A flattened netlist keeps every name but may prefix the ones it joined,
@@ -73,12 +76,29 @@ module fakeram7_64x256 (
     end
   end
 
+  // Arm the address fault on this instance (address bit 0 unless +sram_alias_bit)
+  // The decoder ignores that bit on reads and writes, so each word whose
+  // address has it set is the same storage as the word with it clear.
+  initial begin
+    alias_mask = {6{1'b0}};
+    alias_bit = 0;
+    if ($value$plusargs("sram_alias=%s", alias_path) && same_instance(alias_path, $sformatf("%m"))) begin
+      void'($value$plusargs("sram_alias_bit=%d", alias_bit));
+      if (alias_bit < 0 || alias_bit > 5) begin
+        $display("%m: +sram_alias_bit=%0d is outside the address", alias_bit);
+        $finish;
+      end
+      alias_mask[alias_bit] = 1'b1;
+      $display("%m: address bit %0d ignored", alias_bit);
+    end
+  end
+
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        mem[addr_in] <= wd_in;
+        mem[addr_in & ~alias_mask] <= wd_in;
       end else begin
-        rd_out <= (mem[addr_in] | stuck_mask) & ~stuck0_mask;
+        rd_out <= (mem[addr_in & ~alias_mask] | stuck_mask) & ~stuck0_mask;
       end
     end
   end

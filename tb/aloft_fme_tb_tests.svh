@@ -571,9 +571,11 @@
 
   logic [47:0] stuck_srams = '0;
   logic [47:0] stuck0_srams = '0;
+  logic [47:0] alias_srams = '0;
 
-  // Fault set of one plusarg, checked against the word widths
-  function automatic logic [47:0] fault_set(string kind, string wanted, string bit_name);
+  // Fault set of one plusarg, checked against the word or address widths
+  function automatic logic [47:0] fault_set(string kind, string wanted, string bit_name, string field,
+                                            int window_width, int source_width);
     logic [47:0] set;
     int index;
     index = 0;
@@ -583,12 +585,13 @@
       $display("BENCH FAIL: +%s=%s names no SRAM of the engine", kind, wanted);
       $finish;
     end
-    if (index < 0 || index > 255 || ((set & SOURCE_SRAMS) != '0 && index > 63)) begin
-      $display("BENCH FAIL: +%s_bit=%0d lies outside the word of an SRAM it names", kind, index);
+    if (index < 0 || ((set & ~SOURCE_SRAMS) != '0 && index >= window_width) ||
+        ((set & SOURCE_SRAMS) != '0 && index >= source_width)) begin
+      $display("BENCH FAIL: +%s_bit=%0d lies outside the %s of an SRAM it names", kind, index, field);
       $finish;
     end
-    $display("[%s] +%s: read bit %0d faulty in %0d of 48 SRAMs, MBIST_FAIL1 %04h MBIST_FAIL0 %08h", now(), kind,
-             index, $countones(set), set[47:32], set[31:0]);
+    $display("[%s] +%s: %s bit %0d faulty in %0d of 48 SRAMs, MBIST_FAIL1 %04h MBIST_FAIL0 %08h", now(), kind,
+             field, index, $countones(set), set[47:32], set[31:0]);
     return set;
   endfunction
 
@@ -600,7 +603,16 @@
     longint last_running;
     bit started;
     logic [47:0] fail_bits;
-    fail_bits = fault ? stuck_srams | stuck0_srams : 48'h0;
+    fail_bits = '0;
+    if (fault)
+      fail_bits = stuck_srams | stuck0_srams;
+
+    // Only March C- finds two addresses sharing one word
+    // The solid algorithm writes one value to every word before it reads any,
+    // so an SRAM whose only fault is an ignored address bit passes it.
+    if (fault && algorithm == 1'b0)
+      fail_bits |= alias_srams;
+
     if (!written)
       ahb_write(REG_MBIST_CTRL, {30'h0, algorithm, 1'b1});
     start = fabric_cycle;
@@ -679,6 +691,7 @@
   task automatic test_mbist(bit fault);
     string stuck;
     string stuck0;
+    string aliased;
     longint start_cycle;
     deadline = 100000;
     load_case("mbist");
@@ -687,7 +700,7 @@
       $finish;
     end
     if (fault)
-      stuck_srams = fault_set("sram_stuck", stuck, "sram_stuck_bit");
+      stuck_srams = fault_set("sram_stuck", stuck, "sram_stuck_bit", "read", 256, 64);
 
     // A second set of SRAMs may hold a bit stuck at 0. Each set must hold an
     // SRAM that the other does not, so that a march writing only one value
@@ -697,9 +710,23 @@
         $display("BENCH FAIL: +sram_stuck0 must be given with test mbist_fault only");
         $finish;
       end
-      stuck0_srams = fault_set("sram_stuck0", stuck0, "sram_stuck0_bit");
+      stuck0_srams = fault_set("sram_stuck0", stuck0, "sram_stuck0_bit", "read", 256, 64);
       if ((stuck0_srams & ~stuck_srams) == '0 || (stuck_srams & ~stuck0_srams) == '0) begin
         $display("BENCH FAIL: +sram_stuck and +sram_stuck0 must each name an SRAM that the other does not");
+        $finish;
+      end
+    end
+
+    // SRAMs may ignore one address bit. One of them must hold no stuck bit,
+    // so that its fail bit tells March C- from the solid algorithm.
+    if ($value$plusargs("sram_alias=%s", aliased)) begin
+      if (!fault) begin
+        $display("BENCH FAIL: +sram_alias must be given with test mbist_fault only");
+        $finish;
+      end
+      alias_srams = fault_set("sram_alias", aliased, "sram_alias_bit", "address", 6, 7);
+      if ((alias_srams & ~(stuck_srams | stuck0_srams)) == '0) begin
+        $display("BENCH FAIL: +sram_alias must name an SRAM that holds no stuck bit");
         $finish;
       end
     end
