@@ -10,13 +10,14 @@ export TMPDIR ?= /tmp
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Thread counts are pinned, so that runs repeat. The top's global placement
-# has converged at 8 threads every time and circled at 14 (top-cts-4). The
-# top routes at 8 threads, beside the lane's routing at 7. The routed ECO
-# buffers are routed at 12, the count at which they first routed clean
+# has converged at 8 threads every time and circled at 14 (top-cts-4). Make
+# finishes the lane before the top starts, so the top's detailed routing has
+# the machine to itself and runs at 14 threads (top-route-17). The routed
+# ECO buffers are routed at 12, the count at which they first routed clean
 # (top-route-13).
 THREADS_fme_lane = $(NUM_CORES)
 THREADS_aloft_fme = 8
-ROUTE_THREADS_aloft_fme = 8
+ROUTE_THREADS_aloft_fme = 14
 ECO_THREADS_aloft_fme = 12
 
 orfs = cd $(ROOT) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
