@@ -165,8 +165,9 @@ twelve runs, which never saw a difference at a port. They are not proved
 formally. The survivors marked not caught are weaknesses of the bench, from
 the draws at a216b71 and at the far-lane relay change (top) and at bf0c8c2
 and 22a90ff (lane), and stay listed until a run catches them. Only
-``favor_source`` is still marked not caught. The draws were not repeated
-after ``mbist_fault`` gained the address fault. With the runs as they
-stood before that, the top's draw caught 28 of 30 over all modules and 18
-of 20 in control logic. Its survivors were ``favor_source`` and three of
-those found equivalent.
+``favor_source`` is still marked not caught. The draws were repeated by
+``make ci`` at c6c6bc4, after ``mbist_fault`` gained the address fault. The
+top's draw caught 28 of 30 over all modules and 18 of 20 in control logic,
+with ``favor_source`` and three of those found equivalent surviving. The
+lane's draw caught 27 of 30 (2 more proved equivalent by sign-off, 1 set
+aside by its rule) and 17 of 20, with six survivors, each listed above.
