@@ -73,3 +73,43 @@ abstract and timing views byte for byte (the SPEF differs only in its
 date line). The new GDS was signed off whole again::
 
     SIGNOFF PASS fme_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Rebuilt from a clean build at f112089
+-------------------------------------
+
+The build folder was empty at the start of this run, so ``make top-final
+NUM_CORES=14`` built the lane from synthesis, at 14 threads throughout. It
+gave the same figures at every stage: 69,460 cells synthesized, 644,859 µm
+at global routing, 30,217 violations after the router's first pass and 0
+after its last, and the same 34 threshold swaps (setup -8.4 ps before and
++11.2 ps after, hold +2.3 ps, on the flow's extraction).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (threads)
+   * - synthesis
+     - 2.5 min (1)
+   * - floorplan, placement, clock tree
+     - 15 min (14)
+   * - global routing
+     - 5.4 min (14)
+   * - detailed routing, peak 29.7 GB
+     - 48 min (14)
+   * - routed ECO, final stage, GDS, views
+     - 11 min
+
+The first sign-off call on this build, made without ``make sram-views``,
+stopped in 17 checks on the missing run-time Liberty of the SRAMs. With
+the views written, ``signoff run signoff/fme_lane.toml -j 4 --record``
+ran whole in 50 min beside the top's placement and routing::
+
+    SIGNOFF PASS fme_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its 13 figures equal those in ``runs/signoff.csv``. The bench, with the
+address fault in ``mbist_fault``, passed on the RTL and on the final
+netlist, and the mutant draw caught 27 of 30 and 17 of 20 in control
+logic. ``tests/scan`` (8 chains of 1,320 to 1,321 flops, 90 s),
+``tests/power`` (ratio 1.581) and ``tests/flat --lane`` (setup +8.9 ps,
+hold +2.3 ps at FF, skew 37.9 ps, 138 s) gave the figures above again.
