@@ -45,24 +45,60 @@ proc eco_report {label} {
 eco_report "before"
 
 # Macro outlines, kept clear of new cells by 2 um
+set macro_outlines {}
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     set margin [expr {2 * $dbu}]
+    lappend macro_outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
                               [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
 }
 
+proc inside_box {box x y} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}]
+}
+
 proc inside_macro {x y} {
   foreach box $::macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+    if {[inside_box $box $x $y]} {
       return 1
     }
   }
   return 0
+}
+
+# Move a point that lies in a macro's clearance, but off the macro, out
+# through the nearest side of the clearance
+# A net that runs along a channel beside a lane lies in the clearance over
+# its whole length, and its buffer fell back to the far end, beside its
+# load, with 166 um of wire before it (top-route-17).
+proc clear_point {x y} {
+  foreach box $::macro_boxes outline $::macro_outlines {
+    if {![inside_box $box $x $y]} {
+      continue
+    }
+    if {[inside_box $outline $x $y]} {
+      return {}
+    }
+    lassign $box x0 y0 x1 y1
+    set moves [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]]
+    set best {}
+    foreach move $moves {
+      set distance [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance {*}$move]
+      }
+    }
+    lassign $best distance x y
+  }
+  if {[inside_macro $x $y]} {
+    return {}
+  }
+  return [list $x $y]
 }
 
 proc pin_xy {pin} {
@@ -115,7 +151,8 @@ proc free_point {from to fraction} {
       lappend candidates [list $x $y]
     }
     foreach point $candidates {
-      if {![inside_macro {*}$point]} {
+      set point [clear_point {*}$point]
+      if {$point ne ""} {
         return $point
       }
     }
@@ -229,8 +266,12 @@ dict for {name pins} $slew_nets {
     lappend locations [free_point $from $to [expr {double($i) / ($count + 1)}]]
   }
   lappend slew_plan [list $name $pins $locations]
-  puts [format "ECO plan: net %s from %s, %d pins over %.0f ps, %.0f um, %d buffers" $name [get_full_name $driver] \
-    [llength $pins] $slew_target [expr {$length / double($dbu)}] $count]
+  set places {}
+  foreach location $locations {
+    lappend places [format "(%.1f %.1f)" {*}[lmap value $location {expr {$value / double($dbu)}}]]
+  }
+  puts [format "ECO plan: net %s from %s, %d pins over %.0f ps, %.0f um, %d buffers at %s" $name \
+    [get_full_name $driver] [llength $pins] $slew_target [expr {$length / double($dbu)}] $count [join $places " "]]
 }
 
 # Plan the hold fixes
