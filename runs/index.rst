@@ -467,3 +467,14 @@ test, and its run record names it.
      - 0 (router and sign-off's drc)
      - 39,245
      - 7,002
+   * - `top-route-17 <top-route-17.rst>`_
+     - ``aloft_fme``
+     - f112089 (RTL 08e30ea), lane-final-5 rebuilt
+     - rebuilt from an empty build by ``make top-final``, routed ECO with the budgets read on extracted wires and L-shaped slew buffer places, GDS, whole sign-off: 28 passed, open electrical (1 slew pin) only
+     - +13.2 (sign-off)
+     - 0
+     - +1.7 (FF)
+     - 0
+     - 0 (router and sign-off's drc)
+     - 39,219
+     - 7,001

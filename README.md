@@ -11,27 +11,28 @@ level `aloft_fme`, with 48 SRAMs.
 
 ![aloft_fme routed](runs/aloft_fme_routed.png)
 
-*`aloft_fme` after detailed routing and the routed ECO (run top-route-16):
+*`aloft_fme` after detailed routing and the routed ECO (run top-route-17):
 eight lanes in two rows, the tile bus in the centre channel, the feed and
 result buses in the north channel and south strip, the west, east and south
 strips around them; signal and clock wires on M2 to M7.*
 
 **Status: `fme_lane` signed off, `aloft_fme` not.** `fme_lane`'s whole
-sign-off run ends SIGNOFF PASS, 28 checks passed (runs lane-final-4 and,
-on the same layout rebuilt at 9f9cc7b, lane-final-5).
-`aloft_fme` is routed with no violation, over the lanes on M7, and then
-carries a routed ECO of threshold swaps, two passes of buffers for clock
-slew, slew and hold, each routed again with no violation, and final
-threshold swaps on the final wires (runs top-route-15 and top-route-16).
-Its whole sign-off run meets setup (+13.9 ps at SS), hold (+2.6 ps at FF),
-clock slew, IR (1.38% on VDD and 1.42% on VSS against the top's 1.8%),
-DRC and LVS. Open is `electrical` alone: 2 pins over the 320 ps slew limit
-(0.385 and 0.332 ns), each at the end of a long wire that an ECO buffer
-did not split. The project's flat timing also finds one hold miss of
--0.9 ps at FF across a lane's edge, where the lane's timing model reads
-+2.6 ps. Open items stand in `signoff/pending`, and the run records in
-`runs/` give each figure below with its cause. RTL is frozen at 08e30ea: a
-later RTL change needs a reason from a report, a review or a failing test.
+sign-off run ends SIGNOFF PASS (runs lane-final-4 and lane-final-5, which
+was rebuilt from an empty build at f112089 and signed off again with 27
+checks passed). `aloft_fme`, rebuilt from synthesis in the same run, is
+routed with no violation, over the lanes on M7, and then carries a routed
+ECO of threshold swaps, two passes of buffers for clock slew, slew and
+hold, each routed again with no violation, and final threshold swaps on
+the final wires (run top-route-17). Its whole sign-off run meets setup
+(+13.2 ps at SS), hold (+1.7 ps at FF), clock slew, IR (1.38% on VDD and 1.42% on VSS against the
+top's 1.8%), DRC and LVS, and the project's flat timing, scan, SLVT and
+power checks pass. Open is `electrical` alone: one pin over the 320 ps
+slew limit (0.385 ns), at an ECO buffer that was placed beside its load
+instead of halfway along the channel; the flow now places it halfway
+(adeb030), which a rebuild of the routed ECO has yet to route. Open items
+stand in `signoff/pending`, and the run records in `runs/` give each
+figure below with its cause. RTL is frozen at 08e30ea: a later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -41,23 +42,23 @@ later RTL change needs a reason from a report, a review or a failing test.
 | tile latency, west port to decoder | at most 6 cycles | 5 (lanes 2, 3, 6 and 7, through a relay; 4 on the others) | `tests/latency` (11580fb) |
 | result latency, lane register to east port | at most 5 cycles | 4 | `tests/latency` (11580fb) |
 | lane size | about 27,000 cells | 76,208 routed, 5,758 of them hold buffers | lane-final-4 (lane RTL fd8cb72) |
-| top own size | about 14,000 cells | 39,245 routed, mostly hold and repair buffers | `tests/slvt` on top-route-16 (9f9cc7b) |
+| top own size | about 14,000 cells | 39,219 routed, mostly hold and repair buffers | `tests/slvt` on top-route-17 (f112089) |
 | lane setup at SS, routed | met | +6.2 ps after a routed ECO of 34 threshold swaps | signoff PASS on lane-final-4 (9c35be3, again from 5fd7fd8) and lane-final-5 (90a32c9) |
 | lane hold at FF, routed | met | +2.5 ps | signoff PASS on lane-final-4 and lane-final-5 |
-| top setup at SS, hold at FF | met | routed: setup +13.9 ps, hold +2.6 ps at FF after the routed ECO (249 threshold swaps, 271 buffers) | signoff on top-route-16 (9f9cc7b) |
-| top slew at SS | at most 320 ps | 2 pins over: 0.385 and 0.332 ns | signoff on top-route-16 (9f9cc7b) |
+| top setup at SS, hold at FF | met | routed: setup +13.2 ps, hold +1.7 ps at FF after the routed ECO (234 threshold swaps, 245 buffers) | signoff on top-route-17 (f112089) |
+| top slew at SS | at most 320 ps | 1 pin over: 0.385 ns | signoff on top-route-17 (f112089) |
 | lane outline | 1.6:1 at 54% start | core 217.3 x 135.5 µm, 54.2% | lane-final-2 (fd8cb72) |
 | top outline | about 3:1, channels at most 12 µm | 958.5 x 329.6 µm, channels 11.9 µm | top-route-11, top-route-14 |
 | lane skew | at most 80 ps | 37.9 ps on timing paths, latency spread 57.4 ps, routed | `tests/flat --lane` on lane-final-5 (583c15b) |
-| skew across the hierarchy | at most 100 ps | top, routed: 98.5 ps among the top's own registers, 86.2 ps across the lane boundary, latency spread 124.8 ps (func, SS) | `tests/flat func` on top-route-16 |
-| SLVT share | at most 35% of cells | lane 20.9% routed (15,896 of 76,208), top 12.4% (4,851 of 39,245) | `tests/slvt` on lane-final-4 and top-route-16 |
-| virus against sustained cell power | at least 1.2 | lane 1.581 (64.4 against 40.7 mW), top 1.297 (22.7 against 17.5 mW of its own cells) | `tests/power` on lane-final-5 and top-route-16 |
-| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist (lane-final-5); top: 33 chains of 210 to 2,851 flops through the lanes, flushed in simulation on the routed netlists of both levels (4,770 bits, no mismatch) | `tests/scan` on lane-final-5 and on top-route-16 with lane-final-5 |
+| skew across the hierarchy | at most 100 ps | top, routed: 95.8 ps among the top's own registers, 86.3 ps across the lane boundary, latency spread 108.8 ps (func, SS) | `tests/flat func` on top-route-17 |
+| SLVT share | at most 35% of cells | lane 20.9% routed (15,896 of 76,208), top 12.4% (4,846 of 39,219) | `tests/slvt` on lane-final-5 and top-route-17 |
+| virus against sustained cell power | at least 1.2 | lane 1.581 (64.4 against 40.7 mW), top 1.297 (22.7 against 17.5 mW of its own cells) | `tests/power` on lane-final-5 and top-route-17 |
+| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist (lane-final-5); top: 33 chains of 210 to 2,851 flops through the lanes, flushed in simulation on the routed netlists of both levels (4,770 bits, no mismatch) | `tests/scan` on lane-final-5 and on top-route-17 with lane-final-5 |
 | mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants in `make ci` (c6c6bc4) |
 | mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff mutants in `make ci` (c6c6bc4) |
 | coverage, lines and branches | at least 90% | passes at both levels (lane: lines 100%, branches 99.4%) | signoff coverage in `make ci` (22a90ff), signoff on lane-final-2 |
-| IR drop | at most 3% per rail at 1.25 times virus power | lane 0.34% (2.40 mV) against its share of 0.6% (47.8 mW analysed; estimate, typical-only SRAM views); top 1.38% on VDD and 1.42% on VSS against its share of 1.8% | signoff on lane-final-5 and top-route-16 |
-| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 35,403 markers in 16 rules that stock blocks break too), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck); top: DRC passes on the windows drawn (634 of 3,168; 930,017 markers in 18 rules that stock blocks break too), LVS passes | signoff on lane-final-5 and top-route-16 (9f9cc7b) |
+| IR drop | at most 3% per rail at 1.25 times virus power | lane 0.34% (2.40 mV) against its share of 0.6% (47.8 mW analysed; estimate, typical-only SRAM views); top 1.38% on VDD and 1.42% on VSS against its share of 1.8% | signoff on lane-final-5 and top-route-17 |
+| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 35,403 markers in 16 rules that stock blocks break too), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck); top: DRC passes on the windows drawn (634 of 3,168; 930,064 markers in 18 rules that stock blocks break too), LVS passes | signoff on lane-final-5 and top-route-17 (f112089) |
 
 ## Tools
 
