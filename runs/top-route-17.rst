@@ -58,7 +58,7 @@ while their own path report, read in the next round, held no path below
 the margin. The figure is the session's and not the design's: a fresh
 session on the final database and the second pass's SPEF
 (``flow/eco_buffers.tcl`` with ``ECO_REPORT_ONLY=1``) reads setup
-+12.1 ps, TNS 0 and hold +1.7 ps, and sign-off agrees.
++12.1 ps, TNS 0 and hold +1.7 ps. Sign-off reads +13.2 ps and +1.7 ps.
 
 Sign-off
 --------
@@ -98,8 +98,8 @@ the mutant draw (28 of 30, 18 of 20 in control logic) pass. DRC passed on
 634 of 3,168 windows (930,064 markers in 18 rules that stock blocks break
 too), the top's power on the virus workload is 404.9 mW, and its standard
 cells cover 7,000.6 µm². The worst hold at FF, +1.7 ps, is on
-``u_result_collector/input_data[226]``, which the final database's plan
-above also names.
+``u_result_collector/input_data[226]``, the endpoint that the fresh
+session above also reads.
 
 The slew net runs from ``place28588`` in the centre channel, 1.4 µm above
 lane 6, to an inverter at (486.3, 61.0) µm in the channel between lanes 5
