@@ -55,8 +55,8 @@ Motion search sends a descriptor and a source block of 16 beats for every
 macroblock. The two ports are independent, and a search stage that runs only
 one block ahead never waits on the block. Results leave in descriptor order,
 one for each descriptor, and carry the descriptor's tag. The descriptor port
-takes at most one descriptor every other cycle, far above the one a
-macroblock that the pipe needs. Mode decision may
+accepts one descriptor every other cycle while the queue has room, far above
+the one a macroblock that the pipe needs. Mode decision may
 hold ``e_res_ready`` low for as long as it needs, and the west ports then fill
 and stall.
 
@@ -68,6 +68,7 @@ format given under Tiles and in the order given under Tile order in
 ``doc/interface.rst``. In short, the DMA must:
 
 * Send a tile compressed only if it fits in 512 bits, and raw otherwise.
+  Any tile may be sent raw.
 * Start the tiles of a batch only after the batch's last descriptor has been
   accepted, and finish them before any tile of the next batch.
 * Rank the batch's macroblocks by predicted vector from the same descriptors,

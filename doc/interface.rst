@@ -313,7 +313,7 @@ prediction, wrapped into -128 to 127. The prediction of sample (r, c) is
 sample (r, c - 1) for c > 0, sample (r - 1, 0) for c = 0 and r > 0, and 128
 for (0, 0). A decoded sample is (prediction + d) mod 256. The fetch side
 sends a tile compressed only if 48 + length0 + ... + length3 is at most 512,
-so a compressed tile takes one or two beats. Lengths that do not match the
+so a compressed tile takes one or two beats. Any tile may be sent raw. Lengths that do not match the
 codes give undefined samples in that window, and no other effect.
 
 Tile order
@@ -332,10 +332,10 @@ one tile, and so on, until every tile of the batch is sent. The fetch side
 derives the same order from the same descriptors, so that neighbouring
 reference areas are read in sequence.
 
-The engine checks every tile against this order at its first beat, when
-the beat reaches the order check, at most five beats after the port has
-accepted it. A tile
-whose ``w_tile_lane`` is not the lane of the next expected tile adds one to
+The engine checks every tile against this order at its first beat.
+``ORDER_ERRORS`` counts a tile four ``core_clk`` cycles after its first beat
+is accepted, or later while the tile port is held up by a lane without room.
+A tile whose ``w_tile_lane`` is not the lane of the next expected tile adds one to
 ``ORDER_ERRORS``, and the expected position moves on by one tile all the
 same. A tile that arrives while no batch is complete and waiting for tiles
 also adds one. In every case the tile is delivered to the lane that its
@@ -352,8 +352,7 @@ port accepts at most one beat a cycle, and only while the target lane has
 credit. All 16 beats of a block go to one lane, whose input FIFO holds 4
 beats, so the lane's credit loop rather than the port sets the rate within
 a block, about one beat every other cycle. The descriptor
-port accepts one descriptor every other cycle at most while the queue has
-room: ``w_desc_ready`` is low in the cycle after each transfer, because the
+port accepts one descriptor every other cycle while the queue has room: ``w_desc_ready`` is low in the cycle after each transfer, because the
 batch ranking compares each descriptor with the ranked ones a cycle before
 it inserts it. The descriptor port also stops accepting while the complete batches that
 wait for their tiles, together with those that accepted descriptors still in
@@ -465,7 +464,9 @@ taken after the core has received the start arrives, so a read never shows
 the previous run as done. ``STATUS`` [0] is the core reset synchronized into
 the fabric domain, and its reset value follows the core reset. ``STATUS``
 [1] reads 0 while ``STATUS`` [0] is 1. The counters count from the end of the
-engine's internal reset, a few cycles after ``core_rst_n`` rises.
+engine's internal reset, a few cycles after ``core_rst_n`` rises. Whether
+``TILE_STALLS`` counts the cycles before ``w_tile_ready`` first rises after a
+core reset is not specified.
 
 MBIST
 -----
@@ -484,7 +485,8 @@ the core reset. It tests all 48 SRAMs with the chosen algorithm and
 then sets ``STATUS`` [3], with ``STATUS`` [4] and the fail bits showing
 which SRAMs failed. It leaves the SRAM contents undefined, which does no
 harm because no macroblock is in flight. A new start clears the done, fail
-and fail-bit copies.
+and fail-bit copies. A start written while MBIST runs is taken when that run
+ends, and a second run follows.
 
 Resets
 ------

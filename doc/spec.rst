@@ -927,8 +927,8 @@ free of overflow.
 Test
 ----
 
-Every flop is on a scan chain except the first stage of each synchronizer.
-The flow's ``scan_replace`` fails on ASAP7, so an odb script swaps the flops
+Every flop is on a scan chain, and no chain ends on the first stage of a
+synchronizer. The flow's ``scan_replace`` fails on ASAP7, so an odb script swaps the flops
 to ``SDFHx1``. A lane has 8 chains. The top has 33. Chains 0 to 31 each pass
 through two lane chains and a share of the top's core-domain flops, and chain
 32 holds only the fabric-domain flops, so no chain mixes clocks. A lane's

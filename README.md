@@ -42,7 +42,7 @@ needs a reason from a report, a review or a failing test.
 | tile latency, west port to decoder | at most 6 cycles | 5 (lanes 2, 3, 6 and 7, through a relay; 4 on the others) | `tests/latency` (11580fb) |
 | result latency, lane register to east port | at most 5 cycles | 4 | `tests/latency` (11580fb) |
 | lane size | about 27,000 cells | 76,208 routed, 5,758 of them hold buffers | lane-final-4 (lane RTL fd8cb72) |
-| top own size | about 14,000 cells | 39,219 routed, mostly hold and repair buffers | `tests/slvt` on top-route-17 (f112089) |
+| top own size | about 14,000 cells | 39,219 routed, of which 23,789 from synthesis and the rest hold and repair buffers, clock tree and ECO | `tests/slvt` on top-route-17 (f112089) |
 | lane setup at SS, routed | met | +6.2 ps after a routed ECO of 34 threshold swaps | signoff PASS on lane-final-4 (9c35be3, again from 5fd7fd8) and lane-final-5 (90a32c9) |
 | lane hold at FF, routed | met | +2.5 ps | signoff PASS on lane-final-4 and lane-final-5 |
 | top setup at SS, hold at FF | met | routed: setup +13.2 ps, hold +1.7 ps at FF after the routed ECO (234 threshold swaps, 245 buffers) | signoff on top-route-17 (f112089) |
