@@ -166,9 +166,12 @@ The block has 33 scan chains on ``scan_in[32:0]`` and ``scan_out[32:0]``.
 Chains 0 to 31 hold only ``core_clk`` flops and chain 32 only ``fabric_clk``
 flops. Hold ``test_mode`` high throughout scan test and ``scan_en`` high for
 shift. Shift runs at 100 MHz on both clocks, and capture runs at the
-functional clocks. In test mode the internal resets follow the reset pins
-directly, and the clock gates are transparent while ``scan_en`` is high. In
-functional use hold ``test_mode`` and ``scan_en`` at 0. The chain lengths are
+functional clocks. Change ``scan_en`` only in a shift clock cycle, with at
+most 4 ns of the 10 ns period used outside the block. In test mode the
+internal resets follow the reset pins directly, and the clock gates are
+transparent while ``scan_en`` is high. The block times those reset paths
+only at the shift clock, so hold both reset pins high through an at-speed
+capture. In functional use hold ``test_mode`` and ``scan_en`` at 0. The chain lengths are
 **to be measured** at scan stitching.
 
 Clocks

@@ -154,16 +154,27 @@ corner (0.63 V, 100 °C) and hold at SS and at FF (0.77 V, 0 °C), each with
    * - ``func``
      - as above
      - ``test_mode`` 0, ``scan_en`` 0
-     - every functional path, and scan capture, which runs at the functional
-       clocks
+     - every functional path, which are also the register-to-register paths
+       of scan capture
    * - ``mbist``
      - as above
-     - BIST select of the SRAM input muxes 1
+     - ``test_mode`` 0, ``scan_en`` 0, BIST select of the SRAM input muxes 1
      - the collars, the controller and the SRAM inputs at speed
    * - ``shift``
      - both 10 ns (100 MHz)
-     - ``test_mode`` 1, ``scan_en`` 1
-     - the scan chains
+     - ``test_mode`` 1
+     - the scan chains, ``scan_en`` from its port to every scan flop and
+       clock gate, and capture with the reset pins driving the internal
+       resets
+
+Scan capture runs at the functional clocks with ``test_mode`` high and
+``scan_en`` low. Its register-to-register paths are the functional ones, and
+``func`` times them. The tester changes ``scan_en`` only in shift clock
+cycles, so ``shift`` times it at 10 ns, with the scan pins' budget of 40% of
+the period outside. In test mode the reset pins drive the internal resets
+directly, and ``shift`` bounds those paths to one shift period. At the
+functional clocks they are not timed, so the reset pins must stay high
+through an at-speed capture (``signoff/pending``, row ``scan_capture_reset``).
 
 Every signal that crosses between the clocks goes through one of these
 schemes.
