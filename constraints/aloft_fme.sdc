@@ -65,14 +65,6 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[32]}]
 set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_out[32]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[32]}]
 
-# Scan enable
-# The enable reaches the flops and clock gates of both clocks and gets the
-# scan pins' 40% of the period from either.
-set_input_delay {*}$core_outside -max $core_scan_budget [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports scan_en] -add_delay
-set_input_delay {*}$fabric_outside -min 0 [get_ports scan_en] -add_delay
-
 # Asynchronous resets
 # Both resets are asserted and released through two-flop synchronizers in each
 # domain, so outside test mode a pin reaches only the first stage of its two

@@ -13,3 +13,13 @@ create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/aloft_fme.sdc
+
+# Scan enable
+# The enable reaches the flops and clock gates of both clocks and gets the
+# scan pins' 40% of the period from either. It gets the budget in this mode
+# only, so that the flow's repair, which lifts the case analysis of the
+# functional constraints, never times it at the functional clocks.
+set_input_delay {*}$core_outside -max $core_scan_budget [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports scan_en] -add_delay
+set_input_delay {*}$fabric_outside -min 0 [get_ports scan_en] -add_delay

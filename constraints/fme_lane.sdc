@@ -64,7 +64,7 @@ set_output_delay {*}$outside -max $output_budget $bist_outputs
 set_output_delay {*}$outside -min 0 $bist_outputs
 
 # Scan chains
-set_input_delay {*}$outside -max $pin_budget [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$outside -max $pin_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

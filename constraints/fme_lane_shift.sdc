@@ -10,3 +10,10 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/fme_lane.sdc
+
+# Scan enable
+# The enable gets an input budget in this mode only, so that the flow's
+# repair, which lifts the case analysis of the functional constraints, never
+# times it at the functional clock.
+set_input_delay {*}$outside -max $pin_budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
