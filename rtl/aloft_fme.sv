@@ -679,6 +679,7 @@ module aloft_fme (
   fme_status_crossing #(.WIDTH(164)) u_status_crossing (
     .core_clk            (core_clk),
     .core_reset_n        (south_reset_n),
+    .fabric_reset_core_n (fabric_reset_core_n),
     .scan_en             (scan_en),
     .status              (status),
     .fabric_clk          (fabric_clk),

@@ -23,6 +23,7 @@ module fme_config_crossing (
   localparam logic [7:0] LAMBDA_RESET = 8'd4;
 
   logic       changed;
+  logic       reload_owed;
   logic       start_waiting;
   logic       request;
   logic       acknowledge_sync;
@@ -51,8 +52,8 @@ module fme_config_crossing (
   // A core reset aborts the transfer and keeps a full reload owed, which
   // shows as pending only once the core is out of reset.
   assign abort = ~core_reset_fabric_n;
-  assign launch = changed & ~request & ~acknowledge_sync & core_reset_fabric_n;
-  assign pending = (changed | request) & core_reset_fabric_n;
+  assign launch = (changed | reload_owed) & ~request & ~acknowledge_sync & core_reset_fabric_n & fabric_reset_n;
+  assign pending = (changed | reload_owed | request) & core_reset_fabric_n;
   assign start_acknowledged = request & acknowledge_sync & held_start & ~abort;
 
   always_ff @(posedge fabric_clk) begin
@@ -76,6 +77,18 @@ module fme_config_crossing (
           request <= 1'b0;
         end
       end
+    end
+  end
+
+  // Owe a reload from every core reset until it is launched
+  // The fabric reset leaves this flag alone, so that releasing both resets
+  // close together, in either order, still sends the core the reload it
+  // waits for. The core's reset copy sets it at power-on.
+  always_ff @(posedge fabric_clk) begin
+    if (abort) begin
+      reload_owed <= 1'b1;
+    end else if (launch) begin
+      reload_owed <= 1'b0;
     end
   end
 

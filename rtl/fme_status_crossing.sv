@@ -5,6 +5,7 @@ module fme_status_crossing #(
 ) (
   input  logic             core_clk,
   input  logic             core_reset_n,
+  input  logic             fabric_reset_core_n,
   input  logic             scan_en,
   input  logic [WIDTH-1:0] status,
 
@@ -32,10 +33,17 @@ module fme_status_crossing #(
     .data_out (acknowledge_sync)
   );
 
-  assign launch = ~request & ~acknowledge_sync;
+  // Launch only with both sides out of reset
+  assign launch = ~request & ~acknowledge_sync & core_reset_n & fabric_reset_core_n;
 
+  // End a request on its acknowledge, or in a fabric reset
+  // A core reset leaves the request up and the held word with it, because the
+  // fabric may still take the word. The fabric acknowledges during a core reset
+  // too, only without taking the word. The fabric reset copy clears the
+  // request, and the next launch waits until the copy rises, by which time
+  // the fabric side has been cleared.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!fabric_reset_core_n) begin
       request <= 1'b0;
     end else if (launch) begin
       request <= 1'b1;
