@@ -41,11 +41,29 @@ Runs
        fifth, and descriptors taken at once after a core reset
    * - ``short_batch``, ``random``
      - short batches at every window alignment, and random traffic
+   * - ``reset_release``
+     - both resets held together for 20 core cycles, then released from 16
+       core cycles apart with the fabric first to 12 with the core first, in
+       quarter cycles. The west readies must rise within 32 ``core_clk``
+       cycles plus 8 ``fabric_clk`` cycles of the later release, and the
+       results must take the reset ``lambda``, or a value written in the
+       first fabric cycle after the fabric's release
+   * - ``source_rate``
+     - each lane taking its second source block within 100 cycles of the
+       first beat while it refines its first block. Then a search stage one
+       block ahead that makes a macroblock every 555 / 8 cycles, over 160
+       macroblocks with random windows and with 21 raw tiles each. It must
+       keep that rate within 2%, printed as ``FIGURE
+       stream_mb_cycles_random`` and ``FIGURE stream_mb_cycles_worst``
+   * - ``status_reset``
+     - core resets swept across a status handshake in 37 ps steps
 
 Checks that hold in every run: results in order and equal to the model's,
 readies, ``e_res_valid`` and ``ahb_hreadyout`` changing only just after a
 rising edge of their clock, no transfer after edge A of a core reset, and
-the AHB-Lite rules. The tile and result latencies are measured by a bench
+the AHB-Lite rules. The held status word must not change from its launch
+to the fabric's capture of it, a check that reads the status crossing's own
+signals. The tile and result latencies are measured by a bench
 of their own, ``tests/latency``.
 
 The SRAM models take three injected faults. ``+sram_stuck`` holds one read

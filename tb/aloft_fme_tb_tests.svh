@@ -973,3 +973,299 @@
     quiet_check("reload", case_blocks, 100);
     report_lambdas("reload");
   endtask
+
+  // Both resets released apart
+  // The gap runs from -16 to +12 core cycles in quarter cycles, the core first
+  // for a positive gap, with the AHB bus idle. A write to LAMBDA starts a
+  // transfer of its own, so it is made only in extra releases half a cycle past
+  // each whole gap, in the first fabric cycle after the fabric's release.
+  // Descriptors 4 to 7 then wait until a read of STATUS shows it sent.
+  localparam int RELEASE_FIRST = -64;
+  localparam int RELEASE_LAST = 48;
+  localparam int RELEASE_HOLD = 20;
+  localparam int READY_CORE_CYCLES = 32;
+  localparam int READY_FABRIC_CYCLES = 8;
+  localparam int READY_WATCH = 200;
+  localparam logic [7:0] LAMBDA_RELEASE = 8'd77;
+  bit release_write_done = 1'b0;
+
+  // Move a reset pin change 10 ps if it would fall within 5 ps of an edge of its clock
+  // At the edge itself the bench and the RTL may see the change in either order.
+  task automatic clear_of_edge(realtime last_edge, real period);
+    realtime since;
+    since = $realtime - last_edge;
+    if (since < 0.005 || since > period - 0.005)
+      #(0.010);
+  endtask
+
+  task automatic release_fabric(real delay, bit write);
+    #(delay);
+    clear_of_edge(last_fabric_edge, fabric_period);
+    fabric_rst_n = 1'b1;
+    if (write) begin
+      ahb_write_now(REG_LAMBDA, {24'h0, LAMBDA_RELEASE});
+      release_write_done = 1'b1;
+    end
+  endtask
+
+  task automatic release_core(real delay);
+    #(delay);
+    clear_of_edge(last_core_edge, core_period);
+    core_rst_n = 1'b1;
+    lambda_core_restart();
+  endtask
+
+  task automatic release_point(int quarter, bit write);
+    real gap;
+    real bound;
+    real core_delay;
+    real fabric_delay;
+    realtime later;
+    realtime ready_delay;
+    string what;
+    string taken;
+    gap = quarter / 4.0;
+    what = $sformatf("gap %0.2f cycles", gap);
+    if (write)
+      what = {what, ", LAMBDA written"};
+    bound = READY_CORE_CYCLES * core_period + READY_FABRIC_CYCLES * fabric_period;
+
+    // Hold both resets with the ports idle
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    lambda_register = LAMBDA_RESET;
+    lambda_written = 1'b0;
+    mbist_algorithm = 1'b0;
+    repeat (RELEASE_HOLD) core_step();
+
+    // Release both, the fabric first for a negative gap
+    core_delay = gap < 0.0 ? -gap * core_period : 0.0;
+    fabric_delay = gap > 0.0 ? gap * core_period : 0.0;
+    release_write_done = !write;
+    fork
+      release_core(core_delay);
+      release_fabric(fabric_delay, write);
+    join_none
+    wait (core_rst_n && fabric_rst_n);
+    later = $realtime;
+
+    // Readies within the bound
+    while (!(w_desc_ready && w_src_ready && w_tile_ready) && $realtime < later + bound + READY_WATCH * core_period)
+      core_step();
+    if (!(w_desc_ready && w_src_ready && w_tile_ready)) begin
+      fail($sformatf("%s: west readies still low %0d core cycles past the bound of %0.3f ns after the later release",
+                     what, READY_WATCH, bound));
+      wait (release_write_done);
+      return;
+    end
+    ready_delay = last_core_edge - later;
+    if (ready_delay > bound)
+      fail($sformatf("%s: west readies rose %0.3f ns after the later release, bound %0.3f ns", what, ready_delay,
+                     bound));
+
+    // Two batches, the second after the write has reached the core
+    descriptor_limit = write ? 4 : case_blocks;
+    start_traffic(0, case_blocks, 1'b0);
+    if (write) begin
+      wait (release_write_done);
+      wait_config(what);
+      descriptor_limit = case_blocks;
+    end
+    while (traffic_running > 0)
+      core_step();
+    taken = "";
+    for (int index = 0; index < case_blocks; index++)
+      taken = {taken, $sformatf(" %0d", result_lambda[index])};
+    $display("[%s] %s: readies high %0.3f ns after the later release, results took lambda%s", now(), what,
+             ready_delay, taken);
+  endtask
+
+  task automatic test_reset_release();
+    deadline = 250000;
+    load_case("reset_release");
+    repeat (2) @(posedge core_clk);
+    checks_on = 1'b1;
+    for (int quarter = RELEASE_FIRST; quarter <= RELEASE_LAST; quarter++) begin
+      release_point(quarter, 1'b0);
+      if ((quarter & 3) == 2)
+        release_point(quarter, 1'b1);
+    end
+    $display("[%s] reset_release: gaps from %0d to %0d core cycles in quarter cycles", now(), RELEASE_FIRST / 4,
+             RELEASE_LAST / 4);
+  endtask
+
+  // Second source block of a refining lane
+  // Lane k holds the window and source of macroblock k and no other block.
+  // Block 8 + k is offered at one beat a cycle 126 cycles after the lane's last
+  // tile beat, so the lane has refined for at least 120 cycles past the 6-cycle
+  // tile latency.
+  localparam int REFINE_LEAD = 126;
+  localparam int BLOCK_BEAT_BOUND = 100;
+  localparam int BLOCK_WATCH = 2000;
+
+  task automatic second_block(int lane);
+    int last_beat;
+    longint offered;
+    longint taken;
+    string what;
+    what = $sformatf("lane %0d block %0d", lane, 8 + lane);
+    core_reset_pulse(what);
+
+    // Descriptors 0 to 15 and the blocks before 8 + k, then batch 0's tiles
+    fork
+      drive_descriptors(0, 16);
+      drive_sources(0, 8 + lane);
+    join
+    last_beat = -1;
+    for (int j = 0; j < case_tiles; j++) begin
+      if (tile_need(j) == 8 && tile_mem[j][262:260] == lane)
+        last_beat = j;
+    end
+    fork
+      drive_tiles(0, 8);
+    join_none
+    while (tile_count <= last_beat)
+      core_step();
+    repeat (REFINE_LEAD) core_step();
+    if (result_count != 0)
+      fail($sformatf("%s: %0d results out before the block was offered", what, result_count));
+
+    // Block 8 + k at one beat a cycle
+    offered = core_cycle;
+    fork
+      drive_sources(8 + lane, 9 + lane);
+    join_none
+    while (src_count < 16 * (9 + lane) && core_cycle - offered < BLOCK_WATCH)
+      core_step();
+    taken = core_cycle - offered;
+    if (src_count < 16 * (9 + lane)) begin
+      fail($sformatf("%s: %0d of 16 beats taken in %0d cycles", what, src_count - 16 * (8 + lane), taken));
+      traffic_abort = 1'b1;
+      repeat (2) core_step();
+      traffic_abort = 1'b0;
+      return;
+    end
+    if (taken > BLOCK_BEAT_BOUND)
+      fail($sformatf("%s: 16 beats taken %0d cycles after the first was offered, bound %0d, %0d results out", what,
+                     taken, BLOCK_BEAT_BOUND, result_count));
+    else
+      $display("[%s] %s: 16 beats taken in %0d cycles while the lane refines", now(), what, taken);
+    wait_result_count(8);
+  endtask
+
+  // Search stage one macroblock ahead
+  // The stage makes a macroblock in 555 / 8 cycles and holds at most one
+  // finished macroblock that it has not handed over, so it starts macroblock
+  // n + 1 once n is made and n - 1 has been handed over. Times are kept in
+  // eighths of a core cycle.
+  localparam int STAGE_EIGHTHS = 555;
+  localparam int RATE_FIRST = 16;
+  localparam real RATE_MARGIN = 1.02;
+  longint stage_start [0:MAX_BLOCKS];
+
+  task automatic search_stage(int count, output longint longest_wait);
+    longint made;
+    longint next_start;
+    longint offered;
+    bit go;
+    longest_wait = 0;
+    stage_start[0] = 8 * core_cycle;
+    made = stage_start[0] + STAGE_EIGHTHS;
+    for (int index = 0; index < count; index++) begin
+      next_start = made > 8 * core_cycle ? made : 8 * core_cycle;
+      while (8 * core_cycle < made)
+        core_step();
+      offered = core_cycle;
+      hand_over(index, go);
+      if (core_cycle - offered > longest_wait)
+        longest_wait = core_cycle - offered;
+      stage_start[index + 1] = next_start;
+      made = next_start + STAGE_EIGHTHS;
+      if (index % 40 == 39)
+        $display("[%s] search stage: macroblock %0d handed over, %0d results out", now(), index, result_count);
+    end
+  endtask
+
+  task automatic stream_rate(string windows);
+    longint longest_wait;
+    real rate;
+    real result_rate;
+    core_reset_pulse({"stream with ", windows, " windows"});
+    fork
+      search_stage(case_blocks, longest_wait);
+      drive_tiles(0, case_blocks);
+      wait_results(case_blocks);
+    join
+    quiet_check({"stream with ", windows, " windows"}, case_blocks, 100);
+    rate = (stage_start[case_blocks] - stage_start[RATE_FIRST]) / 8.0 / (case_blocks - RATE_FIRST);
+    result_rate = real'(result_cycle[case_blocks - 1] - result_cycle[RATE_FIRST - 1]) / (case_blocks - RATE_FIRST);
+    $display("[%s] stream with %s windows: longest hand-over %0d cycles, results every %0.2f cycles", now(), windows,
+             longest_wait, result_rate);
+    $display("FIGURE stream_mb_cycles_%s %0.2f", windows, rate);
+    if (rate > RATE_MARGIN * STAGE_EIGHTHS / 8.0)
+      fail($sformatf("stream with %s windows: one macroblock every %0.2f cycles from macroblock %0d, required %0.2f within 2%%",
+                     windows, rate, RATE_FIRST, STAGE_EIGHTHS / 8.0));
+  endtask
+
+  task automatic test_source_rate();
+    deadline = 120000;
+    load_case("source_rate");
+    power_on(1'b1);
+    for (int lane = 0; lane < 8; lane++)
+      second_block(lane);
+    stream_rate("random");
+    load_case("source_rate_worst");
+    stream_rate("worst");
+  endtask
+
+  // Core resets swept across a status handshake
+  // Each reset falls a step later after a launch of the status word, with tile
+  // beats counted so that the word that the reset clears is not all zeros. The
+  // held-word check above judges every capture.
+  localparam real STATUS_STEP = 0.037;
+  localparam int STATUS_RESET_CYCLES = 16;
+
+  task automatic test_status_reset();
+    realtime previous;
+    realtime handshake;
+    int points;
+    deadline = 120000;
+    load_case("one_ahead");
+    power_on(1'b1);
+
+    // Longest of eight handshakes, which vary with the phase of the clocks
+    handshake = 0.0;
+    @(posedge dut.u_status_crossing.request);
+    for (int count = 0; count < 8; count++) begin
+      previous = $realtime;
+      @(posedge dut.u_status_crossing.request);
+      if ($realtime - previous > handshake)
+        handshake = $realtime - previous;
+    end
+    points = int'((handshake + 2.0) / STATUS_STEP);
+    $display("[%s] status_reset: handshake up to %0.3f ns, %0d resets in %0.0f ps steps", now(), handshake, points,
+             1000.0 * STATUS_STEP);
+
+    for (int point = 0; point < points; point++) begin
+      start_traffic(0, 1, 1'b0);
+      while (tile_count < 4)
+        core_step();
+      repeat (4) core_step();
+      @(posedge dut.u_status_crossing.request);
+      #(STATUS_STEP * point);
+      clear_of_edge(last_core_edge, core_period);
+      core_rst_n = 1'b0;
+      abort_traffic();
+      w_desc_valid = 1'b0;
+      w_src_valid = 1'b0;
+      w_tile_valid = 1'b0;
+      repeat (STATUS_RESET_CYCLES) core_step();
+      core_rst_n = 1'b1;
+      lambda_core_restart();
+      wait_readies($sformatf("status reset %0d", point), 1'b1);
+      if (point % 100 == 99 || point == points - 1)
+        $display("[%s] status_reset: %0d resets up to %0.3f ns after a launch, %0d captures with core_rst_n low", now(),
+                 point + 1, STATUS_STEP * point, status_captures_in_reset);
+    end
+    $display("[%s] status_reset: %0d captures checked", now(), status_captures);
+  endtask

@@ -112,10 +112,40 @@
     w_src_valid = 1'b0;
   endtask
 
-  // Descriptor and source block offered together, a bounded number ahead of the results
-  task automatic drive_paired(int first, int last);
+  // Descriptor and source block of one macroblock offered together
+  task automatic hand_over(int index, output bit go);
     bit desc_done;
     int beat;
+    go = 1'b1;
+    w_desc_data = desc_mem[index];
+    w_desc_valid = 1'b1;
+    w_src_data = source_mem[16 * index];
+    w_src_valid = 1'b1;
+    desc_done = 1'b0;
+    beat = 0;
+    while (!desc_done || beat < 16) begin
+      core_step();
+      if (traffic_abort) begin
+        go = 1'b0;
+        return;
+      end
+      if (!desc_done && desc_count > index) begin
+        desc_done = 1'b1;
+        w_desc_valid = 1'b0;
+      end
+      if (beat < 16 && src_count > 16 * index + beat) begin
+        beat++;
+        if (beat < 16)
+          w_src_data = source_mem[16 * index + beat];
+        else
+          w_src_valid = 1'b0;
+      end
+    end
+  endtask
+
+  // Macroblocks handed over a bounded number ahead of the results
+  task automatic drive_paired(int first, int last);
+    bit go;
     for (int i = first; i < last; i++) begin
       while (result_count + lead_limit <= i) begin
         w_desc_valid = 1'b0;
@@ -124,28 +154,9 @@
         if (traffic_abort)
           return;
       end
-      w_desc_data = desc_mem[i];
-      w_desc_valid = 1'b1;
-      w_src_data = source_mem[16 * i];
-      w_src_valid = 1'b1;
-      desc_done = 1'b0;
-      beat = 0;
-      while (!desc_done || beat < 16) begin
-        core_step();
-        if (traffic_abort)
-          return;
-        if (!desc_done && desc_count > i) begin
-          desc_done = 1'b1;
-          w_desc_valid = 1'b0;
-        end
-        if (beat < 16 && src_count > 16 * i + beat) begin
-          beat++;
-          if (beat < 16)
-            w_src_data = source_mem[16 * i + beat];
-          else
-            w_src_valid = 1'b0;
-        end
-      end
+      hand_over(i, go);
+      if (!go)
+        return;
     end
   endtask
 
@@ -262,7 +273,7 @@
   end
 
   // Readies up after a core reset
-  task automatic wait_readies(string what);
+  task automatic wait_readies(string what, bit quiet = 1'b0);
     longint start;
     start = core_cycle;
     while (!(w_desc_ready && w_src_ready && w_tile_ready)) begin
@@ -272,7 +283,8 @@
         return;
       end
     end
-    $display("[%s] %s: west readies high %0d core cycles after release", now(), what, core_cycle - start);
+    if (!quiet)
+      $display("[%s] %s: west readies high %0d core cycles after release", now(), what, core_cycle - start);
   endtask
 
   // Interval between results n and n + 8, from each lane's second result on

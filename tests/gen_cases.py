@@ -296,8 +296,32 @@ def source_ahead():
     return Case("source_ahead", blocks, lambdas=[4, 90])
 
 
+def reset_release():
+    """Two batches of four, so that descriptors 4 to 7 can be held back until
+    a LAMBDA write has reached the core."""
+    rng = np.random.default_rng(1414)
+    blocks = [make_block(rng, int(rng.integers(1024))) for _ in range(8)]
+    close_batches(blocks, [4, 4])
+    return Case("reset_release", blocks, lambdas=[4, 77])
+
+
+def source_rate():
+    """Batches close at eight descriptors, without batch_end."""
+    rng = np.random.default_rng(1515)
+    blocks = [make_block(rng, int(rng.integers(1024))) for _ in range(160)]
+    return Case("source_rate", blocks)
+
+
+def source_rate_worst():
+    rng = np.random.default_rng(1616)
+    blocks = [make_block(rng, int(rng.integers(1024)), "wide", "random", source="random", pmv="far")
+              for _ in range(160)]
+    return Case("source_rate_worst", blocks, force_raw=True)
+
+
 BUILDERS = [sustained, virus, core_reset, fabric_reset, backpressure, registers, mbist,
-            one_ahead, short_batch, random_traffic, source_ahead]
+            one_ahead, short_batch, random_traffic, source_ahead, reset_release, source_rate,
+            source_rate_worst]
 
 
 def check_alignments(cases):
