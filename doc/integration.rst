@@ -52,8 +52,9 @@ Motion search and mode decision
 -------------------------------
 
 Motion search sends a descriptor and a source block of 16 beats for every
-macroblock. The two ports are independent, and a search stage that runs only
-one block ahead never waits on the block. Results leave in descriptor order,
+macroblock. The two ports are independent. A search stage that makes one
+macroblock every 555 / 8 cycles and holds at most one that it has not handed
+over keeps that rate. Results leave in descriptor order,
 one for each descriptor, and carry the descriptor's tag. The descriptor port
 accepts one descriptor every other cycle while the queue has room, far above
 the one a macroblock that the pipe needs. Mode decision may

@@ -431,14 +431,20 @@ each select a 32-bit slice of both rows.
 Source buffer
 ~~~~~~~~~~~~~
 
-``lane_source_buffer`` stores 8 pixels a word, 32 words a macroblock and two
-macroblocks a bank. Lane source block *j*, counted from reset, is in bank
-(*j* >> 1) & 1, slot *j* & 1, at word address slot × 32 + row × 2 + half. Up to
-four blocks are held, because a batch's tiles start only when its last
-descriptor is in, so a lane refines a block about two of its blocks after the
-block arrives. The SRAMs are single-port, and a write waits for a cycle in
-which its bank is not read. In steady state the arriving pair goes to the
-bank that is not being read.
+``lane_source_buffer`` stores 8 pixels a word and holds up to four
+macroblocks, because a batch's tiles start only when its last descriptor is
+in. Lane source block *j*, counted from reset, goes to slot *j* mod 4. Each
+row is split across the two SRAMs: half *h* (pixels 8 *h* to 8 *h* + 7) of
+row *r* is in bank (*r* mod 2) xor *h*, at word address slot × 16 + *r*. A
+pass reads the left halves of rows 0 to 15 and then the right halves of rows
+15 to 0, so each read goes to the other bank than the one before, at the turn
+and from one pass to the next as well. The SRAMs are single-port, and each
+half of a beat is written in a cycle in which its bank is not read. While
+the lane holds fewer than four blocks, a beat is therefore written within
+two cycles whatever the lane is refining, and within one while it reads no
+source. Such a lane takes a block at the rate of its credit loop, about one
+beat every other cycle, and does not hold up the source port while it
+refines.
 
 Interpolator, SATD and select
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -456,7 +462,7 @@ candidate (a later one wins only with a strictly lower cost) and forms the
 result word.
 
 ``lane_ctrl`` holds the descriptor FIFO, sequences the window fill and the
-passes, owns the ping-pong state of the window pairs and source banks, and
+passes, owns the ping-pong state of the window pairs and the source slots, and
 sends a result only while it holds a result credit.
 
 BIST collar
@@ -487,7 +493,8 @@ SRAM use
      - ``fakeram7_128x64``
      - 16.72 x 21.6
      - 2
-     - ping-pong source blocks, 8 pixels a word
+     - four source blocks, half a row (8 pixels) a word, the two banks
+       taking reads and writes in turn
 
 Throughput
 ----------

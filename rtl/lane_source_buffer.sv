@@ -80,22 +80,37 @@ module lane_source_buffer (
   end
 
   // Count blocks
-  // Block j is written to bank (j >> 1) & 1, slot j & 1. Up to four blocks
-  // are held from the first write of a block to the release of its reads.
+  // Up to four blocks are held, in slots 0 to 3, from the first write of a
+  // block to the release of its reads.
   logic [2:0] write_block;
   logic [2:0] claim_count;
   logic [2:0] release_count;
   logic [3:0] write_row;
-  logic       write_half;
   logic       slot_free;
+  logic       head_valid;
   logic       read_bank;
-  logic       write_go;
 
-  assign read_bank = release_count[1];
   assign slot_free = 3'(write_block - release_count) != 3'd4;
-  assign write_go = fifo_count != 3'd0 && slot_free && !(read_enable && read_bank == write_block[1]);
-  assign fifo_pop = write_go && write_half;
+  assign head_valid = fifo_count != 3'd0 && slot_free;
   assign block_ready = write_block != claim_count;
+
+  // Split each row across the banks
+  // Half h of row r is in bank r[0] ^ h. The passes read the halves of
+  // successive rows in turn and turn round on one row, so the read moves to
+  // the other bank every cycle, and each half of a beat is written in a
+  // cycle in which its bank is not read.
+  assign read_bank = read_row[0] ^ read_half;
+
+  logic [1:0] half_written;
+  logic [1:0] half_go;
+  logic [1:0] half_bank;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    assign half_bank[h] = write_row[0] ^ 1'(h);
+    assign half_go[h] = head_valid && !half_written[h] && !(read_enable && read_bank == half_bank[h]);
+  end
+
+  assign fifo_pop = head_valid && (half_written[0] || half_go[0]) && (half_written[1] || half_go[1]);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -103,10 +118,12 @@ module lane_source_buffer (
       claim_count <= 3'd0;
       release_count <= 3'd0;
       write_row <= 4'd0;
-      write_half <= 1'b0;
+      half_written <= 2'b00;
     end else begin
-      if (write_go) begin
-        write_half <= !write_half;
+      if (fifo_pop) begin
+        half_written <= 2'b00;
+      end else begin
+        half_written <= half_written | half_go;
       end
       if (fifo_pop) begin
         write_row <= write_row + 4'd1;
@@ -124,29 +141,30 @@ module lane_source_buffer (
   end
 
   // Write and read the SRAMs
-  // A write waits while its bank is read, because the SRAMs are single-port.
+  // A bank takes a write only in a cycle in which it is not read, because
+  // the SRAMs are single-port.
   logic [63:0] bank_data [2];
-  logic [63:0] head_word;
   logic [6:0]  write_address;
   logic [6:0]  read_address;
 
-  assign head_word = write_half ? beat[fifo_read][127:64] : beat[fifo_read][63:0];
-  assign write_address = {1'b0, write_block[0], write_row, write_half};
-  assign read_address = {1'b0, release_count[0], read_row, read_half};
+  assign write_address = {1'b0, write_block[1:0], write_row};
+  assign read_address = {1'b0, release_count[1:0], read_row};
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic write_hit;
-    logic read_hit;
+    logic        write_hit;
+    logic        read_hit;
+    logic [63:0] write_word;
 
-    assign write_hit = write_go && write_block[1] == 1'(b);
+    assign write_hit = half_go[0] && half_bank[0] == 1'(b) || half_go[1] && half_bank[1] == 1'(b);
     assign read_hit = read_enable && read_bank == 1'(b);
+    assign write_word = half_bank[0] == 1'(b) ? beat[fifo_read][63:0] : beat[fifo_read][127:64];
 
     fme_sram_128x64 u_sram (
       .clock             (core_clk),
       .enable            (write_hit || read_hit),
       .write_enable      (write_hit),
       .address           (write_hit ? write_address : read_address),
-      .write_data        (head_word),
+      .write_data        (write_word),
       .read_data         (bank_data[b]),
       .bist_select       (bist_select),
       .bist_enable       (bist_enable),
@@ -187,6 +205,6 @@ module lane_source_buffer (
     read_samples <= read_pending_bank ? bank_data[1] : bank_data[0];
   end
 
-  assign idle = fifo_count == 3'd0 && write_row == 4'd0 && write_half == 1'b0 && write_block == release_count;
+  assign idle = fifo_count == 3'd0 && write_row == 4'd0 && write_block == release_count;
 
 endmodule
