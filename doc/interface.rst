@@ -495,6 +495,9 @@ Each reset pin passes through a two-stage synchronizer in its own clock
 domain on assertion as well as on release, so every internal reset and every
 port output changes only just after a rising edge of its clock. Hold each
 reset pin low for at least four cycles of its clock, with the clock running.
+Hold ``core_rst_n`` low for longer than one ``fabric_clk`` cycle as well,
+which four ``core_clk`` cycles are at the rated clocks, because the fabric
+side must see the core reset to send the core its reload.
 After power-on the outputs are defined once the resets have acted: the west
 readies and ``e_res_valid`` from just after edge A, and ``ahb_hreadyout``
 from just after the third rising edge of ``fabric_clk`` with
@@ -511,7 +514,8 @@ cycle after edge A, and is then dropped with all other work in flight.
 A core reset alone clears every lane, queue, counter, MBIST state and the
 core's copy of the configuration, and drops every macroblock in flight
 without a result. The registers keep their values and stay readable, with
-``STATUS`` [0] high. After ``core_rst_n`` rises, the west readies stay low
+``STATUS`` [0] high, and a status copy read during or just after the core
+reset is the previous copy or a complete new one. After ``core_rst_n`` rises, the west readies stay low
 until every lane has left reset and returned its initial credits, and the
 core has received a full copy of the configuration (or the fabric is in
 reset, in which case the core uses the reset values). Descriptor and source
@@ -536,7 +540,11 @@ rises, is held: ``ahb_hreadyout`` stays low in its data phase until the
 registers leave reset, and the access is then performed as usual. No access
 completes while the registers are in reset.
 
-When both resets are asserted together, each behaves as above.
+When both resets are asserted together, each behaves as above, whatever the
+order of the two releases and the time between them. The west readies rise
+at most 32 ``core_clk`` cycles plus 8 ``fabric_clk`` cycles after the later
+release, and the first descriptors take ``LAMBDA`` as the registers hold it,
+which is the reset value 4 unless you wrote it after ``fabric_rst_n`` rose.
 
 Test
 ----

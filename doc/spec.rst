@@ -200,6 +200,7 @@ schemes.
    * - fabric reset state
      - fabric to core
      - ``fme_sync``, used by the core side of the configuration handshake
+       and by the status request
    * - ``core_rst_n``, ``fabric_rst_n``
      - pin to own clock
      - ``fme_reset_sync`` each
@@ -209,6 +210,16 @@ because the synchronized request that qualifies them arrives two edges after
 the request itself. Every path between the clocks, into a synchronizer or a
 held word, is therefore bounded by a maximum delay of one period of the
 receiving clock, and the constraints give that reason beside it.
+
+The resets act on the handshakes as follows. The fabric side owes the core a
+full reload from every core reset until it launches one, and a fabric reset
+leaves that debt in place. The core therefore receives a full copy whatever
+the order of the two releases and the time between them. A core reset does
+not end a status request. The request ends on its acknowledge, which the
+fabric gives during a core reset too without taking the word, and only the
+fabric reset clears it at once. Neither side loads its held word while either
+reset is asserted, so each held word stays stable from its launch until the
+other side can no longer capture it.
 
 Lane ports
 ----------
