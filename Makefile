@@ -16,7 +16,7 @@ LANE_VIEWS = build/flow_fme_lane/results/asap7/fme_lane/views
 .PHONY: ci test function function-lane function-top own latency fourstate
 .PHONY: lane-place lane-check lane-early lane-views top-synth top-early top-place top-check
 .PHONY: lane-stamps top-stamps signoff clean sram-views lane-final top-final
-.PHONY: final-checks scan-lane scan-top slvt power-lane power-top flat
+.PHONY: final-checks scan-lane scan-top slvt power-lane power-top flat views views-stamps
 
 # Continuous integration
 ci:
@@ -160,11 +160,26 @@ power-top: top-final
 flat: lane-final top-final
 	tests/flat/run.sh
 
+# Hand-off views of both levels, into build/views
+# VIEWS_FROM=place takes them from the placed levels into build/views-place,
+# for a trial of the scripts.
+VIEWS_FROM ?= final
+VIEWS = build/views$(if $(filter final,$(VIEWS_FROM)),,-$(VIEWS_FROM))
+
+views-stamps:
+	$(STAGE) build/views-stamps/$(notdir $(VIEWS)).sha \
+	  --inputs flow/views.tcl flow/handoff_netlist.tcl flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl \
+	    flow/handoff_gds.py $(wildcard constraints/aloft_fme*.sdc) \
+	  --results $(wildcard $(VIEWS)/*)
+
+views: lane-$(VIEWS_FROM) top-$(VIEWS_FROM) views-stamps
+	$(FLOW) views VIEWS_FROM=$(VIEWS_FROM)
+
 # Whole sign-off of both levels, then the own checks
-signoff: sram-views lane-final top-final
+signoff: sram-views lane-final top-final views
 	signoff run signoff/fme_lane.toml --out build/signoff/fme_lane -j $(NUM_CORES)
 	signoff run signoff/aloft_fme.toml --out build/signoff/aloft_fme -j $(NUM_CORES)
 	$(MAKE) --no-print-directory final-checks own
 
 clean:
-	rm -rf build/flow_fme_lane build/flow_aloft_fme build/signoff
+	rm -rf build/flow_fme_lane build/flow_aloft_fme build/signoff build/views build/views-*

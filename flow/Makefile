@@ -33,7 +33,8 @@ LANE_VIEWS = $(ROOT)/build/flow_fme_lane/results/asap7/fme_lane/views
 .PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-eco lane-final
 .PHONY: lane-views lane-report lane-check lane-picture
 .PHONY: top top-synth top-floorplan top-place top-cts top-route top-eco top-final top-report top-check top-picture
-.PHONY: clean-lane clean-top
+.PHONY: views clean-lane clean-top
+.DELETE_ON_ERROR:
 
 # Lane
 lane: lane-check lane-report lane-views
@@ -87,7 +88,8 @@ VIEW_STAGE_cts = 4_cts
 VIEW_STAGE_place = 3_place
 
 # The views' date is kept by a file of its own, because the top's stamps
-# date the views back whenever their content is unchanged.
+# date the views back whenever their content is unchanged. The file names
+# the stage that the views come from, for the hand-off views.
 lane-views: lane-$(LANE_VIEWS_FROM)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LANE_VIEWS)/written
 
@@ -95,7 +97,7 @@ $(LANE_VIEWS)/written: $(LANE_RESULTS)/$(VIEW_STAGE_$(LANE_VIEWS_FROM)).odb
 	$(call run,fme_lane,views) VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_STAGE_$(LANE_VIEWS_FROM))
 	$(call run,fme_lane,views) VIEW_CORNER=typical VIEW_SOURCE=$(VIEW_STAGE_$(LANE_VIEWS_FROM))
 	$(call run,fme_lane,views) VIEW_CORNER=fast VIEW_SOURCE=$(VIEW_STAGE_$(LANE_VIEWS_FROM))
-	touch $@
+	echo $(VIEW_STAGE_$(LANE_VIEWS_FROM)) > $@
 
 lane-report: lane-place
 	$(call run,fme_lane,report_placed)
@@ -171,6 +173,67 @@ top-check: top-place
 
 top-picture: top-place
 	$(call run,aloft_fme,picture)
+
+# Hand-off views
+# Every view of both levels goes to one folder, from the final layout. With
+# VIEWS_FROM=place they come from the placed levels into build/views-place
+# instead, with estimated parasitics, to try the scripts without a routed
+# layout. A placed level has no GDS, so that view then fails.
+VIEWS_FROM ?= final
+VIEWS_STAGE = $(VIEW_STAGE_$(VIEWS_FROM))
+VIEWS = $(ROOT)/build/views$(if $(filter final,$(VIEWS_FROM)),,-$(VIEWS_FROM))
+TOP_HANDOFF = aloft_fme.gds aloft_fme.lef aloft_fme_slow.lib aloft_fme_fast.lib aloft_fme.v aloft_fme.spef \
+              $(foreach mode,$(MODES),aloft_fme_$(mode).sdc)
+LANE_HANDOFF = fme_lane.v fme_lane.spef fme_lane.lef fme_lane_slow.lib fme_lane_fast.lib
+
+views: $(addprefix $(VIEWS)/,$(TOP_HANDOFF) $(LANE_HANDOFF))
+
+# GDS, once it is found to hold the routed lane
+$(VIEWS)/aloft_fme.gds: $(TOP_RESULTS)/$(VIEWS_STAGE).gds $(LANE_RESULTS)/$(VIEWS_STAGE).gds $(ROOT)/flow/handoff_gds.py
+	mkdir -p $(VIEWS)
+	python3 $(ROOT)/flow/handoff_gds.py $(TOP_RESULTS)/$(VIEWS_STAGE).gds $(LANE_RESULTS)/$(VIEWS_STAGE).gds $@
+
+# Netlists and parasitics of both levels
+$(VIEWS)/aloft_fme.v $(VIEWS)/aloft_fme.spef &: $(TOP_RESULTS)/$(VIEWS_STAGE).odb $(ROOT)/flow/handoff_netlist.tcl
+	$(call run,aloft_fme,handoff_netlist) VIEW_SOURCE=$(VIEWS_STAGE) VIEW_DIR=$(VIEWS)
+
+$(VIEWS)/fme_lane.v $(VIEWS)/fme_lane.spef &: $(LANE_RESULTS)/$(VIEWS_STAGE).odb $(ROOT)/flow/handoff_netlist.tcl
+	$(call run,fme_lane,handoff_netlist) VIEW_SOURCE=$(VIEWS_STAGE) VIEW_DIR=$(VIEWS)
+
+# Lane abstract and timing models, as the top read them
+$(addprefix $(VIEWS)/,fme_lane.lef fme_lane_slow.lib fme_lane_fast.lib) &: $(LANE_VIEWS)/written
+	grep -qx $(VIEWS_STAGE) $< || { echo "views: the lane's views come from $$(cat $<), not $(VIEWS_STAGE):" \
+	  "remove $< and make lane-views LANE_VIEWS_FROM=$(VIEWS_FROM)"; exit 1; }
+	mkdir -p $(VIEWS)
+	cp $(LANE_VIEWS)/fme_lane.lef $(LANE_VIEWS)/fme_lane_slow.lib $(LANE_VIEWS)/fme_lane_fast.lib $(VIEWS)
+
+# Top abstract and timing models, one corner a session
+# The top's M9 straps are its supply pins. The models wait for the hand-off
+# SPEF, because views.tcl estimates the wires of a stage without one, and the
+# copy stops the build when the final stage lacks it.
+$(VIEWS)/aloft_fme_slow.lib $(VIEWS)/aloft_fme.lef &: $(TOP_RESULTS)/$(VIEWS_STAGE).odb $(VIEWS)/aloft_fme.spef \
+  $(VIEWS)/fme_lane_slow.lib $(ROOT)/flow/views.tcl
+	$(call run,aloft_fme,views) VIEW_CORNER=slow VIEW_SOURCE=$(VIEWS_STAGE) VIEW_DIR=$(VIEWS) \
+	  VIEW_SUPPLY_LAYER=M9 RUN_LOG_NAME_STEM=views_slow
+
+$(VIEWS)/aloft_fme_fast.lib: $(TOP_RESULTS)/$(VIEWS_STAGE).odb $(VIEWS)/aloft_fme.spef $(VIEWS)/fme_lane_fast.lib \
+  $(ROOT)/flow/views.tcl
+	$(call run,aloft_fme,views) VIEW_CORNER=fast VIEW_SOURCE=$(VIEWS_STAGE) VIEW_DIR=$(VIEWS) \
+	  RUN_LOG_NAME_STEM=views_fast
+
+# Top constraints of each mode, written out expanded
+# A fresh OpenSTA session must read each back on the hand-off netlist and
+# parasitics without a warning before it takes its name. The check runs
+# through the flow's run target, with OpenSTA in place of OpenROAD, for the
+# kit's Liberty lists.
+$(VIEWS)/aloft_fme_%.sdc: $(TOP_RESULTS)/$(VIEWS_STAGE).odb $(VIEWS)/aloft_fme.v $(VIEWS)/aloft_fme.spef \
+  $(VIEWS)/fme_lane_slow.lib $(VIEWS)/fme_lane_fast.lib $(ROOT)/constraints/aloft_fme_%.sdc \
+  $(ROOT)/constraints/aloft_fme.sdc $(ROOT)/flow/handoff_sdc.tcl $(ROOT)/flow/handoff_sdc_check.tcl
+	$(call run,aloft_fme,handoff_sdc) VIEW_MODE=$* VIEW_SOURCE=$(VIEWS_STAGE) VIEW_DIR=$(VIEWS) \
+	  RUN_LOG_NAME_STEM=handoff_sdc_$*
+	$(call run,aloft_fme,handoff_sdc_check) VIEW_MODE=$* VIEW_DIR=$(VIEWS) OPENROAD_EXE=sta \
+	  RUN_LOG_NAME_STEM=handoff_sdc_check_$*
+	mv $@.unchecked $@
 
 clean-lane:
 	rm -rf $(ROOT)/build/flow_fme_lane

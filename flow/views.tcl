@@ -1,4 +1,4 @@
-# Lane abstract and timing views
+# Abstract and timing views
 
 # Load one corner only, because with several loaded every view gets the slow
 # clock-to-output, which would hide hold at the top.
@@ -40,6 +40,9 @@ if {[file exists $spef]} {
 
 # Write the views
 set views [file dirname $::env(RESULTS_DIR)]/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set views $::env(VIEW_DIR)
+}
 file mkdir $views
 set lib_file $views/$::env(DESIGN_NAME)_$view_corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner -cell_name $::env(DESIGN_NAME) $lib_file
@@ -59,5 +62,55 @@ puts -nonewline $stream $text
 close $stream
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+}
+
+# Open the supply pin layer
+# The grid promotes the straps of VIEW_SUPPLY_LAYER to the VDD and VSS pins,
+# and write_abstract_lef gives them as such, but then blocks the whole layer
+# over them as well. No signal is routed that high, so the layer's blockage
+# is dropped, to let the bumps land on the straps.
+if {$view_corner eq "slow" && [info exists ::env(VIEW_SUPPLY_LAYER)]} {
+  set layer $::env(VIEW_SUPPLY_LAYER)
+  set lef_file $views/$::env(DESIGN_NAME).lef
+  set stream [open $lef_file]
+  set text [read $stream]
+  close $stream
+
+  # Match each supply pin with the grid's straps
+  set block [ord::get_db_block]
+  foreach name {VDD VSS} {
+    set straps 0
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+          incr straps
+        }
+      }
+    }
+    if {![regexp "\n  PIN $name\n(.*?)\n  END $name\n" $text -> pin]} {
+      error "views: no $name pin in $lef_file"
+    }
+    set layers [regexp -all -inline {LAYER \S+} $pin]
+    set rects [regexp -all {RECT } $pin]
+    if {$layers ne [list "LAYER $layer"] || $rects != $straps} {
+      error "views: $name pin in $lef_file has $rects shapes on [join $layers], not the $straps $layer straps of the grid"
+    }
+    puts "Views: $name pin with its $straps $layer straps"
+  }
+
+  # Drop the layer from the obstructions
+  set start [string first "\n  OBS\n" $text]
+  set end [string first "\n  END\n" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "views: no obstructions in $lef_file"
+  }
+  set obstructions [string range $text $start $end]
+  if {![regsub "\n\\s*LAYER $layer ;(\n\\s*RECT \[^\n\]*)*" $obstructions {} obstructions]} {
+    error "views: no $layer obstruction in $lef_file"
+  }
+  set text "[string range $text 0 [expr {$start - 1}]]$obstructions[string range $text [expr {$end + 1}] end]"
+  set stream [open $lef_file w]
+  puts -nonewline $stream $text
+  close $stream
 }
 puts "Views: $view_corner written to $views"
