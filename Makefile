@@ -13,7 +13,7 @@ LANE_BASE = build/flow_fme_lane/results/asap7/fme_lane/base
 TOP_BASE = build/flow_aloft_fme/results/asap7/aloft_fme/base
 LANE_VIEWS = build/flow_fme_lane/results/asap7/fme_lane/views
 
-.PHONY: ci test function function-lane function-top own latency fourstate
+.PHONY: ci test function function-lane function-top own latency fourstate held-word
 .PHONY: lane-place lane-check lane-early lane-views top-synth top-early top-place top-check
 .PHONY: lane-stamps top-stamps signoff clean sram-views lane-final top-final
 .PHONY: final-checks scan-lane scan-top slvt power-lane power-top flat views views-stamps
@@ -47,13 +47,16 @@ function-top: test sram-views
 	  --out build/signoff/function_aloft_fme -j $(SIGNOFF_CORES)
 
 # Own checks
-own: latency fourstate
+own: latency fourstate held-word
 
 latency:
 	tests/latency/run.sh
 
 fourstate:
 	tests/fourstate/run.sh
+
+held-word:
+	tests/held_word/run.sh
 
 # Content fingerprints of each stage's inputs
 LANE_RTL = rtl/fme_lane.sv $(wildcard rtl/lane_*.sv) rtl/fme_sram_64x256.sv \

@@ -84,10 +84,7 @@
       "+test=one_ahead",
       "+test=short_batch",
       "+test=random +seed=1",
-      "+test=source_ahead +fabric_ns=40",
-      "+test=reset_release",
-      "+test=source_rate",
-      "+test=status_reset"
+      "+test=source_ahead +fabric_ns=40"
     ]
   },
   "spec": "doc/spec.rst",

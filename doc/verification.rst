@@ -22,9 +22,19 @@ Runs
    * - ``virus``
      - the power workload: all eight lanes busy with incompressible tiles at
        the full input rate
-   * - ``core_reset``, ``fabric_reset``
-     - each reset alone in mid-traffic, asserted at several phases of the
-       cycle, with an access in the first cycle after it ends
+   * - ``core_reset``
+     - the core reset alone in mid-traffic, asserted at several phases of
+       the cycle, with an access in the first cycle after it ends. Then core
+       resets swept in 37 ps steps over 20 ns, so that they meet every point
+       of a status handshake
+   * - ``fabric_reset``
+     - the fabric reset alone in the same way. Then both resets held
+       together for 20 core cycles and released from 16 core cycles apart
+       with the fabric first to 12 with the core first, in quarter cycles.
+       The west readies must rise within 32 ``core_clk`` cycles plus 8
+       ``fabric_clk`` cycles of the later release, and the results must take
+       the reset ``lambda``, or a value written in the first fabric cycle
+       after the fabric's release
    * - ``backpressure``
      - full east backpressure
    * - ``registers``
@@ -34,37 +44,33 @@ Runs
        SRAM. Each of the 48 fail bits must read 0 clean and 1 after March
        C- with the faults, while the solid algorithm must pass the eight
        SRAMs whose only fault is two addresses sharing a word
-   * - ``one_ahead``, ``source_ahead``
+   * - ``one_ahead``
      - a search stage one block ahead, and core resets around a lane's
-       block end, each followed by an MBIST start that must be taken. Each
-       lane in turn holding four source blocks while the port waits on its
-       fifth, and descriptors taken at once after a core reset
-   * - ``short_batch``, ``random``
-     - short batches at every window alignment, and random traffic
-   * - ``reset_release``
-     - both resets held together for 20 core cycles, then released from 16
-       core cycles apart with the fabric first to 12 with the core first, in
-       quarter cycles. The west readies must rise within 32 ``core_clk``
-       cycles plus 8 ``fabric_clk`` cycles of the later release, and the
-       results must take the reset ``lambda``, or a value written in the
-       first fabric cycle after the fabric's release
-   * - ``source_rate``
-     - each lane taking its second source block within 100 cycles of the
-       first beat while it refines its first block. Then a search stage one
+       block end, each followed by an MBIST start that must be taken. Then
+       each lane taking its second source block within 100 cycles of the
+       first beat while it refines its first block, and a search stage one
        block ahead that makes a macroblock every 555 / 8 cycles, over 160
        macroblocks with random windows and with 21 raw tiles each. It must
        keep that rate within 2%, printed as ``FIGURE
        stream_mb_cycles_random`` and ``FIGURE stream_mb_cycles_worst``
-   * - ``status_reset``
-     - core resets swept across a status handshake in 37 ps steps
+   * - ``source_ahead``
+     - each lane in turn holding four source blocks while the port waits on
+       its fifth, and descriptors taken at once after a core reset
+   * - ``short_batch``, ``random``
+     - short batches at every window alignment, and random traffic
 
 Checks that hold in every run: results in order and equal to the model's,
 readies, ``e_res_valid`` and ``ahb_hreadyout`` changing only just after a
 rising edge of their clock, no transfer after edge A of a core reset, and
-the AHB-Lite rules. The held status word must not change from its launch
-to the fabric's capture of it, a check that reads the status crossing's own
-signals. The tile and result latencies are measured by a bench
+the AHB-Lite rules. The tile and result latencies are measured by a bench
 of their own, ``tests/latency``.
+
+The held status word must not change from its launch to the fabric's
+capture of it. That check reads the status crossing's own signals, which
+the sign-off bench may not do, so ``tests/held_word`` builds the same bench
+with a checker bound into the crossing and runs every bench run through it.
+On the RTL of 58b85f1, before the crossings' reset terms, it fails in
+``core_reset``, where the word changed 0.8 ns before a capture.
 
 The SRAM models take three injected faults. ``+sram_stuck`` holds one read
 bit at 1 and ``+sram_stuck0`` one read bit at 0. ``+sram_alias`` makes the

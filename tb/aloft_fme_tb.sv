@@ -404,72 +404,6 @@ module aloft_fme_tb;
     end
   end
 
-  // Held status word stable from launch to capture
-  // The check reads the crossing's own signals. A capture at a fabric_clk edge
-  // answers the request that the synchronizer sampled two edges earlier, so the
-  // word must not change from the last rise of the request before that edge up
-  // to the capture, through a core reset too.
-  // The word changes only at rising core_clk edges, so it is sampled at the
-  // falling ones, and each capture is judged at the next falling edge, once
-  // every change up to it is known.
-  logic [163:0] status_sample;
-  logic status_request_sample = 1'b0;
-  realtime status_change_times [$];
-  realtime status_launch_times [$];
-  realtime fabric_edge_times [0:2] = '{-1.0, -1.0, -1.0};
-  realtime capture_launch_times [$];
-  realtime capture_times [$];
-  int status_captures = 0;
-  int status_captures_in_reset = 0;
-
-  always @(posedge fabric_clk) begin
-    realtime launch_time;
-    fabric_edge_times[2] = fabric_edge_times[1];
-    fabric_edge_times[1] = fabric_edge_times[0];
-    fabric_edge_times[0] = $realtime;
-    if (dut.u_status_crossing.capture) begin
-      launch_time = -1.0;
-      foreach (status_launch_times[i]) begin
-        if (status_launch_times[i] < fabric_edge_times[2])
-          launch_time = status_launch_times[i];
-      end
-      status_captures++;
-      if (!core_rst_n)
-        status_captures_in_reset++;
-      if (launch_time >= 0.0) begin
-        capture_launch_times.push_back(launch_time);
-        capture_times.push_back($realtime);
-      end
-    end
-  end
-
-  always @(negedge core_clk) begin
-    if (dut.u_status_crossing.held_status !== status_sample) begin
-      status_sample = dut.u_status_crossing.held_status;
-      status_change_times.push_back(last_core_edge);
-      if (status_change_times.size() > 8)
-        void'(status_change_times.pop_front());
-    end
-    if (dut.u_status_crossing.request && !status_request_sample) begin
-      status_launch_times.push_back(last_core_edge);
-      if (status_launch_times.size() > 4)
-        void'(status_launch_times.pop_front());
-    end
-    status_request_sample = dut.u_status_crossing.request;
-
-    while (capture_times.size() > 0) begin
-      realtime launch_time;
-      realtime capture_time;
-      launch_time = capture_launch_times.pop_front();
-      capture_time = capture_times.pop_front();
-      foreach (status_change_times[i]) begin
-        if (checks_on && status_change_times[i] > launch_time && status_change_times[i] <= capture_time)
-          fail($sformatf("held status word changed at %0.3f ns, after its launch at %0.3f ns and before the fabric captured it at %0.3f ns",
-                         status_change_times[i], launch_time, capture_time));
-      end
-    end
-  end
-
   // Watchdog
   longint deadline = 20000;
 
@@ -488,14 +422,13 @@ module aloft_fme_tb;
   `include "aloft_fme_tb_tests.svh"
 
   // Test selection
-  string known_tests [0:14];
+  string known_tests [0:11];
   bit test_chosen = 1'b0;
 
   initial begin
     int seed;
     known_tests = '{"sustained", "virus", "core_reset", "fabric_reset", "backpressure", "registers", "mbist",
-                    "mbist_fault", "one_ahead", "short_batch", "random", "source_ahead", "reset_release",
-                    "source_rate", "status_reset"};
+                    "mbist_fault", "one_ahead", "short_batch", "random", "source_ahead"};
     if (!$value$plusargs("test=%s", test_name))
       test_name = "sustained";
     if ($value$plusargs("seed=%d", seed))
@@ -530,6 +463,7 @@ module aloft_fme_tb;
     wait (test_chosen);
     if (test_name == "core_reset") begin
       test_core_reset();
+      test_status_reset();
       finish_run();
     end
   end
@@ -538,6 +472,7 @@ module aloft_fme_tb;
     wait (test_chosen);
     if (test_name == "fabric_reset") begin
       test_fabric_reset();
+      test_reset_release();
       finish_run();
     end
   end
@@ -578,6 +513,7 @@ module aloft_fme_tb;
     wait (test_chosen);
     if (test_name == "one_ahead") begin
       test_one_ahead();
+      test_source_rate();
       finish_run();
     end
   end
@@ -602,30 +538,6 @@ module aloft_fme_tb;
     wait (test_chosen);
     if (test_name == "source_ahead") begin
       test_source_ahead();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (test_chosen);
-    if (test_name == "reset_release") begin
-      test_reset_release();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (test_chosen);
-    if (test_name == "source_rate") begin
-      test_source_rate();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (test_chosen);
-    if (test_name == "status_reset") begin
-      test_status_reset();
       finish_run();
     end
   end

@@ -1081,7 +1081,7 @@
   endtask
 
   task automatic test_reset_release();
-    deadline = 250000;
+    deadline = core_cycle + 250000;
     load_case("reset_release");
     repeat (2) @(posedge core_clk);
     checks_on = 1'b1;
@@ -1208,9 +1208,9 @@
   endtask
 
   task automatic test_source_rate();
-    deadline = 120000;
+    deadline = core_cycle + 120000;
     load_case("source_rate");
-    power_on(1'b1);
+    core_reset_pulse("source_rate");
     for (int lane = 0; lane < 8; lane++)
       second_block(lane);
     stream_rate("random");
@@ -1219,39 +1219,29 @@
   endtask
 
   // Core resets swept across a status handshake
-  // Each reset falls a step later after a launch of the status word, with tile
-  // beats counted so that the word that the reset clears is not all zeros. The
-  // held-word check above judges every capture.
+  // The crossing sends a new copy as soon as the last one is taken, and a
+  // handshake lasts at most about 18 ns at the rated clocks, so resets that
+  // fall a step later each time over 20 ns from one core edge meet every
+  // point of a handshake. Tile beats are counted first, so that the word
+  // that the reset clears is not all zeros. The held-word check bound into
+  // the crossing judges every capture.
   localparam real STATUS_STEP = 0.037;
+  localparam real STATUS_SPAN = 20.0;
   localparam int STATUS_RESET_CYCLES = 16;
 
   task automatic test_status_reset();
-    realtime previous;
-    realtime handshake;
     int points;
-    deadline = 120000;
+    deadline = core_cycle + 120000;
     load_case("one_ahead");
-    power_on(1'b1);
-
-    // Longest of eight handshakes, which vary with the phase of the clocks
-    handshake = 0.0;
-    @(posedge dut.u_status_crossing.request);
-    for (int count = 0; count < 8; count++) begin
-      previous = $realtime;
-      @(posedge dut.u_status_crossing.request);
-      if ($realtime - previous > handshake)
-        handshake = $realtime - previous;
-    end
-    points = int'((handshake + 2.0) / STATUS_STEP);
-    $display("[%s] status_reset: handshake up to %0.3f ns, %0d resets in %0.0f ps steps", now(), handshake, points,
-             1000.0 * STATUS_STEP);
+    core_reset_pulse("status_reset");
+    points = int'(STATUS_SPAN / STATUS_STEP);
+    $display("[%s] status_reset: %0d resets in %0.0f ps steps", now(), points, 1000.0 * STATUS_STEP);
 
     for (int point = 0; point < points; point++) begin
       start_traffic(0, 1, 1'b0);
       while (tile_count < 4)
         core_step();
       repeat (4) core_step();
-      @(posedge dut.u_status_crossing.request);
       #(STATUS_STEP * point);
       clear_of_edge(last_core_edge, core_period);
       core_rst_n = 1'b0;
@@ -1264,8 +1254,7 @@
       lambda_core_restart();
       wait_readies($sformatf("status reset %0d", point), 1'b1);
       if (point % 100 == 99 || point == points - 1)
-        $display("[%s] status_reset: %0d resets up to %0.3f ns after a launch, %0d captures with core_rst_n low", now(),
-                 point + 1, STATUS_STEP * point, status_captures_in_reset);
+        $display("[%s] status_reset: %0d resets up to %0.3f ns after a core edge", now(), point + 1,
+                 STATUS_STEP * point);
     end
-    $display("[%s] status_reset: %0d captures checked", now(), status_captures);
   endtask
