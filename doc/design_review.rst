@@ -308,3 +308,90 @@ two findings.
        simulations (made in the reading only): a transfer to each lane and
        port at each cycle around a start, results leaving around a start,
        and 21 core resets after a failing run.
+
+Source buffer and reset crossings
+---------------------------------
+
+Three defects were found in the frozen design by cases worked from the
+interface and integration notes. The changes that answer them (a new row
+layout in the lane source buffer, a reload owed through a fabric reset, and
+a status request that ends only on its acknowledge) were each read by a
+reader who had no part in them, with the requirements, the specification and
+the change. The source buffer's reader worked the read order of every pass
+by hand and ran about 13 million cycles of a unit bench with a model of the
+lane control's reads, which caught each of four planted faults, and found no
+fault in the logic. The crossings' reader swept both resets, MBIST starts and
+status handshakes at ``fabric_clk`` periods of 2.5 to 40 ns and found no
+fault at the rated clocks. The rows below are the three defects and the
+readers' findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Both resets held low together, then ``core_rst_n`` released and
+       ``fabric_rst_n`` two core cycles later. The west readies never rose,
+       for every gap from one core cycle fabric first to six core first,
+       because the fabric reset cleared the reload that the core waited for.
+     - serious
+     - The fabric side owes a full reload from every core reset until it
+       launches one, and a fabric reset leaves the debt in place.
+     - ``+test=fabric_reset``, which ends with 141 releases from 16 core
+       cycles fabric first to 12 core first in quarter cycles, readies within 32
+       ``core_clk`` plus 8 ``fabric_clk`` cycles, and the first
+       descriptors costed with the reset or the written ``LAMBDA``.
+   * - D2
+     - A lane refining its block *j* took block *j* + 1, which shared the
+       bank being read, only in the decision gap or after the refinement.
+       Its 16 beats took 151 to 659 cycles, the source port stalled for
+       every lane meanwhile, and a search stage one block ahead made a
+       macroblock every 94.9 to 97.7 cycles against 555 / 8.
+     - serious
+     - Each row is split across both SRAMs (half *h* of row *r* in bank
+       (*r* mod 2) xor *h*), so the reads alternate between the banks every
+       cycle and each half of a beat is written while the other bank is
+       read.
+     - ``+test=one_ahead``: the second block of every lane in 29 to 35
+       cycles (bound 100), and 69.38 cycles a macroblock from a search
+       stage one block ahead with random and with worst windows.
+   * - D3
+     - A core reset cleared the status request before its acknowledge and
+       reloaded the held status word at every core edge while the fabric
+       could still capture it. Swept across a handshake in 37 ps steps, 16 of
+       137 captures made during the reset fell within 100 ps of a change of
+       the word.
+     - serious
+     - Neither side loads its held word while either reset is asserted, and
+       a core reset no longer ends the status request, which ends on its
+       acknowledge.
+     - ``+test=core_reset``, which ends with 541 core resets swept over
+       20 ns, and ``tests/held_word``, which checks the held word in every
+       bench run.
+   * - D4
+     - The first text of the source buffer section said that a refining
+       lane never holds up the source port. A lane that holds four blocks
+       takes a fifth only when one is released, up to about 549 cycles
+       later.
+     - minor
+     - The specification states the condition: fewer than four blocks held.
+     - ``+test=source_ahead``, in which each lane holds four blocks while
+       the port waits on its fifth.
+   * - D5
+     - At a ``fabric_clk`` of 10 ns or slower, a core reset of one to two
+       fabric cycles written just after an MBIST start ran the start twice
+       (24 of 36 start times at 10 ns), and a core reset shorter than one
+       fabric cycle left the west readies low, because the fabric did not
+       see the reset in time. The parent design behaves the same. At the
+       rated 2.5 ns no case failed.
+     - minor
+     - ``doc/interface.rst`` (Resets) requires ``core_rst_n`` low for at
+       least three ``fabric_clk`` cycles, 7.5 ns at the rated clocks.
+     - The reader's sweep, made in the reading only: no doubled start in
+       108 runs with resets of 3.3 fabric cycles. No bench run drives a
+       slow fabric clock with a short core reset.

@@ -495,9 +495,10 @@ Each reset pin passes through a two-stage synchronizer in its own clock
 domain on assertion as well as on release, so every internal reset and every
 port output changes only just after a rising edge of its clock. Hold each
 reset pin low for at least four cycles of its clock, with the clock running.
-Hold ``core_rst_n`` low for longer than one ``fabric_clk`` cycle as well,
-which four ``core_clk`` cycles are at the rated clocks, because the fabric
-side must see the core reset to send the core its reload.
+Hold ``core_rst_n`` low for at least three ``fabric_clk`` cycles as well
+(7.5 ns at the rated clocks), because the fabric side must see the core
+reset and abort its handshake before the core leaves reset. A shorter core
+reset can leave the west readies low, or run an MBIST start twice.
 After power-on the outputs are defined once the resets have acted: the west
 readies and ``e_res_valid`` from just after edge A, and ``ahb_hreadyout``
 from just after the third rising edge of ``fabric_clk`` with
