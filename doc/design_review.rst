@@ -48,7 +48,7 @@ are added here.
      - serious
      - Lanes are chosen in arrival order (*n* mod 8). The predicted-vector
        rank orders only the tile interleave. Each lane buffers up to four
-       source blocks, two in each 128x64.
+       source blocks, each split across both 128x64s (D2).
      - ``+test=one_ahead``, a west driver that offers each block with its own
        descriptor and never runs more than one block ahead: no hang, and
        every result equals the model. ``+test=short_batch`` for batches
