@@ -201,28 +201,49 @@ is estimated at 0.3 W, and the measured figure is **to be measured** by
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout with the installed
-tools. None has been built yet.
+``make views`` builds these views from a clean checkout with the installed
+tools, after both levels, into ``build/views``. ``make signoff`` builds them
+too. They have not yet been built from a final layout.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents
+     - file
+     - contents and how it is made
    * - GDS
-     - routed ``aloft_fme`` with the eight routed lanes
+     - ``aloft_fme.gds``
+     - routed ``aloft_fme`` with the eight routed lanes, the flow's final GDS,
+       taken once its lane cell matches the routed lane's own GDS and is
+       placed eight times
    * - LEF
-     - abstract of ``aloft_fme``, with pins and M9 supply straps
+     - ``aloft_fme.lef``
+     - abstract of ``aloft_fme`` (``write_abstract_lef``), with its signal
+       pins and with VDD and VSS as pins made of the M9 straps, over which M9
+       is not blocked
    * - Liberty
-     - timing model of ``aloft_fme``, one file per corner: SS (0.63 V,
-       100 °C) and FF (0.77 V, 0 °C)
+     - ``aloft_fme_slow.lib``, ``aloft_fme_fast.lib``
+     - timing model of ``aloft_fme`` (``write_timing_model``) on the final
+       parasitics, one corner a session: SS (0.63 V, 100 °C) and FF (0.77 V,
+       0 °C)
    * - netlist
-     - final Verilog netlist of ``aloft_fme`` and ``fme_lane``
+     - ``aloft_fme.v``, ``fme_lane.v``
+     - final Verilog netlist of each level
    * - SPEF
-     - parasitics of each level, one file per corner
+     - ``aloft_fme.spef``, ``fme_lane.spef``
+     - parasitics of each level from the final extraction. The kit's
+       extraction rules have one RC corner, so one file serves SS and FF.
    * - SDC
-     - constraints of ``aloft_fme`` for the ``func``, ``mbist`` and ``shift``
-       modes
+     - ``aloft_fme_func.sdc``, ``aloft_fme_mbist.sdc``,
+       ``aloft_fme_shift.sdc``
+     - constraints of ``aloft_fme`` for each mode, read on the final
+       database and written out with every figure expanded, so that they
+       need nothing but the netlist. Each is read back in a fresh OpenSTA
+       session on the hand-off netlist, parasitics and lane models without
+       a warning before it is kept.
+   * - lane models
+     - ``fme_lane.lef``, ``fme_lane_slow.lib``, ``fme_lane_fast.lib``
+     - the lane abstract and timing models that the top was built with
 
 With them come the lane abstract and timing model, the per-rail IR maps under
 the virus workload, and the MBIST and scan shift simulations on the final

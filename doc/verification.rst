@@ -123,7 +123,7 @@ were each followed to the ports:
    * - ``lane_ctrl.sv`` line 424, ``delay_block_end`` reset lost
      - caught now: after a core reset in the cycle of a block end, lane 0
        held a source slot and refused the next MBIST start (``one_ahead``)
-   * - ``lane_source_buffer.sv`` line 190, ``idle`` without the FIFO count
+   * - ``lane_source_buffer.sv`` line 208, ``idle`` without the FIFO count
      - shows only at the lane's ``bist_idle`` pin, for one cycle, while the
        MBIST controller needs nine idle cycles in a row; a lane-level bench
        would catch it
@@ -195,3 +195,6 @@ top's draw caught 28 of 30 over all modules and 18 of 20 in control logic,
 with ``favor_source`` and three of those found equivalent surviving. The
 lane's draw caught 27 of 30 (2 more proved equivalent by sign-off, 1 set
 aside by its rule) and 17 of 20, with six survivors, each listed above.
+``make function`` drew them again at 62de004, after the source buffer
+change and the bench's reset, source rate and status sweeps, with the same
+counts and the same survivors.
