@@ -450,7 +450,7 @@ test, and its run record names it.
      - 157c483 (RTL 08e30ea), lane-final-5's views
      - top-route-14 through routing, routed ECO again with two passes of buffers, GDS, whole sign-off: 25 passed, failed clocks (stale pending row) and levels (lane GDS merged again), open slack, electrical
      - -4.0 (sign-off)
-     - -0.01
+     - -0.012
      - +2.6 (FF)
      - 0
      - 0 (router and sign-off's drc)
@@ -478,3 +478,25 @@ test, and its run record names it.
      - 0 (router and sign-off's drc)
      - 39,219
      - 7,001
+   * - `lane-final-6 <lane-final-6.rst>`_
+     - ``fme_lane``
+     - 7dc4237 (source rows split across both SRAMs), ``scan_en`` timed in ``shift``
+     - rebuilt from an empty build, threshold swaps, GDS; the slew buffer ECO did not converge; whole sign-off: 25 passed, failed slack (hold in ``shift`` on ``scan_en``), open electrical (116 slew pins, ``scan_en`` port unbuffered)
+     - +9.1 (sign-off)
+     - 0
+     - -53.9 (SS, ``shift``)
+     - 0
+     - 0 (router and sign-off's drc)
+     - 69,833 synthesized
+     - 10,761
+   * - `top-route-18 <top-route-18.rst>`_
+     - ``aloft_fme``
+     - d9b8430 (RTL c06dc31), lane-final-6
+     - rebuilt from an empty build, detailed routing and threshold swaps; routed ECO still running, no sign-off
+     - -9.7 (flow's extraction)
+     - -0.012
+     - -41.3 (flow's extraction, before hold buffers)
+     - 0
+     - 0 (router)
+     - 23,802 synthesized
+     - 

@@ -11,54 +11,62 @@ level `aloft_fme`, with 48 SRAMs.
 
 ![aloft_fme routed](runs/aloft_fme_routed.png)
 
-*`aloft_fme` after detailed routing and the routed ECO (run top-route-17):
-eight lanes in two rows, the tile bus in the centre channel, the feed and
-result buses in the north channel and south strip, the west, east and south
-strips around them; signal and clock wires on M2 to M7.*
+*`aloft_fme` after detailed routing and the threshold swaps of its routed
+ECO (run top-route-18, on lane-final-6): eight lanes in two rows, the tile
+bus in the centre channel, the feed and result buses in the north channel
+and south strip, the west, east and south strips around them; signal and
+clock wires on M2 to M7.*
 
-**Status: `fme_lane` signed off, `aloft_fme` not.** `fme_lane`'s whole
-sign-off run ends SIGNOFF PASS (runs lane-final-4 and lane-final-5, which
-was rebuilt from an empty build at f112089 and signed off again with 27
-checks passed). `aloft_fme`, rebuilt from synthesis in the same run, is
-routed with no violation, over the lanes on M7, and then carries a routed
-ECO of threshold swaps, two passes of buffers for clock slew, slew and
-hold, each routed again with no violation, and final threshold swaps on
-the final wires (run top-route-17). Its whole sign-off run meets setup
-(+13.2 ps at SS), hold (+1.7 ps at FF), clock slew, IR (1.38% on VDD and 1.42% on VSS against the
-top's 1.8%), DRC and LVS, and the project's flat timing, scan, SLVT and
-power checks pass. Open is `electrical` alone: one pin over the 320 ps
-slew limit (0.385 ns), at an ECO buffer that was placed beside its load
-instead of halfway along the channel; the flow now places it halfway
-(adeb030), which a rebuild of the routed ECO has yet to route. Open items
-stand in `signoff/pending`, and the run records in `runs/` give each
-figure below with its cause. RTL is frozen at 08e30ea: a later RTL change
-needs a reason from a report, a review or a failing test.
+**Status: neither level is signed off on the current RTL.** The RTL since
+08e30ea mends three defects (doc/design_review.rst, D1 to D3), each with a
+bench check that failed before the mend: the west readies never rose when
+both resets were released close together, a refining lane held the shared
+source port, and a core reset reloaded the status word while the fabric
+could still capture it. `scan_en` is now timed in the `shift` mode, and
+`make views` builds the hand-off views. `fme_lane` was rebuilt from an
+empty build (lane-final-6). Its whole sign-off run ends SIGNOFF FAIL with
+25 checks passed: hold in `shift` from `scan_en` misses by 53.9 ps on 11 SE
+pins, because the flow's hold repair does not yet see the enable's new
+budget, `scan_en` meets logic at the pin with no buffer, and 116 pins
+exceed the slew limit (0.478 ns), almost all on one BIST data net that a
+routed buffer ECO failed to split. Setup (+9.1 ps), the bench, gate-level
+runs, mutants, equivalence, LVS, DRC and IR pass. `aloft_fme` of this RTL
+is routed with no violation on that lane (top-route-18), and its routed
+ECO is still running, so it has no sign-off run and the hand-off views
+are not built. The last whole sign-off of the top is top-route-17, on the
+RTL of 08e30ea with lane-final-5: 28 passed, open `electrical` on one pin.
+The top rows of the table below are from that run. Open items stand in
+`signoff/pending`, and the run records in `runs/` give each figure with
+its cause.
 
 ## Targets and results
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| cycles between results of one lane | at most 540 | 531 | bench `+test=sustained` (11580fb) |
+| cycles between results of one lane | at most 540 | 531 | bench `+test=sustained` (11580fb, again at 62de004) |
+| pipe rate from a search stage one block ahead | 555 / 8 = 69.4 cycles a macroblock, within 2% | 69.38 with random and with worst windows | bench `+test=one_ahead` (62de004) |
+| west readies after both resets, released up to 16 core cycles apart | within 32 core plus 8 fabric cycles (49.6 ns) | at most 24.0 ns | bench `+test=fabric_reset` (62de004) |
 | tile latency, west port to decoder | at most 6 cycles | 5 (lanes 2, 3, 6 and 7, through a relay; 4 on the others) | `tests/latency` (11580fb) |
 | result latency, lane register to east port | at most 5 cycles | 4 | `tests/latency` (11580fb) |
 | lane size | about 27,000 cells | 76,208 routed, 5,758 of them hold buffers | lane-final-4 (lane RTL fd8cb72) |
 | top own size | about 14,000 cells | 39,219 routed, of which 23,789 from synthesis and the rest hold and repair buffers, clock tree and ECO | `tests/slvt` on top-route-17 (f112089) |
-| lane setup at SS, routed | met | +6.2 ps after a routed ECO of 34 threshold swaps | signoff PASS on lane-final-4 (9c35be3, again from 5fd7fd8) and lane-final-5 (90a32c9) |
-| lane hold at FF, routed | met | +2.5 ps | signoff PASS on lane-final-4 and lane-final-5 |
-| top setup at SS, hold at FF | met | routed: setup +13.2 ps, hold +1.7 ps at FF after the routed ECO (234 threshold swaps, 245 buffers) | signoff on top-route-17 (f112089) |
-| top slew at SS | at most 320 ps | 1 pin over: 0.385 ns | signoff on top-route-17 (f112089) |
+| lane setup at SS, routed | met | +9.1 ps after a routed ECO of 26 threshold swaps | signoff on lane-final-6 (7dc4237) |
+| lane hold, routed | met | `func` and `mbist` met (+1.3 ps at FF); `shift` misses by 53.9 ps at SS on `scan_en` to 11 SE pins | signoff on lane-final-6 |
+| top setup at SS, hold at FF (RTL 08e30ea) | met | routed: setup +13.2 ps, hold +1.7 ps at FF after the routed ECO (234 threshold swaps, 245 buffers) | signoff on top-route-17 (f112089) |
+| top slew at SS (RTL 08e30ea) | at most 320 ps | 1 pin over: 0.385 ns | signoff on top-route-17 (f112089) |
+| lane slew | at most 320 ps | 116 pins over (0.478 ns), 109 on window bank 2's BIST write data | signoff on lane-final-6 |
 | lane outline | 1.6:1 at 54% start | core 217.3 x 135.5 µm, 54.2% | lane-final-2 (fd8cb72) |
 | top outline | about 3:1, channels at most 12 µm | 958.5 x 329.6 µm, channels 11.9 µm | top-route-11, top-route-14 |
-| lane skew | at most 80 ps | 37.9 ps on timing paths, latency spread 57.4 ps, routed | `tests/flat --lane` on lane-final-5 (583c15b) |
+| lane skew | at most 80 ps | 50.8 ps on timing paths, latency spread 62.0 ps, routed | `tests/flat --lane` on lane-final-6 |
 | skew across the hierarchy | at most 100 ps | top, routed: 95.8 ps among the top's own registers, 86.3 ps across the lane boundary, latency spread 108.8 ps (func, SS) | `tests/flat func` on top-route-17 |
 | SLVT share | at most 35% of cells | lane 20.9% routed (15,896 of 76,208), top 12.4% (4,846 of 39,219) | `tests/slvt` on lane-final-5 and top-route-17 |
-| virus against sustained cell power | at least 1.2 | lane 1.581 (64.4 against 40.7 mW), top 1.297 (22.7 against 17.5 mW of its own cells) | `tests/power` on lane-final-5 and top-route-17 |
-| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist (lane-final-5); top: 33 chains of 210 to 2,851 flops through the lanes, flushed in simulation on the routed netlists of both levels (4,770 bits, no mismatch) | `tests/scan` on lane-final-5 and on top-route-17 with lane-final-5 |
+| virus against sustained cell power | at least 1.2 | lane 1.545 (lane-final-6; 1.581 on lane-final-5), top 1.297 (22.7 against 17.5 mW of its own cells) | `tests/power` on lane-final-5 and top-route-17 |
+| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist (lane-final-5 and lane-final-6); top: 33 chains of 210 to 2,851 flops through the lanes, flushed in simulation on the routed netlists of both levels (4,770 bits, no mismatch) | `tests/scan` on lane-final-5 and on top-route-17 with lane-final-5 |
 | mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants in `make ci` (c6c6bc4), again at 62de004 |
 | mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff mutants in `make ci` (c6c6bc4), again at 62de004 |
 | coverage, lines and branches | at least 90% | passes at both levels (lane: lines 100%, branches 99.4%) | signoff coverage in `make ci` (22a90ff), signoff on lane-final-2 |
-| IR drop | at most 3% per rail at 1.25 times virus power | lane 0.34% (2.40 mV) against its share of 0.6% (47.8 mW analysed; estimate, typical-only SRAM views); top 1.38% on VDD and 1.42% on VSS against its share of 1.8% | signoff on lane-final-5 and top-route-17 |
-| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 35,403 markers in 16 rules that stock blocks break too), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck); top: DRC passes on the windows drawn (634 of 3,168; 930,064 markers in 18 rules that stock blocks break too), LVS passes | signoff on lane-final-5 and top-route-17 (f112089) |
+| IR drop | at most 3% per rail at 1.25 times virus power | lane 0.26% on VDD (1.79 mV) and 0.20% on VSS (lane-final-6) against its share of 0.6% (48.0 mW analysed; estimate, typical-only SRAM views); top 1.38% on VDD and 1.42% on VSS against its share of 1.8% | signoff on lane-final-6 and top-route-17 |
+| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 35,911 markers in 15 rules that stock blocks break too, lane-final-6), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck); top: DRC passes on the windows drawn (634 of 3,168; 930,064 markers in 18 rules that stock blocks break too), LVS passes | signoff on lane-final-5 and top-route-17 (f112089) |
 
 ## Tools
 
