@@ -486,7 +486,8 @@ then sets ``STATUS`` [3], with ``STATUS`` [4] and the fail bits showing
 which SRAMs failed. It leaves the SRAM contents undefined, which does no
 harm because no macroblock is in flight. A new start clears the done, fail
 and fail-bit copies. A start written while MBIST runs is taken when that run
-ends, and a second run follows.
+ends, and a second run follows; ``STATUS`` [2] stays high between the two
+runs, and ``STATUS`` [5:3] and the fail bits show the second run alone.
 
 Resets
 ------

@@ -43,7 +43,11 @@ Runs
      - both algorithms on all 48 SRAMs, clean and with a fault in every
        SRAM. Each of the 48 fail bits must read 0 clean and 1 after March
        C- with the faults, while the solid algorithm must pass the eight
-       SRAMs whose only fault is two addresses sharing a word
+       SRAMs whose only fault is two addresses sharing a word. In
+       ``mbist``, a second start written through a solid run and at each
+       core cycle around its end, with ``STATUS`` read back to back: no
+       read may show done or refused before a run begun after the write can
+       have ended
    * - ``one_ahead``
      - a search stage one block ahead, and core resets around a lane's
        block end, each followed by an MBIST start that must be taken. Then

@@ -39,12 +39,14 @@ module fme_mbist_controller (
 
   state_t           state;
   logic             pending;
+  logic             restart;
   logic             pending_algorithm;
   logic [2:0]       check_count;
   logic [7:0]       lane_idle_register;
   logic [7:0]       done_register;
   logic [7:0][5:0]  fail_register;
   logic             engine_idle;
+  logic             start_waiting;
 
   // Register lane status
   always_ff @(posedge core_clk) begin
@@ -76,6 +78,12 @@ module fme_mbist_controller (
     end
   end
 
+  // A start that reaches the core after the take, up to the edge at which
+  // the attempt ends, is answered by the next attempt alone: the attempt then
+  // ends without done, refused or fail bits, and running stays high until the
+  // next take.
+  assign start_waiting = pending | start_request;
+
   // Sequence: check idle, start every lane, wait for every lane
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
@@ -87,6 +95,7 @@ module fme_mbist_controller (
       failed <= 1'b0;
       refused <= 1'b0;
       fail_bits <= '0;
+      restart <= 1'b0;
     end else begin
       bist_start <= 1'b0;
       case (state)
@@ -96,6 +105,7 @@ module fme_mbist_controller (
             failed <= 1'b0;
             fail_bits <= '0;
             refused <= ~engine_idle;
+            restart <= 1'b0;
             check_count <= 3'd0;
             bist_algorithm <= pending_algorithm;
             if (engine_idle) begin
@@ -105,7 +115,11 @@ module fme_mbist_controller (
         end
         STATE_CHECK: begin
           if (!engine_idle) begin
-            refused <= 1'b1;
+            if (start_waiting) begin
+              restart <= 1'b1;
+            end else begin
+              refused <= 1'b1;
+            end
             state <= STATE_IDLE;
           end else if (check_count == CHECK_CYCLES) begin
             bist_start <= 1'b1;
@@ -121,9 +135,13 @@ module fme_mbist_controller (
         end
         STATE_RUN: begin
           if (done_register == 8'hFF) begin
-            done <= 1'b1;
-            failed <= (fail_register != '0);
-            fail_bits <= fail_register;
+            if (start_waiting) begin
+              restart <= 1'b1;
+            end else begin
+              done <= 1'b1;
+              failed <= (fail_register != '0);
+              fail_bits <= fail_register;
+            end
             state <= STATE_IDLE;
           end
         end
@@ -135,6 +153,6 @@ module fme_mbist_controller (
   end
 
   assign hold = pending | (state != STATE_IDLE);
-  assign running = (state != STATE_IDLE);
+  assign running = (state != STATE_IDLE) | restart;
 
 endmodule

@@ -12,6 +12,16 @@
   always @(posedge fabric_clk)
     ready_history[fabric_cycle[12:0]] <= ready_high_edges;
 
+  // Core cycle of the latest rise of the west readies
+  logic readies_before = 1'b0;
+  longint ready_rise_cycle = -1;
+
+  always @(posedge core_clk) begin
+    readies_before <= w_desc_ready && w_src_ready && w_tile_ready;
+    if (w_desc_ready && w_src_ready && w_tile_ready && !readies_before)
+      ready_rise_cycle <= core_cycle;
+  end
+
   // Power-on with both resets asserted from time 0
   task automatic power_on(bit release_core);
     repeat (2) @(posedge core_clk);
@@ -775,10 +785,97 @@
     $display("[%s] result 16 out %0d core cycles after the start was written", now(),
              result_cycle[16] - start_cycle);
 
+    mbist_restart();
+
     // Traffic on the tested SRAMs
     start_traffic(17, case_blocks, 1'b0);
     finish_traffic("traffic after MBIST");
     quiet_check("mbist", case_blocks);
+  endtask
+
+  // A second start written while MBIST runs
+  // The first write starts a solid-pattern run. The second is written a number
+  // of core cycles after the west readies fell: through the run, then cycle by
+  // cycle across its end. A run that the second start begins cannot end before
+  // the write plus the length of a run, so no read after the write may show
+  // done or refused until the readies have risen at or after that point, less
+  // a margin for the bench's view of the write. A solid run alone gives the
+  // length.
+  localparam int RESTART_MARGIN = 24;
+  localparam int RESTART_FIRST = 64;
+  localparam int RESTART_STEP = 37;
+  localparam int RESTART_EARLY = 48;
+  localparam int RESTART_LATE = 12;
+
+  task automatic mbist_restart();
+    logic [31:0] status;
+    longint fall;
+    longint length;
+    int offsets [$];
+    int early_reads;
+    int longest_run;
+
+    // Length of a solid run with the readies low
+    ahb_write(REG_MBIST_CTRL, 32'h3);
+    while (w_desc_ready)
+      core_step();
+    fall = core_cycle;
+    while (!(w_desc_ready && w_src_ready && w_tile_ready))
+      core_step();
+    length = core_cycle - fall;
+    $display("[%s] solid run alone: west readies low for %0d core cycles", now(), length);
+    repeat (COPY_AGE) fabric_step();
+
+    for (int offset = RESTART_FIRST; offset < length - RESTART_EARLY; offset += RESTART_STEP)
+      offsets.push_back(offset);
+    for (int offset = length - RESTART_EARLY; offset <= length + RESTART_LATE; offset++)
+      offsets.push_back(offset);
+
+    early_reads = 0;
+    longest_run = 0;
+    foreach (offsets[k]) begin
+      longint write_cycle;
+      longint earliest_end;
+      bit finished;
+      string what;
+      what = $sformatf("second start %0d core cycles into a solid run of %0d", offsets[k], length);
+      ahb_write(REG_MBIST_CTRL, 32'h3);
+      while (w_desc_ready)
+        core_step();
+      fall = core_cycle;
+      while (core_cycle < fall + offsets[k])
+        core_step();
+      ahb_write(REG_MBIST_CTRL, 32'h3);
+      write_cycle = core_cycle;
+      earliest_end = write_cycle + length - RESTART_MARGIN;
+      finished = 1'b0;
+      for (int i = 0; i < 2000 && !finished; i++) begin
+        ahb_read(REG_STATUS, status);
+        if (status[5]) begin
+          fail($sformatf("%s: STATUS %02h shows a refusal on an idle engine", what, status[5:0]));
+          return;
+        end
+        if (status[3] && ready_rise_cycle < earliest_end) begin
+          if (early_reads == 0)
+            fail($sformatf("%s: STATUS %02h shows done %0d core cycles after the write, before a run begun after it can end",
+                           what, status[5:0], core_cycle - write_cycle));
+          early_reads++;
+        end
+        if (status[3] && !status[2] && ready_rise_cycle >= earliest_end)
+          finished = 1'b1;
+      end
+      if (!finished) begin
+        fail($sformatf("%s: no done after the second run (STATUS %08h)", what, status));
+        return;
+      end
+      if (status[4])
+        fail($sformatf("%s: STATUS[4] set", what));
+      if (ready_rise_cycle - write_cycle > longest_run)
+        longest_run = ready_rise_cycle - write_cycle;
+      wait_readies({what, ", readies"}, 1'b1);
+    end
+    $display("[%s] %0d second starts written during a solid run or around its end: %0d reads showed done early, readies back at most %0d core cycles after a second write",
+             now(), offsets.size(), early_reads, longest_run);
   endtask
 
   // Core resets at the end of a macroblock
