@@ -75,7 +75,7 @@ TOP_ECO_RESULTS = $(LANE_ECO_RESULTS) 5_5_eco_buffers.odb 5_5_eco_buffers.spef 5
 lane-stamps:
 	$(STAGE) $(LANE_BASE)/../stamps/synth.sha \
 	  --inputs $(LANE_RTL) flow/common.mk flow/fme_lane/config.mk $(wildcard constraints/fme_lane*.sdc) \
-	  --results $(addprefix $(LANE_BASE)/,1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc)
+	  --results $(addprefix $(LANE_BASE)/,clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc)
 	$(STAGE) $(LANE_BASE)/../stamps/floorplan.sha \
 	  --inputs flow/fme_lane/pins.tcl flow/fme_lane/macros.tcl flow/fme_lane/pdn.tcl flow/scan_flops.tcl flow/edge_pins.tcl \
 	  --results $(addprefix $(LANE_BASE)/,2_1_floorplan.odb 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc)
@@ -93,7 +93,7 @@ top-stamps: lane-views
 	$(STAGE) $(TOP_BASE)/../stamps/synth.sha \
 	  --inputs $(TOP_RTL) flow/common.mk flow/aloft_fme/config.mk $(wildcard constraints/aloft_fme*.sdc) \
 	    $(LANE_VIEWS)/fme_lane.lef $(LANE_VIEWS)/fme_lane_slow.lib $(LANE_VIEWS)/fme_lane_fast.lib \
-	  --results $(addprefix $(TOP_BASE)/,1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc)
+	  --results $(addprefix $(TOP_BASE)/,clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc)
 	$(STAGE) $(TOP_BASE)/../stamps/floorplan.sha \
 	  --inputs $(wildcard flow/aloft_fme/*.tcl) flow/scan_flops.tcl flow/edge_pins.tcl \
 	  --results $(addprefix $(TOP_BASE)/,2_1_floorplan.odb 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc)
