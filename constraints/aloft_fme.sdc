@@ -65,6 +65,14 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[32]}]
 set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_out[32]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[32]}]
 
+# Scan enable, minimum only
+# The functional modes hold scan_en at 0 and only shift gives it a budget. A
+# minimum delay alone lets the flow's hold repair, which lifts that case
+# analysis, buffer the enable's paths to the SE and clock gate pins, and times
+# no setup path from it at the functional clocks.
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 [get_ports scan_en] -add_delay
+
 # Asynchronous resets
 # Both resets are asserted and released through two-flop synchronizers in each
 # domain, so outside test mode a pin reaches only the first stage of its two
