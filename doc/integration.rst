@@ -157,8 +157,10 @@ MBIST
    that failed.
 
 The west readies stay low while MBIST runs, and the SRAM contents are
-undefined afterwards, which does no harm because nothing is in flight. The
-duration of a run is **to be measured** by ``+test=mbist``.
+undefined afterwards, which does no harm because nothing is in flight. A
+run holds the west readies low for 1,297 ``core_clk`` cycles (1.20 µs) with
+March C- and 529 (0.49 µs) with the solid algorithm, the idle check
+included (``+test=mbist`` at aa81688).
 
 Scan
 ----
