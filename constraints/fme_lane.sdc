@@ -68,3 +68,10 @@ set_input_delay {*}$outside -max $pin_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Scan enable, minimum only
+# The functional modes hold scan_en at 0 and only shift gives it a budget. A
+# minimum delay alone lets the flow's hold repair, which lifts that case
+# analysis, buffer the enable's paths to the SE and clock gate pins, and times
+# no setup path from it at the functional clock.
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -171,7 +171,10 @@ Scan capture runs at the functional clocks with ``test_mode`` high and
 ``scan_en`` low. Its register-to-register paths are the functional ones, and
 ``func`` times them. The tester changes ``scan_en`` only in shift clock
 cycles, so ``shift`` times it at 10 ns, with the scan pins' budget of 40% of
-the period outside. In test mode the reset pins drive the internal resets
+the period outside. The constraints that the three modes share give
+``scan_en`` a minimum input delay alone. ``func`` and ``mbist`` hold it at
+0, so it times nothing there, and the flow's hold repair, which lifts that
+case analysis, sees the enable's paths to every SE and clock gate pin. In test mode the reset pins drive the internal resets
 directly, and ``shift`` bounds those paths to one shift period. At the
 functional clocks they are not timed, so the reset pins must stay high
 through an at-speed capture (``signoff/pending``, row ``scan_capture_reset``).

@@ -188,11 +188,37 @@ if {[info exists ::env(HOLD_MACRO_EARLY_DERATE)]} {
 # times each mode with its own case analysis.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# Fanout limit for repair
+# Where the level sets one, repair splits every net above it, so that a wide
+# broadcast is buffered near its loads before routing.
+if {[info exists ::env(REPAIR_MAX_FANOUT)]} {
+  set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
+}
+
 # Buffer the scan enable
 # Held constant by the functional constraints, the enable reached every scan
 # flop and clock gate as one unbuffered net, which repair left alone until now.
 estimate_parasitics -placement
 repair_design_helper
+
+# Buffer the scan enable's port
+# Repair leaves some loads on the port's own net, so where the level asks for
+# it a buffer beside the pin takes those loads, and the port meets that buffer
+# alone.
+if {[info exists ::env(SCAN_EN_PORT_BUFFER)]} {
+  estimate_parasitics -placement
+  set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  insert_buffer -buffer_cell $::env(SCAN_EN_PORT_BUFFER) -net scan_en \
+    -load_pins [get_pins -of_objects [get_nets scan_en]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name scan_en_port_buffer
+  set loads [llength [[$block findNet scan_en] getITerms]]
+  if {$loads != 1} {
+    error "scan enable: the port net has $loads loads after its buffer"
+  }
+}
 
 # Count hold misses by kind of endpoint before repair
 estimate_parasitics -placement

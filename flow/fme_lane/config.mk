@@ -46,6 +46,13 @@ export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
 # their slew reached 0.386 ns against the limit of 0.32 (run lane-final-1).
 # Repair therefore aims 20% under each limit.
 export SLEW_MARGIN = 20
+# The BIST write data of each window bank reached 145 to 163 gates from one
+# buffer, and one such net routed to 0.478 ns (lane-final-6). Repair from the
+# clock tree stage on splits every net of more than 100 loads.
+export REPAIR_MAX_FANOUT = 100
+# The scan enable's port kept eight SE pins on its own net, with no buffer
+# between pin and logic, and their hold in shift read -53.9 ps (lane-final-6).
+export SCAN_EN_PORT_BUFFER = BUFx12f_ASAP7_75t_R
 
 # Routing
 export MAX_ROUTING_LAYER = M6
