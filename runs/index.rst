@@ -500,3 +500,14 @@ test, and its run record names it.
      - 0 (router)
      - 23,802 synthesized
      - 
+   * - `lane-grt-7 <lane-grt-7.rst>`_
+     - ``fme_lane``
+     - 7dc4237, flow and constraints of 734511e
+     - through global routing: ``scan_en`` with a minimum delay alone, a buffer beside its pin, repair's fanout limit of 100
+     - +6.7 (flow, global routing)
+     - 0
+     - +23.8 (SS, ``shift``, ``scan_en`` only, placement parasitics)
+     - 0
+     - 
+     - 79,590 instances
+     - 
