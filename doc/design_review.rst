@@ -395,3 +395,35 @@ readers' findings.
      - The reader's sweep, made in the reading only: no doubled start in
        108 runs with resets of 3.3 fabric cycles. No bench run drives a
        slow fabric clock with a short core reset.
+
+MBIST status after a second start
+---------------------------------
+
+One more defect was found in the design by a case worked from the interface
+notes (MBIST and Registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D6
+     - A second MBIST start written while a run was in progress was
+       answered by that run's done. At the end of the run the controller
+       set done and fell idle for one core cycle before it took the
+       pending start, and a status copy launched in that cycle showed done,
+       not running, for up to 24 ``fabric_clk`` cycles, while the second
+       run followed with the west readies low. Over 40 starts at random
+       points of a run, 1 to 3 reads showed the first run as done.
+     - serious
+     - A start that reaches the core after the take, up to the edge at
+       which the attempt ends, ends the attempt without done, refused or
+       fail bits, and running stays high until the next take.
+     - ``+test=mbist``, which writes a second start through a solid run
+       and at each core cycle around its end (73 points) and reads
+       ``STATUS`` back to back; on the previous controller 4 reads showed
+       done early.
