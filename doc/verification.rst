@@ -105,6 +105,11 @@ must have taken the same number of beats of each lane's fifth block, and at
 least the four of the lane's input FIFO. The RTL takes six, since the west
 input registers hold two more.
 
+No run reaches the MBIST controller's answer to a start that arrives while
+its idle check refuses the one before: that needs a busy engine and a write
+landing in the check's nine cycles. The branch is unexercised, and a fault
+in it would pass the bench.
+
 Gate-level runs start from random and all-ones states. From power-on the
 bench judges a port only once its reset has acted, as ``interface.rst``
 states under Resets. The SRAM models find the SRAMs named by

@@ -511,3 +511,14 @@ test, and its run record names it.
      - 
      - 79,590 instances
      - 
+   * - `top-route-19 <top-route-19.rst>`_
+     - ``aloft_fme``
+     - f4ba4dd (RTL aa81688), lane-final-6
+     - rebuilt from synthesis, detailed routing and threshold swaps; the first buffer pass stopped three times on pins without an access point and the run was stopped, no sign-off
+     - +10.4 (flow's extraction, after swaps)
+     - 0
+     - -26.3 (flow's extraction, before hold buffers)
+     - 0
+     - 0 (router)
+     - 23,706 synthesized
+     - 

@@ -18,26 +18,35 @@ and south strip, the west, east and south strips around them; signal and
 clock wires on M2 to M7.*
 
 **Status: neither level is signed off on the current RTL.** The RTL since
-08e30ea mends three defects (doc/design_review.rst, D1 to D3), each with a
-bench check that failed before the mend: the west readies never rose when
-both resets were released close together, a refining lane held the shared
-source port, and a core reset reloaded the status word while the fabric
-could still capture it. `scan_en` is now timed in the `shift` mode, and
-`make views` builds the hand-off views. `fme_lane` was rebuilt from an
-empty build (lane-final-6). Its whole sign-off run ends SIGNOFF FAIL with
-25 checks passed: hold in `shift` from `scan_en` misses by 53.9 ps on 11 SE
-pins, because the flow's hold repair does not yet see the enable's new
-budget, `scan_en` meets logic at the pin with no buffer, and 116 pins
-exceed the slew limit (0.478 ns), almost all on one BIST data net that a
-routed buffer ECO failed to split. Setup (+9.1 ps), the bench, gate-level
-runs, mutants, equivalence, LVS, DRC and IR pass. `aloft_fme` of this RTL
-is routed with no violation on that lane (top-route-18), and its routed
-ECO is still running, so it has no sign-off run and the hand-off views
-are not built. The last whole sign-off of the top is top-route-17, on the
-RTL of 08e30ea with lane-final-5: 28 passed, open `electrical` on one pin.
-The top rows of the table below are from that run. Open items stand in
-`signoff/pending`, and the run records in `runs/` give each figure with
-its cause.
+08e30ea mends four defects (doc/design_review.rst, D1 to D3 and D6), each
+with a bench check that failed before the mend: the west readies never rose
+when both resets were released close together, a refining lane held the
+shared source port, a core reset reloaded the status word while the fabric
+could still capture it, and a second MBIST start written during a run was
+answered by that run's done. `scan_en` is timed in the `shift` mode, and
+`make views` builds the hand-off views.
+
+`fme_lane` stands as lane-final-6 (RTL 7dc4237): SIGNOFF FAIL with 25
+checks passed. Hold in `shift` from `scan_en` misses by 53.9 ps on 11 SE
+pins that sat on the port's own net, `scan_en` meets logic at the pin with
+no buffer, and 116 pins exceed the slew limit (0.478 ns), almost all on one
+BIST data net of 156 loads. Setup (+9.1 ps), the bench, gate-level runs,
+mutants, equivalence, LVS, DRC and IR pass. The lane's flow and constraints
+at 734511e answer the three misses: `scan_en` gets a minimum input delay
+for hold repair, a buffer beside its pin, and repair a fanout limit of 100.
+Built through global routing (lane-grt-7), they gave the enable's worst
+hold in `shift` +23.8 ps against -65.3 ps on the same script, a port that
+meets its buffer alone and no net over 100 loads; the lane of these files
+is not yet routed, so `make lane-final` rebuilds it.
+
+`aloft_fme` of the current RTL was routed on lane-final-6 (top-route-19)
+with no violation, and its routed ECO's first buffer pass stopped three
+times on pins without an access point, 25 minutes each, so it has no final
+layout and no sign-off run. The last whole sign-off of the top is
+top-route-17, on the RTL of 08e30ea with lane-final-5: 28 passed, open
+`electrical` on one pin; the top rows of the table below are from that run.
+Open items stand in `signoff/pending`, and the run records in `runs/` give
+each figure with its cause.
 
 ## Targets and results
 
