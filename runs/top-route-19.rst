@@ -64,4 +64,13 @@ stage would have followed, about two hours more, so the run was stopped at
 11:05 during the fourth. The top of this RTL has no final layout and no
 sign-off run.
 
-NEIGHBOUR_TEXT
+A trial of the first pass from the same database then routed again from
+the start, beside the 485 nets that the new cells cut, every signal net of
+the 2,041 cells within a row and 2 µm of a new cell (3,922 nets). The
+router's passes left 6,647 and then 973 violations, and the third pass
+stopped on the same pin as attempt 1, ``u_status_crossing/held_status[44]``
+SE. Kept wires next to the new cells are therefore not the cause, and the
+trial's script was not kept. The pin's register stands at (558.5, 24.0) µm
+in the south strip, 10 µm from a slew buffer that the pass placed at
+(568.0, 28.0) µm. Why the router finds no access point on it is not yet
+known.
