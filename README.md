@@ -28,11 +28,11 @@ answered by that run's done. `scan_en` is timed in the `shift` mode, and
 
 `fme_lane` stands as lane-final-6 (RTL 7dc4237): SIGNOFF FAIL with 25
 checks passed. Hold in `shift` from `scan_en` misses by 53.9 ps on 11 SE
-pins that sat on the port's own net, `scan_en` meets logic at the pin with
+pins, the worst of them on the port's own net, `scan_en` meets logic at the pin with
 no buffer, and 116 pins exceed the slew limit (0.478 ns), almost all on one
 BIST data net of 156 loads. Setup (+9.1 ps), the bench, gate-level runs,
 mutants, equivalence, LVS, DRC and IR pass. The lane's flow and constraints
-at 734511e answer the three misses: `scan_en` gets a minimum input delay
+at 734511e are aimed at the three misses: `scan_en` gets a minimum input delay
 for hold repair, a buffer beside its pin, and repair a fanout limit of 100.
 Built through global routing (lane-grt-7), they gave the enable's worst
 hold in `shift` +23.8 ps against -65.3 ps on the same script, a port that
