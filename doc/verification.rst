@@ -206,4 +206,7 @@ lane's draw caught 27 of 30 (2 more proved equivalent by sign-off, 1 set
 aside by its rule) and 17 of 20, with six survivors, each listed above.
 ``make function`` drew them again at 62de004, after the source buffer
 change and the bench's reset, source rate and status sweeps, with the same
-counts and the same survivors.
+counts and the same survivors. The top's draw on the RTL of aa81688, after
+the MBIST controller change, again caught 28 of 30 and 18 of 20, with
+``favor_source`` and the equivalent cases at ``lane_ctrl.sv`` line 151 and
+``lane_satd.sv`` line 63 surviving.

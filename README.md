@@ -71,7 +71,7 @@ each figure with its cause.
 | SLVT share | at most 35% of cells | lane 20.9% routed (15,896 of 76,208), top 12.4% (4,846 of 39,219) | `tests/slvt` on lane-final-5 and top-route-17 |
 | virus against sustained cell power | at least 1.2 | lane 1.545 (lane-final-6; 1.581 on lane-final-5), top 1.297 (22.7 against 17.5 mW of its own cells) | `tests/power` on lane-final-5 and top-route-17 |
 | scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist (lane-final-5 and lane-final-6); top: 33 chains of 210 to 2,851 flops through the lanes, flushed in simulation on the routed netlists of both levels (4,770 bits, no mismatch) | `tests/scan` on lane-final-5 and on top-route-17 with lane-final-5 |
-| mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants in `make ci` (c6c6bc4), again at 62de004 |
+| mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants in `make ci` (c6c6bc4), again at 62de004 and on the RTL of aa81688 |
 | mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff mutants in `make ci` (c6c6bc4), again at 62de004 |
 | coverage, lines and branches | at least 90% | passes at both levels (lane: lines 100%, branches 99.4%) | signoff coverage in `make ci` (22a90ff), signoff on lane-final-2 |
 | IR drop | at most 3% per rail at 1.25 times virus power | lane 0.26% on VDD (1.79 mV) and 0.20% on VSS (lane-final-6) against its share of 0.6% (48.0 mW analysed; estimate, typical-only SRAM views); top 1.38% on VDD and 1.42% on VSS against its share of 1.8% | signoff on lane-final-6 and top-route-17 |
