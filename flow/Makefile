@@ -135,17 +135,34 @@ top-route: top-cts
 # own (top-route-14). Last, threshold swaps on the final wires, with port
 # budgets measured again as sign-off measures them (top-route-15), save
 # 5_7_eco_swaps.odb.
+# Route a placed ECO (flow/eco_route.tcl), each attempt in a session of its
+# own, again after a stop on a pin without an access point, at most
+# ECO_ROUTE_ATTEMPTS times. No placed database is left when the pass had
+# nothing to change.
+ECO_ROUTE_ATTEMPTS = 6
+TOP_LOGS = $(ROOT)/build/flow_aloft_fme/logs/asap7/aloft_fme/base
+eco_route = attempt=0; \
+  while [ -f $(TOP_RESULTS)/$(1)_placed.odb ] && [ ! $(TOP_RESULTS)/$(1).odb -nt $(TOP_RESULTS)/$(1)_placed.odb ]; do \
+    attempt=$$((attempt + 1)); \
+    $(call run,aloft_fme,eco_route) NUM_CORES=$(ECO_THREADS_aloft_fme) ECO_RESULT=$(1) \
+      RUN_LOG_NAME_STEM=$(1)_route_$$attempt && break; \
+    grep -q "added to .*_reroute_pins.txt for the next attempt" $(TOP_LOGS)/$(1)_route_$$attempt.log && \
+      [ $$attempt -lt $(ECO_ROUTE_ATTEMPTS) ] || exit 1; \
+  done
+
 top-eco: top-route
 	if [ ! $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_2_route.odb ]; then \
 	  $(call run,aloft_fme,eco) && $(call run,aloft_fme,eco_apply); \
 	fi
 	if [ ! $(TOP_RESULTS)/5_5_eco_buffers.odb -nt $(TOP_RESULTS)/5_4_eco.odb ]; then \
-	  $(call run,aloft_fme,eco_buffers) NUM_CORES=$(ECO_THREADS_aloft_fme); \
+	  $(call run,aloft_fme,eco_buffers) NUM_CORES=$(ECO_THREADS_aloft_fme) && \
+	  $(call eco_route,5_5_eco_buffers); \
 	fi
 	if [ ! $(TOP_RESULTS)/5_6_eco_buffers.odb -nt $(TOP_RESULTS)/5_5_eco_buffers.odb ]; then \
 	  $(call run,aloft_fme,extract) EXTRACT_STEM=5_5_eco_buffers && \
 	  $(call run,aloft_fme,eco_buffers) NUM_CORES=$(ECO_THREADS_aloft_fme) RUN_LOG_NAME_STEM=eco_buffers_second \
-	    ECO_SPEF=$(TOP_RESULTS)/5_5_eco_buffers.spef ECO_RESULT=5_6_eco_buffers; \
+	    ECO_SPEF=$(TOP_RESULTS)/5_5_eco_buffers.spef ECO_RESULT=5_6_eco_buffers && \
+	  $(call eco_route,5_6_eco_buffers); \
 	fi
 	if [ ! $(TOP_RESULTS)/5_7_eco_swaps.odb -nt $(TOP_RESULTS)/5_6_eco_buffers.odb ]; then \
 	  $(call run,aloft_fme,eco) RUN_LOG_NAME_STEM=eco_final ECO_FINAL=1 \

@@ -163,6 +163,59 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
 }
+# Swap the drivers of nets over the slew target
+# A net of 70 loads in the lane's tile decoder stayed at 332 ps after
+# routing, 12 ps over the kit's limit, and a buffer added there would have
+# to be placed and routed (lane-final-7). A faster driver of the same
+# layout needs neither. Flops keep their flavour here too.
+set slew_target 300
+if {[info exists ::env(ECO_SWAP_SLEW_TARGET)]} {
+  set slew_target $::env(ECO_SWAP_SLEW_TARGET)
+}
+set slew_hold_floor 10
+if {[info exists ::env(ECO_SWAP_HOLD_FLOOR)]} {
+  set slew_hold_floor $::env(ECO_SWAP_HOLD_FLOOR)
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $slew_target} {
+      continue
+    }
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] 0]
+    if {$driver ne ""} {
+      dict set drivers [get_full_name $driver] $driver
+    }
+  }
+  set changed 0
+  dict for {name pin} $drivers {
+    set cell [$pin instance]
+    set master_name [get_property $cell ref_name]
+    if {[string match SDF* $master_name] || [string match ICG* $master_name] || [string match DFF* $master_name]} {
+      puts "ECO: slew driver $name is a register, left alone"
+      continue
+    }
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master_name -> base flavour]} {
+      puts "ECO: slew driver $name is $master_name already"
+      continue
+    }
+    if {[get_property $pin slack_min] < $slew_hold_floor} {
+      puts "ECO: slew driver $name has too little hold slack"
+      continue
+    }
+    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$flavour eq "R" ? "L" : "SL"}]]
+    if {$master eq "NULL"} {
+      continue
+    }
+    [sta::sta_to_db_inst $cell] swapMaster $master
+    incr changed
+  }
+  puts "ECO: slew round $round, [dict size $drivers] drivers over $slew_target ps, $changed made faster"
+  if {$changed == 0} {
+    break
+  }
+}
+
 if {[llength [$block getInsts]] != $before_count} {
   error "ECO: threshold swaps added or removed cells"
 }

@@ -326,6 +326,7 @@ if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
 }
 if {[llength $clock_plan] == 0 && [llength $slew_plan] == 0 && [llength [plan_hold]] == 0} {
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/$result.odb
+  file delete $::env(RESULTS_DIR)/${result}_placed.odb
   puts "ECO: nothing to change, $result.odb is 5_route.odb as read"
   exit
 }
@@ -459,73 +460,11 @@ dict for {name net} $touched {
 puts "ECO: $added buffers, [dict size $touched] nets to route again"
 
 global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/${result}_drc.rpt -verbose 1]
-foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
-                    VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
-  if {[env_var_exists_and_non_empty $var]} {
-    lappend route_args $flag $::env($var)
-  }
-}
 
-# Route, and again without the wires of a net whose pin had no access point
-# The router stops on such a pin (DRT-1231) in its third pass, on a net that
-# the ECO did not touch, and names it only in the log. ECO_REROUTE_PINS
-# lists the pins that earlier attempts stopped on, so that their nets are
-# routed again from the start.
-proc reroute_pin {name} {
-  set iterm [$::block findITerm $name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "ECO: no pin $name"
-  }
-  set wire [[$iterm getNet] getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  odb::dbWire_destroy $wire
-  return 1
-}
-if {[info exists ::env(ECO_REROUTE_PINS)]} {
-  foreach name [split $::env(ECO_REROUTE_PINS)] {
-    reroute_pin $name
-    puts "ECO: the net on $name is routed again"
-  }
-}
-set log [file normalize $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
-  }
-  if {$attempt == 4 || ![string match *DRT-1231* $message]} {
-    error "ECO: detailed routing stopped: $message"
-  }
-  set stream [open $log]
-  set text [read $stream]
-  close $stream
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {[llength $pins] == 0} {
-    error "ECO: DRT-1231 without a pin in $log"
-  }
-  set name [lindex $pins end]
-  if {![reroute_pin $name]} {
-    error "ECO: the net on $name was already routed again"
-  }
-  puts "ECO: attempt $attempt stopped on $name, whose net is routed again"
-}
-if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets after detailed routing"
-}
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  error "ECO: $violations routing violations left"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-if {$result eq "5_5_eco_buffers"} {
-  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_swapped.odb
-}
-orfs_write_db $::env(RESULTS_DIR)/$result.odb
-file copy -force $::env(RESULTS_DIR)/$result.odb $::env(RESULTS_DIR)/5_route.odb
-puts "ECO: $result.odb written and in place of 5_route.odb"
+# Write the placed ECO for flow/eco_route.tcl
+# Each routing attempt runs in a session of its own. After a stop, a second
+# detailed_route in the same session counted 978 violations a tenth of the
+# way through its first pass, against 206 in the first attempt (top-route-18).
+file delete $::env(RESULTS_DIR)/${result}_reroute_pins.txt
+orfs_write_db $::env(RESULTS_DIR)/${result}_placed.odb
+puts "ECO: ${result}_placed.odb written, to be routed"
