@@ -522,3 +522,14 @@ test, and its run record names it.
      - 0 (router)
      - 23,706 synthesized
      - 
+   * - `lane-final-7 <lane-final-7.rst>`_
+     - ``fme_lane``
+     - 7dc4237, flow and constraints of 734511e, slew swaps of dbc68f9
+     - lane-grt-7's databases through global routing, then detailed routing, threshold and slew swaps, GDS; whole sign-off: 25 passed, open slack (setup -1.5 ps on 6 ``tile_valid`` paths) and electrical (17 slew pins at 0.3295 ns)
+     - -1.5 (sign-off)
+     - -0.005
+     - +1.2 (FF)
+     - 0
+     - 0 (router and sign-off's drc)
+     - 69,833 synthesized
+     - 10,676
