@@ -70,9 +70,8 @@ LANE_ECO = flow/eco.tcl flow/eco_apply.tcl
 LANE_ECO_RESULTS = 5_3_route_pre_eco.odb 5_3_route_pre_eco.spef 5_4_eco.odb 5_4_eco_swaps.tcl 5_route.odb
 TOP_ECO = $(LANE_ECO) flow/eco_constraints.tcl flow/eco_buffers.tcl flow/eco_route.tcl flow/extract.tcl \
           flow/aloft_fme/eco.mk
-TOP_ECO_RESULTS = $(LANE_ECO_RESULTS) 5_5_eco_buffers_placed.odb 5_5_eco_buffers_reroute_pins.txt \
-                  5_5_eco_buffers.odb 5_5_eco_buffers.spef 5_6_eco_buffers_placed.odb \
-                  5_6_eco_buffers_reroute_pins.txt 5_6_eco_buffers.odb 5_6_eco_buffers.spef \
+TOP_ECO_RESULTS = $(LANE_ECO_RESULTS) 5_5_eco_buffers_placed.odb 5_5_eco_buffers.odb 5_5_eco_buffers.spef \
+                  5_6_eco_buffers_placed.odb 5_6_eco_buffers.odb 5_6_eco_buffers.spef \
                   5_7_eco_swaps.tcl 5_7_eco_swaps.odb
 
 lane-stamps:

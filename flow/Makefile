@@ -127,29 +127,22 @@ top-cts: top-place
 top-route: top-cts
 	$(call orfs,aloft_fme) route NUM_CORES=$(ROUTE_THREADS_aloft_fme)
 
+# Route a placed ECO (flow/eco_route.tcl) at the thread count of a first
+# route. No placed database is left when the pass had nothing to change.
+eco_route = if [ -f $(TOP_RESULTS)/$(1)_placed.odb ]; then \
+    $(call run,aloft_fme,eco_route) NUM_CORES=$(ROUTE_THREADS_aloft_fme) ECO_RESULT=$(1) \
+      RUN_LOG_NAME_STEM=$(1)_route; \
+  fi
+
 # Routed ECO of the top: the threshold swaps as for the lane, then buffers
-# for clock slew, slew and hold (flow/eco_buffers.tcl), which routes the nets
-# that they cut and saves 5_5_eco_buffers.odb in place of 5_route.odb. A
+# for clock slew, slew and hold, placed by flow/eco_buffers.tcl and routed by
+# flow/eco_route.tcl, which saves 5_5_eco_buffers.odb in place of
+# 5_route.odb. A
 # second pass of buffers, planned on the first pass's extracted wires, saves
 # 5_6_eco_buffers.odb. The first pass's own buffers left misses of their
 # own (top-route-14). Last, threshold swaps on the final wires, with port
 # budgets measured again as sign-off measures them (top-route-15), save
 # 5_7_eco_swaps.odb.
-# Route a placed ECO (flow/eco_route.tcl), each attempt in a session of its
-# own, again after a stop on a pin without an access point, at most
-# ECO_ROUTE_ATTEMPTS times. No placed database is left when the pass had
-# nothing to change.
-ECO_ROUTE_ATTEMPTS = 6
-TOP_LOGS = $(ROOT)/build/flow_aloft_fme/logs/asap7/aloft_fme/base
-eco_route = attempt=0; \
-  while [ -f $(TOP_RESULTS)/$(1)_placed.odb ] && [ ! $(TOP_RESULTS)/$(1).odb -nt $(TOP_RESULTS)/$(1)_placed.odb ]; do \
-    attempt=$$((attempt + 1)); \
-    $(call run,aloft_fme,eco_route) NUM_CORES=$(ECO_THREADS_aloft_fme) ECO_RESULT=$(1) \
-      RUN_LOG_NAME_STEM=$(1)_route_$$attempt && break; \
-    grep -q "added to .*_reroute_pins.txt for the next attempt" $(TOP_LOGS)/$(1)_route_$$attempt.log && \
-      [ $$attempt -lt $(ECO_ROUTE_ATTEMPTS) ] || exit 1; \
-  done
-
 top-eco: top-route
 	if [ ! $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_2_route.odb ]; then \
 	  $(call run,aloft_fme,eco) && $(call run,aloft_fme,eco_apply); \

@@ -462,9 +462,5 @@ puts "ECO: $added buffers, [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # Write the placed ECO for flow/eco_route.tcl
-# Each routing attempt runs in a session of its own. After a stop, a second
-# detailed_route in the same session counted 978 violations a tenth of the
-# way through its first pass, against 206 in the first attempt (top-route-18).
-file delete $::env(RESULTS_DIR)/${result}_reroute_pins.txt
 orfs_write_db $::env(RESULTS_DIR)/${result}_placed.odb
 puts "ECO: ${result}_placed.odb written, to be routed"

@@ -15,8 +15,6 @@ export ECO_SLEW_SPAN = 110
 export ECO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
 export ECO_HOLD_BUFFER = HB1xp67_ASAP7_75t_R
-# The detailed router stopped on this scan input three times (top-route-13)
-export ECO_REROUTE_PINS = g_feed_relay\[0\].u_relay/out_data\[56\]$$_DFF_P_/SI
 
 # Final threshold swaps (flow/eco.tcl with ECO_FINAL=1), in ps
 # No hold buffer follows them, so a cell with less hold slack than this is
