@@ -85,3 +85,9 @@ Own checks on this database, all passing: ``tests/flat/run.sh --lane``
 and ``tests/power/run.sh fme_lane`` (virus to sustained ratio 1.545). The
 flat script reads +0.7 ps of setup where sign-off reads -1.5 ps; the cause
 of the 2.2 ps between them was not traced.
+
+.. image:: fme_lane_routed.png
+
+The routed lane (``flow/picture.tcl`` on ``6_final.odb``, 1,200 pixels
+wide): the four window SRAMs at the corners, the two source SRAMs at the
+north edge, signal and clock wires on M2 to M6.
