@@ -40,8 +40,9 @@ that of top-route-18.
      - 150 min (12), stopped
 
 Each attempt of the first buffer pass routed the whole top again and
-stopped in the router's third pass (DRT-1231) on a register beside the new
-cells, whose wires the ECO had kept:
+stopped in the router's third pass (DRT-1231) on a scan register's input,
+12 to 24 µm from the nearest new cell, on a net whose wires the ECO had
+kept:
 
 .. list-table::
    :header-rows: 1

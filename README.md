@@ -26,27 +26,25 @@ could still capture it, and a second MBIST start written during a run was
 answered by that run's done. `scan_en` is timed in the `shift` mode, and
 `make views` builds the hand-off views.
 
-`fme_lane` stands as lane-final-6 (RTL 7dc4237): SIGNOFF FAIL with 25
-checks passed. Hold in `shift` from `scan_en` misses by 53.9 ps on 11 SE
-pins, the worst of them on the port's own net, `scan_en` meets logic at the pin with
-no buffer, and 116 pins exceed the slew limit (0.478 ns), almost all on one
-BIST data net of 156 loads. Setup (+9.1 ps), the bench, gate-level runs,
-mutants, equivalence, LVS, DRC and IR pass. The lane's flow and constraints
-at 734511e are aimed at the three misses: `scan_en` gets a minimum input delay
-for hold repair, a buffer beside its pin, and repair a fanout limit of 100.
-Built through global routing (lane-grt-7), they gave the enable's worst
-hold in `shift` +23.8 ps against -65.3 ps on the same script, a port that
-meets its buffer alone and no net over 100 loads; the lane of these files
-is not yet routed, so `make lane-final` rebuilds it.
+`fme_lane` stands as lane-final-7 (RTL 7dc4237, flow and constraints of
+734511e, slew swaps of dbc68f9): SIGNOFF OPEN with 25 checks passed. Hold
+meets in every mode, `shift` included, and `scan_en` meets a buffer alone
+at the pin. Two misses are open: setup at SS by 1.5 ps on 6 of 22,396
+endpoints, from `tile_valid` to the tile input's enables, and 17 pins at
+0.3295 ns against the slew limit of 0.32 ns, all on one tile decoder net of
+70 loads. The bench, gate-level runs, mutants, equivalence, LVS, DRC and IR
+pass, and so do the flat timing, scan shift and power ratio scripts.
 
-`aloft_fme` of the current RTL was routed on lane-final-6 (top-route-19)
-with no violation, and its routed ECO's first buffer pass stopped three
-times on pins without an access point, 25 minutes each, so it has no final
-layout and no sign-off run. The last whole sign-off of the top is
-top-route-17, on the RTL of 08e30ea with lane-final-5: 28 passed, open
-`electrical` on one pin; the top rows of the table below are from that run.
-Open items stand in `signoff/pending`, and the run records in `runs/` give
-each figure with its cause.
+`aloft_fme` of the current RTL was routed on lane-final-7 (top-route-20)
+with no violation. Its routed ECO's first buffer pass, routed with the old
+wires kept, stopped on a pin without an access point, as in top-route-13,
+-18 and -19, so the routed ECO now routes every signal net from the start
+(21f9158). That route had not finished when this was written; the top of
+the current RTL has no final layout and no sign-off run. The last whole
+sign-off of the top is top-route-17, on the RTL of 08e30ea with
+lane-final-5: 28 passed, open `electrical` on one pin; the top rows of the
+table below are from that run. Open items stand in `signoff/pending`, and
+the run records in `runs/` give each figure with its cause.
 
 ## Targets and results
 
@@ -59,23 +57,23 @@ each figure with its cause.
 | result latency, lane register to east port | at most 5 cycles | 4 | `tests/latency` (11580fb) |
 | lane size | about 27,000 cells | 76,208 routed, 5,758 of them hold buffers | lane-final-4 (lane RTL fd8cb72) |
 | top own size | about 14,000 cells | 39,219 routed, of which 23,789 from synthesis and the rest hold and repair buffers, clock tree and ECO | `tests/slvt` on top-route-17 (f112089) |
-| lane setup at SS, routed | met | +9.1 ps after a routed ECO of 26 threshold swaps | signoff on lane-final-6 (7dc4237) |
-| lane hold, routed | met | `func` and `mbist` met (+1.3 ps at FF); `shift` misses by 53.9 ps at SS on `scan_en` to 11 SE pins | signoff on lane-final-6 |
+| lane setup at SS, routed | met | -1.5 ps on 6 of 22,396 endpoints, `tile_valid` to the tile input's enables | signoff on lane-final-7 (7dc4237, flow of dbc68f9) |
+| lane hold, routed | met | met in every mode, `shift` included (+1.2 ps at FF) | signoff on lane-final-7 |
 | top setup at SS, hold at FF (RTL 08e30ea) | met | routed: setup +13.2 ps, hold +1.7 ps at FF after the routed ECO (234 threshold swaps, 245 buffers) | signoff on top-route-17 (f112089) |
 | top slew at SS (RTL 08e30ea) | at most 320 ps | 1 pin over: 0.385 ns | signoff on top-route-17 (f112089) |
-| lane slew | at most 320 ps | 116 pins over (0.478 ns), 109 on window bank 2's BIST write data | signoff on lane-final-6 |
+| lane slew | at most 320 ps | 17 pins over (0.3295 ns), all on one tile decoder net of 70 loads | signoff on lane-final-7 |
 | lane outline | 1.6:1 at 54% start | core 217.3 x 135.5 µm, 54.2% | lane-final-2 (fd8cb72) |
 | top outline | about 3:1, channels at most 12 µm | 958.5 x 329.6 µm, channels 11.9 µm | top-route-11, top-route-14 |
-| lane skew | at most 80 ps | 50.8 ps on timing paths, latency spread 62.0 ps, routed | `tests/flat --lane` on lane-final-6 |
+| lane skew | at most 80 ps | 49.5 ps on timing paths, latency spread 63.0 ps, routed | `tests/flat --lane` on lane-final-7 |
 | skew across the hierarchy | at most 100 ps | top, routed: 95.8 ps among the top's own registers, 86.3 ps across the lane boundary, latency spread 108.8 ps (func, SS) | `tests/flat func` on top-route-17 |
 | SLVT share | at most 35% of cells | lane 20.9% routed (15,896 of 76,208), top 12.4% (4,846 of 39,219) | `tests/slvt` on lane-final-5 and top-route-17 |
-| virus against sustained cell power | at least 1.2 | lane 1.545 (lane-final-6; 1.581 on lane-final-5), top 1.297 (22.7 against 17.5 mW of its own cells) | `tests/power` on lane-final-5 and top-route-17 |
-| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist (lane-final-5 and lane-final-6); top: 33 chains of 210 to 2,851 flops through the lanes, flushed in simulation on the routed netlists of both levels (4,770 bits, no mismatch) | `tests/scan` on lane-final-5 and on top-route-17 with lane-final-5 |
+| virus against sustained cell power | at least 1.2 | lane 1.545 (lane-final-7; 1.581 on lane-final-5), top 1.297 (22.7 against 17.5 mW of its own cells) | `tests/power` on lane-final-7 and top-route-17 |
+| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist (lane-final-5 to lane-final-7); top: 33 chains of 210 to 2,851 flops through the lanes, flushed in simulation on the routed netlists of both levels (4,770 bits, no mismatch) | `tests/scan` on lane-final-5 to lane-final-7, and on top-route-17 with lane-final-5 |
 | mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants in `make ci` (c6c6bc4), again at 62de004 and on the RTL of aa81688 |
 | mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff mutants in `make ci` (c6c6bc4), again at 62de004 |
 | coverage, lines and branches | at least 90% | passes at both levels (lane: lines 100%, branches 99.4%) | signoff coverage in `make ci` (22a90ff), signoff on lane-final-2 |
-| IR drop | at most 3% per rail at 1.25 times virus power | lane 0.26% on VDD (1.79 mV) and 0.20% on VSS (lane-final-6) against its share of 0.6% (48.0 mW analysed; estimate, typical-only SRAM views); top 1.38% on VDD and 1.42% on VSS against its share of 1.8% | signoff on lane-final-6 and top-route-17 |
-| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 35,911 markers in 15 rules that stock blocks break too, lane-final-6), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck); top: DRC passes on the windows drawn (634 of 3,168; 930,064 markers in 18 rules that stock blocks break too), LVS passes | signoff on lane-final-5 and top-route-17 (f112089) |
+| IR drop | at most 3% per rail at 1.25 times virus power | lane 0.23% on VDD (1.63 mV) and 0.19% on VSS (lane-final-7) against its share of 0.6% (48.0 mW analysed; estimate, typical-only SRAM views); top 1.38% on VDD and 1.42% on VSS against its share of 1.8% | signoff on lane-final-7 and top-route-17 |
+| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 35,890 markers in 15 rules that stock blocks break too, lane-final-7), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck); top: DRC passes on the windows drawn (634 of 3,168; 930,064 markers in 18 rules that stock blocks break too), LVS passes | signoff on lane-final-7 and top-route-17 (f112089) |
 
 ## Tools
 
