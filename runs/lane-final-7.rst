@@ -50,8 +50,13 @@ and then a BUFx6f of 37 loads (97.7 ps), both SLVT already, ahead of the
 with 9.1 ps; how the enable's tree changed between the two was not traced. The
 slew miss is one decoder net of 70 loads; the swap of its driver to SLVT
 took the far pins from 332 to 329.5 ps, so the net needs a buffer, which
-the routed ECO at the lane does not place. Both fixes change the lane's
-layout, and with it the top's views.
+the routed ECO at the lane does not place. On global-routing parasitics
+(``estimate_parasitics -global_routing`` on lane-grt-7's database) the
+same net read 248.8 ps and ``lambda[4]`` 225.4 ps, both under the repair
+target of 256 ps that ``SLEW_MARGIN = 20`` sets, against 332 and 321 ps
+extracted after routing: the estimate falls short by a third on these
+nets, more than the margin allows. The setup fix changes the lane's
+timing views, and with them the top's inputs.
 
 .. list-table::
    :header-rows: 1
