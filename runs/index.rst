@@ -536,10 +536,10 @@ test, and its run record names it.
    * - `top-route-20 <top-route-20.rst>`_
      - ``aloft_fme``
      - 7f8e888 (RTL aa81688), lane-final-7; routed ECO of dbc68f9, then 21f9158
-     - rebuilt from synthesis, detailed routing, threshold and slew swaps; the first buffer pass, routed with the old wires kept, stopped on a pin without an access point; routed again from the start at 21f9158
-     - +11.5 (flow's extraction, after swaps)
+     - rebuilt from synthesis, detailed routing, threshold and slew swaps; the first buffer pass, routed with the old wires kept, stopped on a pin without an access point; routed from the start at 21f9158 with 0 violations; second pass routing, no final layout
+     - +2.1 (flow's extraction, after the first buffer pass)
      - 0
-     - -21.0 (flow's extraction, before hold buffers)
+     - +0.2 (flow's extraction, after the first buffer pass)
      - 0
      - 0 (router)
      - 23,706 synthesized

@@ -74,3 +74,32 @@ The router's cause was not found. Since the ECO's router takes up every net
 in its first pass anyway, 21f9158 takes the wires off every signal net of
 the placed ECO, so that it is routed as a first route is, in one session at
 14 threads. The attempt loop and ``ECO_REROUTE_PINS`` are gone with it.
+
+Routing the first buffer pass from the start
+--------------------------------------------
+
+``make top-final`` at 21f9158 ran the threshold swaps and the first pass
+again (the same 248 swaps and 112 buffers) and routed the placed ECO with
+the wires of all 39,839 signal nets taken off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route of the first pass
+     - violations after the passes
+     - time (threads)
+   * - old wires kept (dbc68f9)
+     - 2,696, 779, then stopped (DRT-1231)
+     - 45 min (12)
+   * - from the start (21f9158)
+     - 15,359, 1,790, 1,234, 39, 13, then 4 to 2 for 37 passes, 0 after
+       the 44th; 1,170,716 µm; peak 23.5 GB
+     - 81 min (14)
+
+The first route of the same top had left 15,228, 1,827 and 1,055
+violations after its first three passes and reached 0 after the 31st. On
+the extracted wires of the routed first pass, setup reads +2.1 ps and hold
++0.2 ps at the flow's corners, and the second pass planned 23 buffers (one
+clock group, 5 slew nets, hold on 17 endpoints below the 5 ps target). Its
+route from the start was running when this record was written; the top has
+no final layout yet.

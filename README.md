@@ -39,8 +39,10 @@ pass, and so do the flat timing, scan shift and power ratio scripts.
 with no violation. Its routed ECO's first buffer pass, routed with the old
 wires kept, stopped on a pin without an access point, as in top-route-13,
 -18 and -19, so the routed ECO now routes every signal net from the start
-(21f9158). That route had not finished when this was written; the top of
-the current RTL has no final layout and no sign-off run. The last whole
+(21f9158). Routed that way, the first pass reached 0 violations in 81
+minutes, with setup +2.1 ps and hold +0.2 ps on its extracted wires; the
+second pass was routing when this was written, so the top of the current
+RTL has no final layout and no sign-off run. The last whole
 sign-off of the top is top-route-17, on the RTL of 08e30ea with
 lane-final-5: 28 passed, open `electrical` on one pin; the top rows of the
 table below are from that run. Open items stand in `signoff/pending`, and
