@@ -172,9 +172,9 @@ shift. Shift runs at 100 MHz on both clocks, and capture runs at the
 functional clocks. Change ``scan_en`` only in a shift clock cycle, with at
 most 4 ns of the 10 ns period used outside the block. In test mode the
 internal resets follow the reset pins directly, and the clock gates are
-transparent while ``scan_en`` is high. The block times those reset paths
-only at the shift clock, so hold both reset pins high through an at-speed
-capture. In functional use hold ``test_mode`` and ``scan_en`` at 0. The chain lengths are
+transparent while ``scan_en`` is high. Hold both reset pins high while the
+chains shift. The block times those reset paths only at the shift clock, so
+hold them high through an at-speed capture too. In functional use hold ``test_mode`` and ``scan_en`` at 0. The chain lengths are
 **to be measured** at scan stitching.
 
 Clocks

@@ -94,6 +94,12 @@ modes = ["func", "mbist"]
 reason = "each reset pin enters each clock domain through a reset synchronizer whose stages have no reset of their own (specification, Resets)"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "in test mode each reset pin bypasses its synchronizers and drives the internal resets directly, and both pins are held high while the chains shift (integration notes, Scan), so no reset changes during a shift"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_config_crossing.request", "u_config_crossing.request_previous", "u_status_crossing.request", "u_status_crossing.request_previous"]
 gated_by = ["u_south_reset.stage"]
