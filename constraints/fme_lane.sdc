@@ -23,15 +23,19 @@ set outside [at_mean_arrival core_clk]
 
 # Pin budgets
 # Every lane input goes straight into a flop, so the lane keeps 30% of the period and the
-# top has 70% for its register and the repeated wire to the farthest lane. Every output
-# comes straight from a flop, but the lane keeps 40% for the run to its pin, because the
-# top's relay register sits beside the lane.
+# top has 70% for its register and the repeated wire to the farthest lane. The two valids
+# also enable their stream's whole input register, 256 or 128 flops along the lane's edge,
+# through a buffer tree, so the lane keeps 35% for them. Every output comes straight from
+# a flop, but the lane keeps 40% for the run to its pin, because the top's relay register
+# sits beside the lane.
 set pin_budget [expr {0.7 * $core_period}]
+set valid_budget [expr {0.65 * $core_period}]
 set output_budget [expr {0.6 * $core_period}]
 
 # Tile stream
 set tile_inputs [get_ports {tile_valid tile_last tile_data[*]}]
-set_input_delay {*}$outside -max $pin_budget $tile_inputs
+set_input_delay {*}$outside -max $valid_budget [get_ports tile_valid]
+set_input_delay {*}$outside -max $pin_budget [get_ports {tile_last tile_data[*]}]
 set_input_delay {*}$outside -min 0 $tile_inputs
 set_output_delay {*}$outside -max $output_budget [get_ports tile_credit]
 set_output_delay {*}$outside -min 0 [get_ports tile_credit]
@@ -39,7 +43,8 @@ set_output_delay {*}$outside -min 0 [get_ports tile_credit]
 # Feed stream
 set feed_inputs [get_ports {feed_valid feed_desc feed_data[*]}]
 set feed_outputs [get_ports {feed_src_credit feed_desc_credit}]
-set_input_delay {*}$outside -max $pin_budget $feed_inputs
+set_input_delay {*}$outside -max $valid_budget [get_ports feed_valid]
+set_input_delay {*}$outside -max $pin_budget [get_ports {feed_desc feed_data[*]}]
 set_input_delay {*}$outside -min 0 $feed_inputs
 set_output_delay {*}$outside -max $output_budget $feed_outputs
 set_output_delay {*}$outside -min 0 $feed_outputs

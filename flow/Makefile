@@ -60,10 +60,13 @@ lane-route:
 # Routed ECO: threshold swaps found on extracted parasitics (flow/eco.tcl),
 # then applied to the routed database as read (flow/eco_apply.tcl), saved as
 # 5_4_eco.odb in place of 5_route.odb. It runs once for each detailed
-# routing, and needs no new routing.
+# routing, and needs no new routing. No hold buffer follows it, so it runs
+# as the top's final swaps do, with the port budgets measured again on the
+# extracted wires.
 lane-eco: lane-route
 	if [ ! $(LANE_RESULTS)/5_4_eco.odb -nt $(LANE_RESULTS)/5_2_route.odb ]; then \
-	  $(call run,fme_lane,eco) && $(call run,fme_lane,eco_apply); \
+	  $(call run,fme_lane,eco) ECO_FINAL=1 ECO_SWAPS=5_4_eco_swaps && \
+	  $(call run,fme_lane,eco_apply) ECO_SWAPS=5_4_eco_swaps ECO_RESULT=5_4_eco; \
 	fi
 
 # The flow merges the GDS again on every call, and each merge stamps a new

@@ -33,8 +33,25 @@ lib = { slow = "build/sram_views/fakeram7_128x64.lib", typical = "build/sram_vie
 
 # Lane pin budgets
 # Every lane input goes straight into a flop, so 70% of the period is left to
-# the top's register and the wire across the channel. Outputs leave 60%,
-# because the top's relay register sits beside the lane.
+# the top's register and the wire across the channel. The two valids also
+# enable their stream's whole input register, so 65% is left outside for them.
+# Outputs leave 60%, because the top's relay register sits beside the lane.
+[[timing.port]]
+name = "tile_valid"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.6018]
+output_ns = [0.0, 0.5556]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "feed_valid"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.6018]
+output_ns = [0.0, 0.5556]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]

@@ -44,8 +44,10 @@ export SCAN_CHAINS = 8
 export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
 # Placement parasitics read the window banks' read data nets short: routed,
 # their slew reached 0.386 ns against the limit of 0.32 (run lane-final-1).
-# Repair therefore aims 20% under each limit.
-export SLEW_MARGIN = 20
+# Global routing reads them short too: a tile decoder net of 70 loads stood
+# at 249 ps there and at 332 ps extracted (lane-final-7), so repair aims 30%
+# under each limit.
+export SLEW_MARGIN = 30
 # The BIST write data of each window bank reached 145 to 163 gates from one
 # buffer, and one such net routed to 0.478 ns (lane-final-6). Repair from the
 # clock tree stage on splits every net of more than 100 loads.
@@ -54,5 +56,14 @@ export REPAIR_MAX_FANOUT = 100
 # between pin and logic, and their hold in shift read -53.9 ps (lane-final-6).
 export SCAN_EN_PORT_BUFFER = BUFx12f_ASAP7_75t_R
 
+# Hold margin
+# Hold inside a lane reads worse in the flat timing of the whole block than in
+# the lane alone (u_lane7: -0.5 ps against +1.2 ps, top-route-20), and the
+# routed lane kept only 1.2 ps of the 8 ps that repair left (lane-final-7).
+export HOLD_SLACK_MARGIN = 15
+
 # Routing
 export MAX_ROUTING_LAYER = M6
+
+# Routed ECO: no swap through a cell with less hold slack than this, in ps
+export ECO_SWAP_HOLD_FLOOR = 10
