@@ -843,7 +843,10 @@ Every lane input therefore goes straight into a flop beside its pin, and
 every lane output comes straight from a flop. On inputs the lane keeps 30% of
 the period (277.8 ps, 249.8 ps after uncertainty) for the run from its pin to
 its register, and the top keeps 70% (648.1 ps) for its register's
-clock-to-output and the wire. On outputs the lane keeps 40% (370.4 ps), since
+clock-to-output and the wire. The two valids, ``tile_valid`` and
+``feed_valid``, also enable their stream's whole input register (256 and 128
+flops along the lane's edge) through a buffer tree of two levels, so the lane
+keeps 35% (324.1 ps) for them and the top 65% (601.8 ps). On outputs the lane keeps 40% (370.4 ps), since
 some of its output flops stand near the SRAMs that they serve, and the top's
 relay register for the results stands beside the lane. The lane's
 constraints put these delays on every lane port, counted from the mean clock

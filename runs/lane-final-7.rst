@@ -46,8 +46,27 @@ by 53.9 ps on the enable's own net. Two small misses are left::
 
 The setup miss is the tile input's enable: ``tile_valid`` drives a BUFx12
 and then a BUFx6f of 37 loads (97.7 ps), both SLVT already, ahead of the
-256 ``tile_in_data`` enables. In lane-final-6 the worst setup path met
-with 9.1 ps; how the enable's tree changed between the two was not traced. The
+256 ``tile_in_data`` enables. The routed ECO read the same path at +8.0 ps.
+The difference is the port budget's reference register. The flow's
+constraints name the register that stood nearest the mean clock arrival
+after the tree (``u_tile_decoder/row_bits[3][57]``, in ``5_route.sdc``),
+and sign-off measures the mean again on the final wires and takes
+``u_source_buffer/g_beat[2].pixels[40]``, whose clock arrives 7.2 ps later
+at SS (midway between early and late arrival, on sign-off's parasitics), so
+every input budget of the lane moved by that much after the last repair.
+The other 2.3 ps between the two figures lie between the flow's extraction
+and sign-off's, and were not traced.
+
+The path itself is long for a 30% budget. The capture register's clock
+branch shares only the clock pin with the reference register's, so the 5%
+derates cost about 30 ps of clock arrival, and the enable's two buffer
+levels across the lane's south edge take 130 ps ahead of the mux. A second
+global routing with a setup margin of 20 ps instead of 10 ended on the same
+path at -0.3 ps against the budget measured again (lane-grt-7: +2.7 ps), so
+repair does not find a faster tree. The flat timing of the top on this lane
+(top-route-20) reads 139.9 ps of slack or more on every ``tile_valid``
+path into a lane and 128.3 ps on every ``feed_valid`` path, so the top has
+time to give. The
 slew miss is one decoder net of 70 loads; the swap of its driver to SLVT
 took the far pins from 332 to 329.5 ps, so the net needs a buffer, which
 the routed ECO at the lane does not place. On global-routing parasitics
@@ -55,8 +74,14 @@ the routed ECO at the lane does not place. On global-routing parasitics
 same net read 248.8 ps and ``lambda[4]`` 225.4 ps, both under the repair
 target of 256 ps that ``SLEW_MARGIN = 20`` sets, against 332 and 321 ps
 extracted after routing: the estimate falls short by a third on these
-nets, more than the margin allows. The setup fix changes the lane's
-timing views, and with them the top's inputs.
+nets, more than the margin allows.
+
+The fixes (de02053) change the lane's timing views, and with them the top's
+inputs. The two valids keep 35% of the period at the lane instead of 30%
+(sign-off's slack check on this layout then passes), repair aims 30% under
+the slew limit, hold repair aims 15 ps over the hold check because ``u_lane7``
+read -0.5 ps in the flat run of top-route-20, and the lane's routed ECO reads
+the constraints again on the extracted wires, as the top's final swaps do.
 
 .. list-table::
    :header-rows: 1
