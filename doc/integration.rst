@@ -174,8 +174,10 @@ most 4 ns of the 10 ns period used outside the block. In test mode the
 internal resets follow the reset pins directly, and the clock gates are
 transparent while ``scan_en`` is high. Hold both reset pins high while the
 chains shift. The block times those reset paths only at the shift clock, so
-hold them high through an at-speed capture too. In functional use hold ``test_mode`` and ``scan_en`` at 0. The chain lengths are
-**to be measured** at scan stitching.
+hold them high through an at-speed capture too. In functional use hold
+``test_mode`` and ``scan_en`` at 0. Chains 0 to 31 each hold 2,850 or 2,851
+flops (two lane chains and 209 or 210 of the top's own), and chain 32 holds
+211 (run top-route-20).
 
 Clocks
 ------
@@ -183,10 +185,11 @@ Clocks
 ``core_clk`` runs at 1.08 GHz and ``fabric_clk`` at 400 MHz, and you must
 treat them as asynchronous. The block's constraints assume a clock
 uncertainty of 28 ps for setup and 8 ps for hold. Both clocks enter at the
-south edge, ``core_clk`` at its middle. The insertion delay of each clock is
-**to be measured** and will be given in the Liberty view. The Liberty arcs
-include no driver on the clock pins, so your clock tree's last driver comes
-on top of them.
+south edge, ``core_clk`` at its middle. The mean clock arrival at the
+block's registers is 727 ps for ``core_clk`` and 198 ps for ``fabric_clk``
+at SS, 555 and 144 ps at TT, and 458 and 114 ps at FF (run top-route-20).
+The Liberty arcs include no driver on the clock pins, so your clock tree's
+last driver comes on top of them.
 
 Power
 -----
@@ -196,16 +199,17 @@ The block's supply pins are its M9 straps. VDD and VSS bumps stand on a
 checkerboard, and each bump lands on the M9 strap of its own net under a
 20 µm pad. Your bump array must match the strap positions in the block's LEF.
 The block's IR budget of 3% per rail at 1.25 times the power-virus power
-starts at the bumps, so the drop in the package and bumps is yours. The power
-is estimated at 0.3 W, and the measured figure is **to be measured** by
-``signoff run --only power,ir`` on ``aloft_fme``.
+starts at the bumps, so the drop in the package and bumps is yours. On the
+power-virus workload the block draws 406 mW at TT, 384 mW of it in the
+lanes (run top-route-20, against an estimate of 0.3 W).
 
 Hand-off views
 --------------
 
 ``make views`` builds these views from a clean checkout with the installed
 tools, after both levels, into ``build/views``. ``make signoff`` builds them
-too. They have not yet been built from a final layout.
+too. They were last built from the final layouts of top-route-20 and
+lane-final-7, neither of which is signed off.
 
 .. list-table::
    :header-rows: 1

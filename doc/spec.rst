@@ -867,7 +867,8 @@ word.
 
 At most 35% of the cells at either level may be SLVT. The decoder's pointer
 loop and the channel repeaters are the expected users. The share is counted on
-each final netlist (to be measured).
+each final netlist: 19.9% in the lane (lane-final-7) and 12.5% at the top
+(top-route-20).
 
 Clock trees
 -----------

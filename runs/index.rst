@@ -535,12 +535,23 @@ test, and its run record names it.
      - 10,676
    * - `top-route-20 <top-route-20.rst>`_
      - ``aloft_fme``
-     - 7f8e888 (RTL aa81688), lane-final-7; routed ECO of dbc68f9, then 21f9158
-     - rebuilt from synthesis, detailed routing, threshold and slew swaps; the first buffer pass, routed with the old wires kept, stopped on a pin without an access point; routed from the start at 21f9158 with 0 violations; second pass routing, no final layout
-     - +2.1 (flow's extraction, after the first buffer pass)
+     - 7f8e888 (RTL aa81688), lane-final-7; routed ECO of dbc68f9, then 21f9158 and 613d6e5
+     - rebuilt from synthesis, detailed routing, threshold and slew swaps; the first buffer pass, routed with the old wires kept, stopped on a pin without an access point; both passes routed from the start with 0 violations, final swaps, GDS; whole sign-off at 63dc793: 28 passed, open levels (the lane alone); flat hold -0.5 ps inside ``u_lane7``
+     - +11.6 (sign-off)
      - 0
-     - +0.2 (flow's extraction, after the first buffer pass)
+     - +2.9 (FF, sign-off)
      - 0
-     - 0 (router)
-     - 23,706 synthesized
+     - 0 (router and sign-off's drc)
+     - 23,698 synthesized, 39,387 placed
+     - 7,009
+   * - lane-grt-8 (see `lane-final-7 <lane-final-7.rst>`_)
+     - ``fme_lane``
+     - 7dc4237, flow of 734511e with ``SETUP_SLACK_MARGIN = 20`` and ``SLEW_MARGIN = 30``
+     - through global routing, to try a larger setup margin against ``tile_valid``; stopped there
+     - -0.3 (``tile_valid``, budget measured again on global-routing parasitics; lane-grt-7 +2.7)
+     - 
+     - +8.0 (flow, repair's report)
+     - 0
+     - 
+     - 
      - 

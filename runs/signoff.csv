@@ -1,18 +1,20 @@
 name,figure,value
 aloft_fme,bench_mb_cycles,531
-aloft_fme,cell_area_um2,7000.62
-aloft_fme,core_area_um2,313246
-aloft_fme,die_area_um2,315949
-aloft_fme,excepted_endpoints,16546
-aloft_fme,exceptions,16
-aloft_fme,hold_slack_ns,0.001741
+aloft_fme,bench_stream_mb_cycles_random,69.38
+aloft_fme,bench_stream_mb_cycles_worst,69.38
+aloft_fme,cell_area_um2,7009.2
+aloft_fme,core_area_um2,313405
+aloft_fme,die_area_um2,316246
+aloft_fme,excepted_endpoints,30512
+aloft_fme,exceptions,15
+aloft_fme,hold_slack_ns,0.002914
 aloft_fme,max_delays_ns,10.9259
 aloft_fme,period_ns,0.9259
-aloft_fme,power_mw,404.923
-aloft_fme,setup_slack_ns,0.013204
-aloft_fme,synth_cells,23789
-aloft_fme,timed_endpoints,37665
-aloft_fme,wire_length_um,1.16796e+06
+aloft_fme,power_mw,406.443
+aloft_fme,setup_slack_ns,0.011626
+aloft_fme,synth_cells,23698
+aloft_fme,timed_endpoints,44651
+aloft_fme,wire_length_um,1.17071e+06
 fme_lane,bench_mb_cycles,531
 fme_lane,bench_stream_mb_cycles_random,69.38
 fme_lane,bench_stream_mb_cycles_worst,69.38

@@ -11,11 +11,11 @@ level `aloft_fme`, with 48 SRAMs.
 
 ![aloft_fme routed](runs/aloft_fme_routed.png)
 
-*`aloft_fme` after detailed routing and the threshold swaps of its routed
-ECO (run top-route-18, on lane-final-6): eight lanes in two rows, the tile
-bus in the centre channel, the feed and result buses in the north channel
-and south strip, the west, east and south strips around them; signal and
-clock wires on M2 to M7.*
+*`aloft_fme` in its final layout (run top-route-20, on lane-final-7): eight
+lanes in two rows, the tile bus in the centre channel, the feed and result
+buses in the north channel and south strip, the west, east and south strips
+around them; signal and clock wires on M2 to M7, those over the lanes on
+M7.*
 
 **Status: neither level is signed off on the current RTL.** The RTL since
 08e30ea mends four defects (doc/design_review.rst, D1 to D3 and D6), each
@@ -27,26 +27,27 @@ answered by that run's done. `scan_en` is timed in the `shift` mode, and
 `make views` builds the hand-off views.
 
 `fme_lane` stands as lane-final-7 (RTL 7dc4237, flow and constraints of
-734511e, slew swaps of dbc68f9): SIGNOFF OPEN with 25 checks passed. Hold
-meets in every mode, `shift` included, and `scan_en` meets a buffer alone
-at the pin. Two misses are open: setup at SS by 1.5 ps on 6 of 22,396
-endpoints, from `tile_valid` to the tile input's enables, and 17 pins at
-0.3295 ns against the slew limit of 0.32 ns, all on one tile decoder net of
-70 loads. The bench, gate-level runs, mutants, equivalence, LVS, DRC and IR
-pass, and so do the flat timing, scan shift and power ratio scripts.
+734511e, slew swaps of dbc68f9): SIGNOFF OPEN with 25 checks passed. Two
+misses are open: setup at SS by 1.5 ps on 6 of 22,396 endpoints, from
+`tile_valid` to the tile input's enables, and 17 pins at 0.3295 ns against
+the slew limit of 0.32 ns at FF, all on one tile decoder net of 70 loads.
+The flow and constraints of de02053 answer both, and the flat hold miss
+below: the two valids keep 35% of the period at the lane instead of 30%
+(the flat timing finds 139.9 ps of slack on every `tile_valid` path into a
+lane), repair aims 30% under the slew limit and 15 ps over hold, and the
+lane's routed ECO measures the port budgets again on the extracted wires.
+The lane built with them (lane-final-8) had not finished when this was
+written. Its views are the top's inputs, so the top must then be built
+again.
 
-`aloft_fme` of the current RTL was routed on lane-final-7 (top-route-20)
-with no violation. Its routed ECO's first buffer pass, routed with the old
-wires kept, stopped on a pin without an access point, as in top-route-13,
--18 and -19, so the routed ECO now routes every signal net from the start
-(21f9158). Routed that way, the first pass reached 0 violations in 81
-minutes, with setup +2.1 ps and hold +0.2 ps on its extracted wires; the
-second pass was routing when this was written, so the top of the current
-RTL has no final layout and no sign-off run. The last whole
-sign-off of the top is top-route-17, on the RTL of 08e30ea with
-lane-final-5: 28 passed, open `electrical` on one pin; the top rows of the
-table below are from that run. Open items stand in `signoff/pending`, and
-the run records in `runs/` give each figure with its cause.
+`aloft_fme` of the current RTL on lane-final-7 (top-route-20) gives SIGNOFF
+OPEN with 28 checks passed, and only `levels` open, because the lane is:
+setup +11.6 ps at SS, hold +2.9 ps at FF, no pin over a limit, static drop
+1.29% on VDD and 1.45% on VSS against the top's share of 1.8%. The flat
+timing across the hierarchy misses hold by 0.5 ps at FF inside `u_lane7`,
+on a path that has +1.2 ps in the lane alone. Open items stand in
+`signoff/pending`, and the run records in `runs/` give each figure with its
+cause.
 
 ## Targets and results
 
@@ -58,24 +59,25 @@ the run records in `runs/` give each figure with its cause.
 | tile latency, west port to decoder | at most 6 cycles | 5 (lanes 2, 3, 6 and 7, through a relay; 4 on the others) | `tests/latency` (11580fb) |
 | result latency, lane register to east port | at most 5 cycles | 4 | `tests/latency` (11580fb) |
 | lane size | about 27,000 cells | 76,208 routed, 5,758 of them hold buffers | lane-final-4 (lane RTL fd8cb72) |
-| top own size | about 14,000 cells | 39,219 routed, of which 23,789 from synthesis and the rest hold and repair buffers, clock tree and ECO | `tests/slvt` on top-route-17 (f112089) |
+| top own size | about 14,000 cells | 39,373 routed, of which 23,698 from synthesis and the rest hold and repair buffers, clock tree and ECO | `tests/slvt` on top-route-20 (63dc793) |
 | lane setup at SS, routed | met | -1.5 ps on 6 of 22,396 endpoints, `tile_valid` to the tile input's enables | signoff on lane-final-7 (7dc4237, flow of dbc68f9) |
 | lane hold, routed | met | met in every mode, `shift` included (+1.2 ps at FF) | signoff on lane-final-7 |
-| top setup at SS, hold at FF (RTL 08e30ea) | met | routed: setup +13.2 ps, hold +1.7 ps at FF after the routed ECO (234 threshold swaps, 245 buffers) | signoff on top-route-17 (f112089) |
-| top slew at SS (RTL 08e30ea) | at most 320 ps | 1 pin over: 0.385 ns | signoff on top-route-17 (f112089) |
+| top setup at SS, hold at FF | met | routed: setup +11.6 ps, hold +2.9 ps at FF after the routed ECO (298 threshold swaps, 135 buffers) | signoff on top-route-20 (63dc793) |
+| top slew | at most 320 ps | no pin over, in every mode and corner | signoff on top-route-20 (63dc793) |
 | lane slew | at most 320 ps | 17 pins over (0.3295 ns), all on one tile decoder net of 70 loads | signoff on lane-final-7 |
 | lane outline | 1.6:1 at 54% start | core 217.3 x 135.5 µm, 54.2% | lane-final-2 (fd8cb72) |
 | top outline | about 3:1, channels at most 12 µm | 958.5 x 329.6 µm, channels 11.9 µm | top-route-11, top-route-14 |
 | lane skew | at most 80 ps | 49.5 ps on timing paths, latency spread 63.0 ps, routed | `tests/flat --lane` on lane-final-7 |
-| skew across the hierarchy | at most 100 ps | top, routed: 95.8 ps among the top's own registers, 86.3 ps across the lane boundary, latency spread 108.8 ps (func, SS) | `tests/flat func` on top-route-17 |
-| SLVT share | at most 35% of cells | lane 20.9% routed (15,896 of 76,208), top 12.4% (4,846 of 39,219) | `tests/slvt` on lane-final-5 and top-route-17 |
-| virus against sustained cell power | at least 1.2 | lane 1.545 (lane-final-7; 1.581 on lane-final-5), top 1.297 (22.7 against 17.5 mW of its own cells) | `tests/power` on lane-final-7 and top-route-17 |
-| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist (lane-final-5 to lane-final-7); top: 33 chains of 210 to 2,851 flops through the lanes, flushed in simulation on the routed netlists of both levels (4,770 bits, no mismatch) | `tests/scan` on lane-final-5 to lane-final-7, and on top-route-17 with lane-final-5 |
+| flat timing across the hierarchy | met in every mode | setup +9.8 ps at SS; hold -0.5 ps at FF inside `u_lane7` (+1.2 ps in the lane alone), +17.0 ps at SS | `tests/flat` on top-route-20 with lane-final-7 |
+| skew across the hierarchy | at most 100 ps | top, routed: 95.1 ps among the top's own registers, 97.3 ps across the lane boundary, latency spread 120.3 ps (func, SS) | `tests/flat func` on top-route-20 |
+| SLVT share | at most 35% of cells | lane 19.9% routed (15,291 of 76,866), top 12.5% (4,914 of 39,373) | `tests/slvt` on lane-final-7 and top-route-20 |
+| virus against sustained cell power | at least 1.2 | lane 1.545 (lane-final-7; 1.581 on lane-final-5), top 1.281 (22.8 against 17.8 mW of its own cells) | `tests/power` on lane-final-7 and top-route-20 |
+| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist (lane-final-5 to lane-final-7); top: 33 chains of 211 to 2,851 flops through the lanes, flushed in simulation on the routed netlists of both levels (4,760 bits, no mismatch) | `tests/scan` on lane-final-5 to lane-final-7, and on top-route-20 with lane-final-7 |
 | mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants in `make ci` (c6c6bc4), again at 62de004 and on the RTL of aa81688 |
 | mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff mutants in `make ci` (c6c6bc4), again at 62de004 |
 | coverage, lines and branches | at least 90% | passes at both levels (lane: lines 100%, branches 99.4%) | signoff coverage in `make ci` (22a90ff), signoff on lane-final-2 |
-| IR drop | at most 3% per rail at 1.25 times virus power | lane 0.23% on VDD (1.63 mV) and 0.19% on VSS (lane-final-7) against its share of 0.6% (48.0 mW analysed; estimate, typical-only SRAM views); top 1.38% on VDD and 1.42% on VSS against its share of 1.8% | signoff on lane-final-7 and top-route-17 |
-| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 35,890 markers in 15 rules that stock blocks break too, lane-final-7), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck); top: DRC passes on the windows drawn (634 of 3,168; 930,064 markers in 18 rules that stock blocks break too), LVS passes | signoff on lane-final-7 and top-route-17 (f112089) |
+| IR drop | at most 3% per rail at 1.25 times virus power | lane 0.23% on VDD (1.63 mV) and 0.19% on VSS (lane-final-7) against its share of 0.6% (48.0 mW analysed; estimate, typical-only SRAM views); top 1.29% on VDD and 1.45% on VSS against its share of 1.8% | signoff on lane-final-7 and top-route-20 |
+| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 35,890 markers in 15 rules that stock blocks break too, lane-final-7), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck); top: DRC passes on the windows drawn (634 of 3,168; 928,504 markers in 18 rules that stock blocks break too), LVS passes | signoff on lane-final-7 and top-route-20 (63dc793) |
 
 ## Tools
 
