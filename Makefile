@@ -66,13 +66,14 @@ STAGE = python3 flow/stage_inputs.py
 
 # The routed ECO writes 5_route.odb in place, so its stamp also removes that
 # copy, and the flow takes it again from 5_3_fillcell.odb before the ECO reruns
-LANE_ECO = flow/eco.tcl flow/eco_apply.tcl flow/eco_constraints.tcl
-LANE_ECO_RESULTS = 5_3_route_pre_eco.odb 5_3_route_pre_eco.spef 5_4_eco.odb 5_4_eco_swaps.tcl 5_route.odb
-TOP_ECO = $(LANE_ECO) flow/eco_buffers.tcl flow/eco_route.tcl flow/extract.tcl \
-          flow/aloft_fme/eco.mk
-TOP_ECO_RESULTS = $(LANE_ECO_RESULTS) 5_5_eco_buffers_placed.odb 5_5_eco_buffers.odb 5_5_eco_buffers.spef \
-                  5_6_eco_buffers_placed.odb 5_6_eco_buffers.odb 5_6_eco_buffers.spef \
-                  5_7_eco_swaps.tcl 5_7_eco_swaps.odb
+ECO = flow/eco.tcl flow/eco_apply.tcl flow/eco_constraints.tcl flow/eco_buffers.tcl flow/eco_route.tcl
+LANE_ECO = $(ECO) flow/fme_lane/eco.mk
+ECO_RESULTS = 5_3_route_pre_eco.odb 5_3_route_pre_eco.spef 5_4_eco.odb 5_4_eco_swaps.tcl 5_route.odb \
+              5_5_eco_buffers_placed.odb 5_5_eco_buffers.odb 5_5_eco_buffers.spef \
+              5_7_eco_swaps.tcl 5_7_eco_swaps.odb
+LANE_ECO_RESULTS = $(ECO_RESULTS)
+TOP_ECO = $(ECO) flow/extract.tcl flow/aloft_fme/eco.mk
+TOP_ECO_RESULTS = $(ECO_RESULTS) 5_6_eco_buffers_placed.odb 5_6_eco_buffers.odb 5_6_eco_buffers.spef
 
 lane-stamps:
 	$(STAGE) $(LANE_BASE)/../stamps/synth.sha \

@@ -59,14 +59,27 @@ lane-route:
 
 # Routed ECO: threshold swaps found on extracted parasitics (flow/eco.tcl),
 # then applied to the routed database as read (flow/eco_apply.tcl), saved as
-# 5_4_eco.odb in place of 5_route.odb. It runs once for each detailed
-# routing, and needs no new routing. No hold buffer follows it, so it runs
-# as the top's final swaps do, with the port budgets measured again on the
-# extracted wires.
+# 5_4_eco.odb in place of 5_route.odb. The swaps run as the top's final swaps
+# do, with the port budgets measured again on the extracted wires. One pass
+# of buffers for clock slew, slew and hold follows, placed and routed as at
+# the top (5_5_eco_buffers.odb), and threshold swaps on its wires close it
+# (5_7_eco_swaps.odb). The settings are in flow/fme_lane/eco.mk.
+include $(ROOT)/flow/fme_lane/eco.mk
+
 lane-eco: lane-route
 	if [ ! $(LANE_RESULTS)/5_4_eco.odb -nt $(LANE_RESULTS)/5_2_route.odb ]; then \
 	  $(call run,fme_lane,eco) ECO_FINAL=1 ECO_SWAPS=5_4_eco_swaps && \
 	  $(call run,fme_lane,eco_apply) ECO_SWAPS=5_4_eco_swaps ECO_RESULT=5_4_eco; \
+	fi
+	if [ ! $(LANE_RESULTS)/5_5_eco_buffers.odb -nt $(LANE_RESULTS)/5_4_eco.odb ]; then \
+	  $(call run,fme_lane,eco_buffers) && \
+	  $(call eco_route,fme_lane,5_5_eco_buffers); \
+	fi
+	if [ ! $(LANE_RESULTS)/5_7_eco_swaps.odb -nt $(LANE_RESULTS)/5_5_eco_buffers.odb ]; then \
+	  $(call run,fme_lane,eco) RUN_LOG_NAME_STEM=eco_final ECO_FINAL=1 \
+	    ECO_SPEF_STEM=5_5_eco_buffers ECO_SWAPS=5_7_eco_swaps && \
+	  $(call run,fme_lane,eco_apply) RUN_LOG_NAME_STEM=eco_apply_final \
+	    ECO_SWAPS=5_7_eco_swaps ECO_RESULT=5_7_eco_swaps; \
 	fi
 
 # The flow merges the GDS again on every call, and each merge stamps a new
@@ -132,12 +145,13 @@ top-route: top-cts
 
 # Route a placed ECO (flow/eco_route.tcl) at the thread count of a first
 # route. No placed database is left when the pass had nothing to change.
-eco_route = if [ -f $(TOP_RESULTS)/$(1)_placed.odb ]; then \
-    $(call run,aloft_fme,eco_route) NUM_CORES=$(ROUTE_THREADS_aloft_fme) ECO_RESULT=$(1) \
-      RUN_LOG_NAME_STEM=$(1)_route; \
+ROUTE_THREADS_fme_lane = $(THREADS_fme_lane)
+eco_route = if [ -f $(ROOT)/build/flow_$(1)/results/asap7/$(1)/base/$(2)_placed.odb ]; then \
+    $(call run,$(1),eco_route) NUM_CORES=$(ROUTE_THREADS_$(1)) ECO_RESULT=$(2) \
+      RUN_LOG_NAME_STEM=$(2)_route; \
   fi
 
-# Routed ECO of the top: the threshold swaps as for the lane, then buffers
+# Routed ECO of the top: threshold swaps, then buffers
 # for clock slew, slew and hold, placed by flow/eco_buffers.tcl and routed by
 # flow/eco_route.tcl, which saves 5_5_eco_buffers.odb in place of
 # 5_route.odb. A
@@ -152,13 +166,13 @@ top-eco: top-route
 	fi
 	if [ ! $(TOP_RESULTS)/5_5_eco_buffers.odb -nt $(TOP_RESULTS)/5_4_eco.odb ]; then \
 	  $(call run,aloft_fme,eco_buffers) NUM_CORES=$(ECO_THREADS_aloft_fme) && \
-	  $(call eco_route,5_5_eco_buffers); \
+	  $(call eco_route,aloft_fme,5_5_eco_buffers); \
 	fi
 	if [ ! $(TOP_RESULTS)/5_6_eco_buffers.odb -nt $(TOP_RESULTS)/5_5_eco_buffers.odb ]; then \
 	  $(call run,aloft_fme,extract) EXTRACT_STEM=5_5_eco_buffers && \
 	  $(call run,aloft_fme,eco_buffers) NUM_CORES=$(ECO_THREADS_aloft_fme) RUN_LOG_NAME_STEM=eco_buffers_second \
 	    ECO_SPEF=$(TOP_RESULTS)/5_5_eco_buffers.spef ECO_RESULT=5_6_eco_buffers && \
-	  $(call eco_route,5_6_eco_buffers); \
+	  $(call eco_route,aloft_fme,5_6_eco_buffers); \
 	fi
 	if [ ! $(TOP_RESULTS)/5_7_eco_swaps.odb -nt $(TOP_RESULTS)/5_6_eco_buffers.odb ]; then \
 	  $(call run,aloft_fme,eco) RUN_LOG_NAME_STEM=eco_final ECO_FINAL=1 \

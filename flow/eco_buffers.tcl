@@ -337,7 +337,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+# Route with the level's own global-routing settings, where it has any
+if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 remove_fillers
 global_route -start_incremental
 
