@@ -555,3 +555,25 @@ test, and its run record names it.
      - 
      - 
      - 
+   * - `lane-final-8 <lane-final-8.rst>`_
+     - ``fme_lane``
+     - 7dc4237, flow and constraints of de02053, routed ECO of 494ec88
+     - rebuilt from synthesis, the valids at 35%, slew margin 30%, hold margin 15 ps; routed ECO with one buffer pass routed from the start; sign-off: no miss, failed only on the two pending rows of lane-final-7
+     - +10.4 (sign-off)
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 (router and sign-off's drc)
+     - 69,833 synthesized, 80,589 placed
+     - 10,950
+   * - top-route-21
+     - ``aloft_fme``
+     - 494ec88 (RTL aa81688), lane-final-8
+     - rebuilt from synthesis on lane-final-8's views; running when this was written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

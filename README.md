@@ -26,28 +26,27 @@ could still capture it, and a second MBIST start written during a run was
 answered by that run's done. `scan_en` is timed in the `shift` mode, and
 `make views` builds the hand-off views.
 
-`fme_lane` stands as lane-final-7 (RTL 7dc4237, flow and constraints of
-734511e, slew swaps of dbc68f9): SIGNOFF OPEN with 25 checks passed. Two
-misses are open: setup at SS by 1.5 ps on 6 of 22,396 endpoints, from
-`tile_valid` to the tile input's enables, and 17 pins at 0.3295 ns against
-the slew limit of 0.32 ns at FF, all on one tile decoder net of 70 loads.
-The flow and constraints of de02053 answer both, and the flat hold miss
-below: the two valids keep 35% of the period at the lane instead of 30%
-(the flat timing finds 139.9 ps of slack on every `tile_valid` path into a
-lane), repair aims 30% under the slew limit and 15 ps over hold, and the
-lane's routed ECO measures the port budgets again on the extracted wires.
-The lane built with them (lane-final-8) had not finished when this was
-written. Its views are the top's inputs, so the top must then be built
-again.
+`fme_lane` stands as lane-final-8 (RTL 7dc4237, flow and constraints of
+494ec88). Its sign-off run found no miss: setup +10.4 ps at SS, hold
++3.1 ps at FF, no pin over a limit, static drop 0.23% against the lane's
+share of 0.6%, and the flat timing, scan shift and power ratio scripts pass.
+Its failures were the two pending rows that had stood for lane-final-7's
+misses, which are removed; the run again from this commit was not finished
+when this was written. Against lane-final-7, the two valids keep 35% of the
+period at the lane (the flat timing finds 139.9 ps of slack on every
+`tile_valid` path into a lane), repair aims 30% under the slew limit and
+15 ps over hold, and the routed ECO measures the port budgets again on the
+extracted wires and places one pass of buffers.
 
 `aloft_fme` of the current RTL on lane-final-7 (top-route-20) gives SIGNOFF
-OPEN with 28 checks passed, and only `levels` open, because the lane is:
+OPEN with 28 checks passed, and only `levels` open, because the lane was:
 setup +11.6 ps at SS, hold +2.9 ps at FF, no pin over a limit, static drop
 1.29% on VDD and 1.45% on VSS against the top's share of 1.8%. The flat
 timing across the hierarchy misses hold by 0.5 ps at FF inside `u_lane7`,
-on a path that has +1.2 ps in the lane alone. Open items stand in
-`signoff/pending`, and the run records in `runs/` give each figure with its
-cause.
+on a path that has +1.2 ps in lane-final-7 alone. The lane's views are the
+top's inputs, so the top is being built again on lane-final-8
+(top-route-21, not finished). Open items stand in `signoff/pending`, and
+the run records in `runs/` give each figure with its cause.
 
 ## Targets and results
 
@@ -58,26 +57,26 @@ cause.
 | west readies after both resets, released up to 16 core cycles apart | within 32 core plus 8 fabric cycles (49.6 ns) | at most 24.0 ns | bench `+test=fabric_reset` (62de004) |
 | tile latency, west port to decoder | at most 6 cycles | 5 (lanes 2, 3, 6 and 7, through a relay; 4 on the others) | `tests/latency` (11580fb) |
 | result latency, lane register to east port | at most 5 cycles | 4 | `tests/latency` (11580fb) |
-| lane size | about 27,000 cells | 76,208 routed, 5,758 of them hold buffers | lane-final-4 (lane RTL fd8cb72) |
+| lane size | about 27,000 cells | 80,589 placed (sign-off count), 69,833 from synthesis | lane-final-8 (lane RTL 7dc4237) |
 | top own size | about 14,000 cells | 39,373 routed, of which 23,698 from synthesis and the rest hold and repair buffers, clock tree and ECO | `tests/slvt` on top-route-20 (63dc793) |
-| lane setup at SS, routed | met | -1.5 ps on 6 of 22,396 endpoints, `tile_valid` to the tile input's enables | signoff on lane-final-7 (7dc4237, flow of dbc68f9) |
-| lane hold, routed | met | met in every mode, `shift` included (+1.2 ps at FF) | signoff on lane-final-7 |
+| lane setup at SS, routed | met | +10.4 ps (the valids at 35% of the period, the other inputs at 30%) | signoff on lane-final-8 (494ec88) |
+| lane hold, routed | met | met in every mode, `shift` included (+3.1 ps at FF) | signoff on lane-final-8 |
 | top setup at SS, hold at FF | met | routed: setup +11.6 ps, hold +2.9 ps at FF after the routed ECO (298 threshold swaps, 135 buffers) | signoff on top-route-20 (63dc793) |
 | top slew | at most 320 ps | no pin over, in every mode and corner | signoff on top-route-20 (63dc793) |
-| lane slew | at most 320 ps | 17 pins over (0.3295 ns), all on one tile decoder net of 70 loads | signoff on lane-final-7 |
+| lane slew | at most 320 ps | no pin over | signoff on lane-final-8 |
 | lane outline | 1.6:1 at 54% start | core 217.3 x 135.5 µm, 54.2% | lane-final-2 (fd8cb72) |
 | top outline | about 3:1, channels at most 12 µm | 958.5 x 329.6 µm, channels 11.9 µm | top-route-11, top-route-14 |
-| lane skew | at most 80 ps | 49.5 ps on timing paths, latency spread 63.0 ps, routed | `tests/flat --lane` on lane-final-7 |
+| lane skew | at most 80 ps | 68.1 ps on timing paths, latency spread 88.4 ps, routed | `tests/flat --lane` on lane-final-8 |
 | flat timing across the hierarchy | met in every mode | setup +9.8 ps at SS; hold -0.5 ps at FF inside `u_lane7` (+1.2 ps in the lane alone), +17.0 ps at SS | `tests/flat` on top-route-20 with lane-final-7 |
 | skew across the hierarchy | at most 100 ps | top, routed: 95.1 ps among the top's own registers, 97.3 ps across the lane boundary, latency spread 120.3 ps (func, SS) | `tests/flat func` on top-route-20 |
-| SLVT share | at most 35% of cells | lane 19.9% routed (15,291 of 76,866), top 12.5% (4,914 of 39,373) | `tests/slvt` on lane-final-7 and top-route-20 |
-| virus against sustained cell power | at least 1.2 | lane 1.545 (lane-final-7; 1.581 on lane-final-5), top 1.281 (22.8 against 17.8 mW of its own cells) | `tests/power` on lane-final-7 and top-route-20 |
-| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist (lane-final-5 to lane-final-7); top: 33 chains of 211 to 2,851 flops through the lanes, flushed in simulation on the routed netlists of both levels (4,760 bits, no mismatch) | `tests/scan` on lane-final-5 to lane-final-7, and on top-route-20 with lane-final-7 |
+| SLVT share | at most 35% of cells | lane 19.9% routed (15,291 of 76,866, lane-final-7), top 12.5% (4,914 of 39,373) | `tests/slvt` on lane-final-7 and top-route-20 |
+| virus against sustained cell power | at least 1.2 | lane 1.548 (lane-final-8; 1.545 on lane-final-7), top 1.281 (22.8 against 17.8 mW of its own cells) | `tests/power` on lane-final-8 and top-route-20 |
+| scan chains | 8 a lane, 33 at the top | lane: 8 of 1,320 or 1,321 flops, flushed in simulation on the routed netlist (lane-final-5 to lane-final-8); top: 33 chains of 211 to 2,851 flops through the lanes, flushed in simulation on the routed netlists of both levels (4,760 bits, no mismatch) | `tests/scan` on lane-final-5 to lane-final-8, and on top-route-20 with lane-final-7 |
 | mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants in `make ci` (c6c6bc4), again at 62de004 and on the RTL of aa81688 |
 | mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff mutants in `make ci` (c6c6bc4), again at 62de004 |
 | coverage, lines and branches | at least 90% | passes at both levels (lane: lines 100%, branches 99.4%) | signoff coverage in `make ci` (22a90ff), signoff on lane-final-2 |
-| IR drop | at most 3% per rail at 1.25 times virus power | lane 0.23% on VDD (1.63 mV) and 0.19% on VSS (lane-final-7) against its share of 0.6% (48.0 mW analysed; estimate, typical-only SRAM views); top 1.29% on VDD and 1.45% on VSS against its share of 1.8% | signoff on lane-final-7 and top-route-20 |
-| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 35,890 markers in 15 rules that stock blocks break too, lane-final-7), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck); top: DRC passes on the windows drawn (634 of 3,168; 928,504 markers in 18 rules that stock blocks break too), LVS passes | signoff on lane-final-7 and top-route-20 (63dc793) |
+| IR drop | at most 3% per rail at 1.25 times virus power | lane 0.23% on VDD (1.59 mV) and 0.22% on VSS (lane-final-8) against its share of 0.6% (48.3 mW analysed; estimate, typical-only SRAM views); top 1.29% on VDD and 1.45% on VSS against its share of 1.8% | signoff on lane-final-8 and top-route-20 |
+| DRC, LVS | no error beyond a stock block's | lane: DRC passes on the windows drawn (62 of 308; 36,551 markers in 14 rules that stock blocks break too, lane-final-8), LVS passes with the metal traced to the cells' pins (the kit has no LVS deck); top: DRC passes on the windows drawn (634 of 3,168; 928,504 markers in 18 rules that stock blocks break too), LVS passes | signoff on lane-final-8 and top-route-20 (63dc793) |
 
 ## Tools
 
