@@ -558,7 +558,7 @@ test, and its run record names it.
    * - `lane-final-8 <lane-final-8.rst>`_
      - ``fme_lane``
      - 7dc4237, flow and constraints of de02053, routed ECO of 494ec88
-     - rebuilt from synthesis, the valids at 35%, slew margin 30%, hold margin 15 ps; routed ECO with one buffer pass routed from the start; sign-off: no miss, failed only on the two pending rows of lane-final-7
+     - rebuilt from synthesis, the valids at 35%, slew margin 30%, hold margin 15 ps; routed ECO with one buffer pass routed from the start; SIGNOFF PASS at 195b0c9 (27 passed), after a first run that failed only on the two pending rows of lane-final-7
      - +10.4 (sign-off)
      - 0
      - +3.1 (FF)

@@ -97,8 +97,10 @@ build::
 Both misses of lane-final-7 are closed, and the two failures are the
 pending rows that stood for them: every other check passed, the mutants
 with 27 of 30 caught (17 of 20 in control logic). The rows were removed,
-and the lane's sign-off ran again from the project's checkout, where the
-lock is compared too (below).
+and the lane's sign-off ran again from the project's checkout at 195b0c9,
+where the lock is compared too, in 26 min beside the top's build::
+
+    SIGNOFF PASS fme_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 .. list-table::
    :header-rows: 1

@@ -17,25 +17,23 @@ buses in the north channel and south strip, the west, east and south strips
 around them; signal and clock wires on M2 to M7, those over the lanes on
 M7.*
 
-**Status: neither level is signed off on the current RTL.** The RTL since
-08e30ea mends four defects (doc/design_review.rst, D1 to D3 and D6), each
-with a bench check that failed before the mend: the west readies never rose
-when both resets were released close together, a refining lane held the
-shared source port, a core reset reloaded the status word while the fabric
-could still capture it, and a second MBIST start written during a run was
-answered by that run's done. `scan_en` is timed in the `shift` mode, and
-`make views` builds the hand-off views.
+**Status: the lane is signed off on the current RTL, and the top is not.**
+The RTL since 08e30ea mends four defects (doc/design_review.rst, D1 to D3
+and D6), each with a bench check that failed before the mend: the west
+readies never rose when both resets were released close together, a refining
+lane held the shared source port, a core reset reloaded the status word
+while the fabric could still capture it, and a second MBIST start written
+during a run was answered by that run's done. `scan_en` is timed in the
+`shift` mode, and `make views` builds the hand-off views.
 
-`fme_lane` stands as lane-final-8 (RTL 7dc4237, flow and constraints of
-494ec88). Its sign-off run found no miss: setup +10.4 ps at SS, hold
-+3.1 ps at FF, no pin over a limit, static drop 0.23% against the lane's
-share of 0.6%, and the flat timing, scan shift and power ratio scripts pass.
-Its failures were the two pending rows that had stood for lane-final-7's
-misses, which are removed; the run again from this commit was not finished
-when this was written. Against lane-final-7, the two valids keep 35% of the
-period at the lane (the flat timing finds 139.9 ps of slack on every
-`tile_valid` path into a lane), repair aims 30% under the slew limit and
-15 ps over hold, and the routed ECO measures the port budgets again on the
+`fme_lane` is signed off as lane-final-8 (RTL 7dc4237, flow and constraints
+of 494ec88): SIGNOFF PASS with 27 checks passed, at 195b0c9. Setup is +10.4
+ps at SS, hold +3.1 ps at FF, no pin is over a limit, the static drop is
+0.23% against the lane's share of 0.6%, and the flat timing, scan shift and
+power ratio scripts pass. Against lane-final-7, the two valids keep 35% of
+the period at the lane (the flat timing finds 139.9 ps of slack on every
+`tile_valid` path into a lane), repair aims 30% under the slew limit and 15
+ps over hold, and the routed ECO measures the port budgets again on the
 extracted wires and places one pass of buffers.
 
 `aloft_fme` of the current RTL on lane-final-7 (top-route-20) gives SIGNOFF
