@@ -75,12 +75,7 @@ lane-eco: lane-route
 	  $(call run,fme_lane,eco_buffers) && \
 	  $(call eco_route,fme_lane,5_5_eco_buffers); \
 	fi
-	if [ ! $(LANE_RESULTS)/5_7_eco_swaps.odb -nt $(LANE_RESULTS)/5_5_eco_buffers.odb ]; then \
-	  $(call run,fme_lane,eco) RUN_LOG_NAME_STEM=eco_final ECO_FINAL=1 \
-	    ECO_SPEF_STEM=5_5_eco_buffers ECO_SWAPS=5_7_eco_swaps && \
-	  $(call run,fme_lane,eco_apply) RUN_LOG_NAME_STEM=eco_apply_final \
-	    ECO_SWAPS=5_7_eco_swaps ECO_RESULT=5_7_eco_swaps; \
-	fi
+	$(call final_swaps,fme_lane,5_5_eco_buffers)
 
 # The flow merges the GDS again on every call, and each merge stamps a new
 # date into the file, which a level's sign-off run has then not judged. The
@@ -146,9 +141,17 @@ top-route: top-cts
 # Route a placed ECO (flow/eco_route.tcl) at the thread count of a first
 # route. No placed database is left when the pass had nothing to change.
 ROUTE_THREADS_fme_lane = $(THREADS_fme_lane)
-eco_route = if [ -f $(ROOT)/build/flow_$(1)/results/asap7/$(1)/base/$(2)_placed.odb ]; then \
+eco_route = if [ -f $(call results,$(1))/$(2)_placed.odb ]; then \
     $(call run,$(1),eco_route) NUM_CORES=$(ROUTE_THREADS_$(1)) ECO_RESULT=$(2) \
       RUN_LOG_NAME_STEM=$(2)_route; \
+  fi
+
+# Threshold swaps on the wires of a level's last buffer pass, with the port
+# budgets measured again as sign-off measures them, saved as 5_7_eco_swaps.odb
+results = $(ROOT)/build/flow_$(1)/results/asap7/$(1)/base
+final_swaps = if [ ! $(call results,$(1))/5_7_eco_swaps.odb -nt $(call results,$(1))/$(2).odb ]; then \
+    $(call run,$(1),eco) RUN_LOG_NAME_STEM=eco_final ECO_FINAL=1 ECO_SPEF_STEM=$(2) ECO_SWAPS=5_7_eco_swaps && \
+    $(call run,$(1),eco_apply) RUN_LOG_NAME_STEM=eco_apply_final ECO_SWAPS=5_7_eco_swaps ECO_RESULT=5_7_eco_swaps; \
   fi
 
 # Routed ECO of the top: threshold swaps, then buffers
@@ -174,12 +177,7 @@ top-eco: top-route
 	    ECO_SPEF=$(TOP_RESULTS)/5_5_eco_buffers.spef ECO_RESULT=5_6_eco_buffers && \
 	  $(call eco_route,aloft_fme,5_6_eco_buffers); \
 	fi
-	if [ ! $(TOP_RESULTS)/5_7_eco_swaps.odb -nt $(TOP_RESULTS)/5_6_eco_buffers.odb ]; then \
-	  $(call run,aloft_fme,eco) RUN_LOG_NAME_STEM=eco_final ECO_FINAL=1 \
-	    ECO_SPEF_STEM=5_6_eco_buffers ECO_SWAPS=5_7_eco_swaps && \
-	  $(call run,aloft_fme,eco_apply) RUN_LOG_NAME_STEM=eco_apply_final \
-	    ECO_SWAPS=5_7_eco_swaps ECO_RESULT=5_7_eco_swaps; \
-	fi
+	$(call final_swaps,aloft_fme,5_6_eco_buffers)
 
 # The bump table for sign-off follows the top's power grid
 top-final: top-eco
