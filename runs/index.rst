@@ -566,10 +566,21 @@ test, and its run record names it.
      - 0 (router and sign-off's drc)
      - 69,833 synthesized, 80,589 placed
      - 10,950
-   * - top-route-21
+   * - `top-route-21 <top-route-21.rst>`_
      - ``aloft_fme``
      - 494ec88 (RTL aa81688), lane-final-8
-     - rebuilt from synthesis on lane-final-8's views; running when this was written
+     - rebuilt from synthesis on lane-final-8's views; lost with the machine in detailed routing
+     - +10.1 (flow, global routing)
+     - 
+     - +8.0 (flow, global routing)
+     - 0
+     - 
+     - 
+     - 
+   * - top-route-22
+     - ``aloft_fme``
+     - 1ca44a5 (RTL aa81688), lane-final-8 rebuilt
+     - rebuilt from synthesis on the rebuilt lane's views; running when this was written
      - 
      - 
      - 

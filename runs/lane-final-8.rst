@@ -137,3 +137,24 @@ five clock buffers of the routed ECO each delay a few registers whose
 clock slew stood over the ECO's target of 55 ps at SS. That target lies
 about 5% under sign-off's limit of 60 ps at TT, and lane-final-7's clocks
 passed sign-off without those buffers.
+
+Rebuilt on a new machine
+------------------------
+
+The build folder was lost with the machine, so ``make top-final
+NUM_CORES=14`` at 1ca44a5 built the lane again from synthesis before the
+top. Every step repeated exactly: 69,833 cells from synthesis, 57 hold buffers at
+the tree, 41 slew buffers on 23 nets and 564 hold buffers at global
+routing, 31,270, 5,082, 4,229, 155, 3 and 0 violations in detailed
+routing, the same 34 swaps and 6 ECO buffers, 31,117 to 0 violations in
+the ECO route, and 6 final swaps from setup +0.2 ps to +8.2 ps, in 2 h 29
+min to the views (14 threads). A new GDS carries a new date, so the lane was signed off again
+(``signoff run signoff/fme_lane.toml -j 6 --record``, 30 min beside the
+top's synthesis and placement)::
+
+    SIGNOFF PASS fme_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +10.4 ps, hold +3.1 ps, 48.26 mW and the DRC windows and
+markers above. ``tests/flat/run.sh --lane``, ``tests/scan/run.sh
+fme_lane`` and ``tests/power/run.sh fme_lane`` gave the figures above
+again and pass.
