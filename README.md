@@ -27,24 +27,22 @@ during a run was answered by that run's done. `scan_en` is timed in the
 `shift` mode, and `make views` builds the hand-off views.
 
 `fme_lane` is signed off as lane-final-8 (RTL 7dc4237, flow and constraints
-of 494ec88): SIGNOFF PASS with 27 checks passed, at 195b0c9. Setup is +10.4
-ps at SS, hold +3.1 ps at FF, no pin is over a limit, the static drop is
-0.23% against the lane's share of 0.6%, and the flat timing, scan shift and
-power ratio scripts pass. Against lane-final-7, the two valids keep 35% of
-the period at the lane (the flat timing finds 139.9 ps of slack on every
-`tile_valid` path into a lane), repair aims 30% under the slew limit and 15
-ps over hold, and the routed ECO measures the port budgets again on the
-extracted wires and places one pass of buffers.
+of 494ec88): SIGNOFF PASS with 27 checks passed, at 195b0c9 and again on the
+same layout rebuilt from synthesis at 1ca44a5. Setup is +10.4 ps at SS, hold
++3.1 ps at FF, no pin is over a limit, the static drop is 0.23% against the
+lane's share of 0.6%, and the flat timing, scan shift and power ratio scripts
+pass.
 
-`aloft_fme` of the current RTL on lane-final-7 (top-route-20) gives SIGNOFF
-OPEN with 28 checks passed, and only `levels` open, because the lane was:
-setup +11.6 ps at SS, hold +2.9 ps at FF, no pin over a limit, static drop
-1.29% on VDD and 1.45% on VSS against the top's share of 1.8%. The flat
-timing across the hierarchy misses hold by 0.5 ps at FF inside `u_lane7`,
-on a path that has +1.2 ps in lane-final-7 alone. The lane's views are the
-top's inputs, so the top is being built again on lane-final-8
-(top-route-21, not finished). Open items stand in `signoff/pending`, and
-the run records in `runs/` give each figure with its cause.
+`aloft_fme` is not signed off. Its last finished layout is top-route-20 (RTL
+of aa81688 on lane-final-7), which gives SIGNOFF OPEN at 63dc793 with 28
+checks passed and only `levels` open, because lane-final-7 is not signed
+off: setup +11.6 ps at SS, hold +2.9 ps at FF, no pin over a limit, static
+drop 1.29% on VDD and 1.45% on VSS against the top's share of 1.8%. The flat
+timing of that layout misses hold by 0.5 ps at FF inside `u_lane7`. The top
+on lane-final-8 (top-route-22) is routed but its routed ECO has not
+finished, so no sign-off of it exists yet. Open items stand in
+`signoff/pending`, and the run records in `runs/` give each figure with its
+cause.
 
 ## Targets and results
 
