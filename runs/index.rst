@@ -580,11 +580,11 @@ test, and its run record names it.
    * - top-route-22
      - ``aloft_fme``
      - 1ca44a5 (RTL aa81688), lane-final-8 rebuilt
-     - rebuilt from synthesis on the rebuilt lane's views; running when this was written
+     - rebuilt from synthesis on the rebuilt lane's views; detailed routing with 0 violations after 18 passes; threshold swaps and the first buffer pass (306 buffers), whose route from the start still had 4 shorts on M6 when stopped
+     - +13.0 (flow's extraction, after the swaps)
      - 
-     - 
-     - 
-     - 
+     - -14.7 (FF, flow's extraction, before the buffer pass)
+     - 0
      - 
      - 
      - 

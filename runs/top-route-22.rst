@@ -48,3 +48,12 @@ on a single endpoint, with the same figure as the total. The next session,
 on the database with the swaps applied and the same parasitics, read
 +13.0 ps, so the figure comes from that session's timing after
 ``swapMaster`` and not from the swaps. Its endpoint was not traced.
+
+The first pass's route from the start took up the wires of 40,403 nets.
+It left 14,880, 1,875, 1,215, 52 and 19 violations after its first five
+passes, then 6, then 4 for more than 35 passes, all four shorts on M6,
+with 1,180,953 µm of wire. It was still running at iteration 58 of 64
+when the build was stopped, 77 min in, so neither the first pass's routed
+database nor the second pass exists. If the route ends with the shorts,
+``flow/eco_route.tcl`` stops the build with the count, and the shorts are
+the next thing to read (``5_5_eco_buffers_drc.rpt``).

@@ -39,8 +39,8 @@ checks passed and only `levels` open, because lane-final-7 is not signed
 off: setup +11.6 ps at SS, hold +2.9 ps at FF, no pin over a limit, static
 drop 1.29% on VDD and 1.45% on VSS against the top's share of 1.8%. The flat
 timing of that layout misses hold by 0.5 ps at FF inside `u_lane7`. The top
-on lane-final-8 (top-route-22) is routed but its routed ECO has not
-finished, so no sign-off of it exists yet. Open items stand in
+on lane-final-8 (top-route-22) is routed, but its routed ECO had not
+finished when this was written, so no sign-off of it exists yet. Open items stand in
 `signoff/pending`, and the run records in `runs/` give each figure with its
 cause.
 
